@@ -1,0 +1,270 @@
+Interface
+=========
+
+Orpharion-SVU is seen from outside through its pins and its AXI4-Lite registers. This document gives every port, the dispatch op encoding, the result of every op, the register map, and the outcome wherever two requests meet on one address or resource. Times are in core_clk cycles unless stated. A transfer on a valid/ready port happens at a rising core_clk edge at which both are high at the pins.
+
+Ports
+-----
+
+West edge
+~~~~~~~~~
+
+=================  =====  ======  ===========================================================
+port               dir    width   meaning
+=================  =====  ======  ===========================================================
+core_clk           in     1       core clock, 1.1 GHz (909 ps)
+core_rst_n         in     1       core-domain reset, low active, asserted asynchronously
+cfg_rst_n          in     1       configuration-domain reset, low active, asserted asynchronously
+disp_valid         in     1       an op is offered
+disp_ready         out    4       context c accepts an op while bit c is high
+disp_ctx           in     2       context of the offered op
+disp_op            in     64      the op word (see `Op word`_)
+ld_valid           in     1       a load beat is offered
+ld_ready           out    4       context c accepts a load beat while bit c is high
+ld_ctx             in     2       context of the offered beat
+ld_data            in     256     load data beat
+st_valid           out    1       a store beat is offered
+st_ready           in     1       the store beat is taken
+st_ctx             out    2       context of the store op
+st_tag             out    8       the store op's tag field
+st_beat            out    2       beat number 0 to 3
+st_data            out    256     store data beat
+axi_awvalid        in     1       AXI4-Lite write address channel
+axi_awready        out    1
+axi_awaddr         in     12
+axi_wvalid         in     1       AXI4-Lite write data channel
+axi_wready         out    1
+axi_wdata          in     32
+axi_wstrb          in     4
+axi_bvalid         out    1       AXI4-Lite write response channel
+axi_bready         in     1
+axi_bresp          out    2
+axi_arvalid        in     1       AXI4-Lite read address channel
+axi_arready        out    1
+axi_araddr         in     12
+axi_rvalid         out    1       AXI4-Lite read data channel
+axi_rready         in     1
+axi_rdata          out    32
+axi_rresp          out    2
+cfg_clken          out    1       high in the core_clk cycle that ends with a cfg_clk rising edge
+l2_in_valid        in     1       L2 array load bus, valid
+l2_in_bus          in     576     L2 array load bus: data, ECC and tag, passed through unchanged
+scan_en            in     1       scan shift enable
+scan_in            in     16      scan chain inputs
+scan_out           out    16      scan chain outputs
+=================  =====  ======  ===========================================================
+
+East edge
+~~~~~~~~~
+
+=================  =====  ======  ===========================================================
+port               dir    width   meaning
+=================  =====  ======  ===========================================================
+mac_op_valid       out    1       a beat of operands for the multiply-add row
+mac_op_a           out    256     first source beat (vs1)
+mac_op_b           out    256     second source beat (vs2)
+mac_op_c           out    256     third source beat (vs3)
+mac_op_func        out    3       the op code's low three bits
+mac_op_tag         out    9       {ctx[1:0], vd[4:0], beat[1:0]}
+mac_res_valid      in     1       a result beat from the row
+mac_res_data       in     256     result beat
+mac_res_tag        in     9       the tag that went out with the operands
+chain_valid        out    1       a beat for the array's operand chain
+chain_data         out    256     source beat (vs1)
+chain_tag          out    9       {ctx[1:0], vd[4:0], beat[1:0]}
+l2_out_valid       out    1       L2 array load bus, valid, two cycles after l2_in_valid
+l2_out_bus         out    576     L2 array load bus, two cycles after l2_in_bus
+=================  =====  ======  ===========================================================
+
+Every port is registered inside the block. An output changes only on a core_clk rising edge, and the AXI4-Lite outputs only on a cfg_clk rising edge. The AXI4-Lite inputs are sampled on cfg_clk rising edges.
+
+Dispatch
+--------
+
+An op is accepted at an edge at which disp_valid is high and disp_ready[disp_ctx] is high. disp_ready[c] may fall at any edge, also while an op for context c is offered, and the core then holds the op. An op for a context whose queue is full is not accepted, because disp_ready of that context is low. disp_ready[c] is low while context c is disabled in CTRL.
+
+Ops of one context complete in the order in which they were accepted. Ops of different contexts are independent, and their relative order at the output ports is free.
+
+Op word
+~~~~~~~
+
+=========  ============  ============================================================
+bits       field         meaning
+=========  ============  ============================================================
+5:0        opcode        class in 5:3, function in 2:0
+10:6       vd            destination vector register
+15:11      vs1           first source vector register
+20:16      vs2           second source vector register
+25:21      vs3           third source vector register
+29:26      pg            governing predicate
+31:30      pmode         0 unpredicated, 1 merging, 2 zeroing, 3 reserved
+35:32      pd            destination predicate of a compare
+40:36      imm           byte offset of EXT
+42:41      cvt_fmt       0 none, 1 E4M3, 2 E5M2, 3 reserved
+43         cvt_half      0 low half of the beat, 1 high half
+45:44      cvt_scale     scale source: 0 none, 1 imm, 2 vs3, 3 reserved
+53:46      tag           returned with every store beat on st_tag
+63:54      --            ignored
+=========  ============  ============================================================
+
+An op with an undefined opcode, or with pmode 3, is dropped when it is accepted and counted in OPS_DROPPED. It takes a queue entry for no cycle and has no other effect.
+
+The conversion fields apply to multiply-add and chain ops. In this revision a beat with cvt_fmt other than 0 is sent unconverted and counted in CVT_BEATS. cvt_fmt 3 and cvt_scale 3 are passed and counted in the same way.
+
+Op classes
+~~~~~~~~~~
+
+Every op works in four beats of 256 bits. Beat b of an op reads beat b of its sources and writes beat b of its destination. A lane is 32 bits, and beat b holds lanes 0 to 7 of that beat. Predicate word b (32 bits) of a predicate governs beat b, one bit for each byte. Lane i of a beat is active when bit 4i of the governing word is 1, or when pmode is 0.
+
+========  =====  =======  ==================================================================
+class     code   name     result in each lane or byte of beat b
+========  =====  =======  ==================================================================
+0         0      ADD      vd = vs1 + vs2
+0         1      SUB      vd = vs1 - vs2
+0         2      AND      vd = vs1 & vs2
+0         3      ORR      vd = vs1 | vs2
+0         4      EOR      vd = vs1 ^ vs2
+0         5      BIC      vd = vs1 & ~vs2
+0         6      MOV      vd = vs1
+1         0      SMIN     vd = signed minimum of vs1 and vs2
+1         1      SMAX     vd = signed maximum
+1         2      UMIN     vd = unsigned minimum
+1         3      UMAX     vd = unsigned maximum
+1         4      LSL      vd = vs1 << vs2[4:0]
+1         5      LSR      vd = vs1 >> vs2[4:0], logical
+1         6      ASR      vd = vs1 >> vs2[4:0], arithmetic
+2         0      CMPEQ    pd bit 4i = (vs1 == vs2)
+2         1      CMPNE    pd bit 4i = (vs1 != vs2)
+2         2      CMPGT    pd bit 4i = (vs1 > vs2), signed
+2         3      CMPGE    pd bit 4i = (vs1 >= vs2), signed
+2         4      CMPHI    pd bit 4i = (vs1 > vs2), unsigned
+2         5      CMPHS    pd bit 4i = (vs1 >= vs2), unsigned
+3         0      TBL      vd byte j = vs1 byte vs2[j] when vs2[j] < 32, else 0
+3         1      ZIP1     vd byte 2k = vs1 byte k, vd byte 2k+1 = vs2 byte k, k = 0 to 15
+3         2      ZIP2     vd byte 2k = vs1 byte 16+k, vd byte 2k+1 = vs2 byte 16+k
+3         3      UZP1     vd byte j = byte 2j of {vs2, vs1}
+3         4      UZP2     vd byte j = byte 2j+1 of {vs2, vs1}
+3         5      EXT      vd byte j = byte j+imm of {vs2, vs1}
+3         6      COMPACT  the bytes of vs1 whose bit in pg is 1, in order from byte 0, then zeros
+4         0-7    MAC      vs1, vs2 and vs3 to mac_op_a, _b and _c with mac_op_func = code; the result beat is written to vd
+5         0      CHAIN    vs1 to chain_data
+6         0      LD       four beats from the ld port are written to vd
+7         0      ST       vs1 to st_data
+========  =====  =======  ==================================================================
+
+{vs2, vs1} is the 64-byte value whose bytes 0 to 31 are the beat of vs1 and bytes 32 to 63 the beat of vs2.
+
+Integer ops (classes 0 and 1) honour pmode. A merging op keeps the old lane of vd in an inactive lane, and so reads vd as a further source. A zeroing op writes 0 to an inactive lane. A compare writes the whole predicate word of pd for each beat: bit 4i is the result of lane i when the lane is active and 0 otherwise, and the other 24 bits are 0. Permutes other than COMPACT ignore pg and pmode. COMPACT reads pg whatever pmode is. Multiply-add, chain, load and store ops ignore pg and pmode.
+
+Sources that an op reads:
+
+=======================  =====================================
+op                       sources
+=======================  =====================================
+class 0 and 1 but MOV    vs1, vs2, and vd when pmode is 1
+MOV                      vs1, and vd when pmode is 1
+compare                  vs1, vs2
+TBL, ZIP, UZP, EXT       vs1, vs2
+COMPACT                  vs1
+MAC                      vs1, vs2, vs3
+CHAIN, ST                vs1
+LD                       none
+=======================  =====================================
+
+pg is read by integer and compare ops with pmode 1 or 2, and by COMPACT.
+
+The vector registers and predicates are not reset. A read of a register that was never written returns an undefined value.
+
+Multiply-add row
+----------------
+
+The block sends a beat to the row by raising mac_op_valid for one cycle. The row takes every beat. It returns the result of each beat with mac_res_valid high exactly MAC_LATENCY (4) cycles after the cycle in which mac_op_valid was high at the pins, with the same tag, in the same order. The row's arithmetic is outside the block: the block writes mac_res_data to beat tag[1:0] of register tag[6:2] of context tag[8:7].
+
+A result that arrives in a cycle in which no result is expected is dropped and counted in MAC_DROPPED. A result whose tag differs from the expected one is written where the expected tag points, and counted in MAC_DROPPED as well.
+
+Chain
+-----
+
+chain_valid is high for one cycle for each beat of a CHAIN op, with the beat of vs1 and the tag {ctx, vd, beat}. There is no flow control.
+
+Load port
+---------
+
+After a load op issues, its context takes four beats on the ld port, in beat order, which are written to vd. ld_ready[c] is high only when context c has an issued load that still awaits beats and the block has room for a beat. A beat offered for a context with no issued load is not accepted. A context can have more than one issued load, and beats go to the oldest one. ld_ready[c] may fall at any edge.
+
+A load's beats are written after every older op of its context has read its sources. An op that reads vd waits until the beats that it reads are written. Load beats take the bank write ports that pipe writes and multiply-add writes leave free.
+
+Store port
+----------
+
+st_valid, st_ctx, st_tag, st_beat and st_data hold their values while st_valid is high and st_ready is low. The four beats of a store op leave in beat order, and the stores of one context in order. st_ready may be low for any number of cycles. Back-pressure on st_ready does not stall ops that are not stores, until the store buffer is full.
+
+L2 array load bus
+-----------------
+
+l2_out_valid and l2_out_bus at cycle t+2 equal l2_in_valid and l2_in_bus at cycle t whenever l2_in_valid was high at cycle t. When l2_in_valid is low, l2_out_valid is low two cycles later and l2_out_bus holds its last value. The stages have no reset: the bus passes through a reset of either domain unchanged, and a beat offered in any cycle, reset or not, leaves two cycles later.
+
+Registers
+---------
+
+The registers sit behind an AXI4-Lite slave on cfg_clk. The address is a byte address. Only aligned 32-bit accesses are defined. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. A write to a read-only register is ignored with OKAY. wstrb selects the bytes written in CTRL and SCRATCH. A write to a counter with any strobe clears it.
+
+The AXI master sees the slave on cfg_clk. awready and wready are raised together, for one cycle, when both axi_awvalid and axi_wvalid are high and no write response is waiting. arready is raised for one cycle when axi_arvalid is high and no read response is waiting. A response is held until the master takes it.
+
+=======  ============  ======  ==========  ============================================================
+offset   name          access  reset       contents
+=======  ============  ======  ==========  ============================================================
+0x000    ID            RO      0x53560001  block identification
+0x004    CTRL          RW      0x0000000F  bits 3:0: context enable; other bits read 0
+0x008    SCRATCH       RW      0x00000000  no effect
+0x00C    STATUS        RO      --          bit c: queue of context c empty; bit 4+c: context c has no op in flight (core domain)
+0x100    OPS_ACCEPTED  RW1C    0           ops accepted at dispatch, dropped ones included (core domain)
+0x104    BEATS_ISSUED  RW1C    0           beats issued (core domain)
+0x108    CONFLICTS     RW1C    0           cycles in which issue held a beat for a bank conflict (core domain)
+0x10C    MAC_DROPPED   RW1C    0           result beats dropped or with an unexpected tag (core domain)
+0x110    CVT_BEATS     RW1C    0           multiply-add and chain beats sent unconverted with cvt_fmt other than 0 (core domain)
+0x114    OPS_DROPPED   RW1C    0           ops dropped at dispatch (core domain)
+0x118    ST_STALLS     RW1C    0           cycles with st_valid high and st_ready low (core domain)
+=======  ============  ======  ==========  ============================================================
+
+RW1C here means that any write clears the counter to 0. The counters are 32 bits and wrap. The registers marked core domain are reset by the core reset, the others by the cfg reset.
+
+Where requests meet
+-------------------
+
+======================================================  ==========================================================================
+case                                                    outcome
+======================================================  ==========================================================================
+sources of one beat in one bank at two different rows   issue holds the beat one more cycle; the op takes 8 cycles to issue
+sources of one beat in one bank at three rows           issue holds the beat two more cycles; the op takes 12 cycles
+sources that name one register                          one read serves them
+a read and a write of one row in one cycle              the read returns the value from before the write
+a multiply-add result whose bank has a read and a       the result waits in the write-back buffer (four beats) and is written in a
+pipe write in its arrival cycle                         later cycle; readers of that register wait for it
+a load beat against pipe and multiply-add writes        pipe writes first, then multiply-add results, then load beats; ld_ready
+                                                        falls while load beats wait
+two ops of one context writing one register             the younger op's value remains
+dispatch for a context whose queue is full              not accepted (disp_ready low)
+load data for a context with no issued load             not accepted (ld_ready low)
+a store op while st_ready is low                        the op issues while the store buffer has room for its four beats
+a multiply-add result around a core reset               results that arrive while the core reset is asserted are dropped and not
+                                                        counted; results of ops issued before the reset that arrive after it ends
+                                                        are dropped and counted in MAC_DROPPED
+an AXI read and write of one register in one cfg cycle  the read returns the value from before the write
+a counter read while it counts                          the read returns the count up to the core cycle before the cfg_clk edge
+                                                        that takes the read address
+a counter write while it counts                         the write wins: the counter is 0 after that edge
+an AXI access to a core-domain register during a core   arready or awready stays low until the core reset has ended; the access
+reset                                                   then completes normally
+======================================================  ==========================================================================
+
+Resets
+------
+
+Both resets are asserted asynchronously and leave synchronously. Each is synchronized to core_clk in two stages, so it acts two or three cycles after its pin changes.
+
+A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. disp_ready and ld_ready fall one cycle before the core logic enters reset and rise in the first cycle after it leaves, so that no op or load beat is accepted into logic in reset. st_valid, mac_op_valid and chain_valid are low while the core reset is asserted. The vector registers and predicates keep their values. The configuration registers and the AXI4-Lite slave are not affected, cfg_clk keeps running, and an access to a core-domain register waits as the table above says.
+
+A cfg reset returns CTRL and SCRATCH to their reset values and drops axi_awready, axi_wready, axi_bvalid, axi_arready and axi_rvalid. While it is asserted, cfg_clk runs at the core_clk rate and cfg_clken is high in every cycle. The core logic is not affected, but context enables take CTRL's reset value, so all four contexts are enabled.
+
+In the first cycle after either reset ends, the ports of that domain accept a transfer: disp_ready and ld_ready (with a load issued) after a core reset, and axi_awready or axi_arready at the first cfg_clk edge after a cfg reset.
