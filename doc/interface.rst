@@ -261,7 +261,7 @@ reset                                                   then completes normally
 Resets
 ------
 
-Both resets are asserted asynchronously and leave synchronously. Each is synchronized to core_clk in two stages, so it acts two or three cycles after its pin changes.
+Both resets are asserted asynchronously and leave synchronously. Each pin passes a two-stage synchronizer on core_clk and two further register stages. Counting core_clk rising edges from the pin change (the first edge is the one at which the synchronizer takes the new level), the logic of the domain is reset at the fifth and later edges after the pin falls, and for the last time at the fourth edge after the pin rises. The domain's ready outputs fall at the third edge after the pin falls, so no transfer is taken from the fourth edge on, and rise at the fourth edge after the pin rises, so the fifth edge, the first at which the logic runs, can take a transfer.
 
 A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. disp_ready and ld_ready fall one cycle before the core logic enters reset and rise in the first cycle after it leaves, so that no op or load beat is accepted into logic in reset. st_valid, mac_op_valid and chain_valid are low while the core reset is asserted. The vector registers and predicates keep their values. The configuration registers and the AXI4-Lite slave are not affected, cfg_clk keeps running, and an access to a core-domain register waits as the table above says.
 

@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements and the plan alone, by people who had no part in the plan. The review was made by reading and calculation. Concrete cases were worked through the plan step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock, reset and power plans, and the design's own hazards), its budgets were recomputed, and only faults that could be shown with a failing case were reported. No flow or simulation was run for the review. Every finding below was fixed in the plan before the Specification was written. The last column names the test or run that checks each fix, and its results are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - checked by
+   * - 1
+     - Multiply-add write-back credits taken at issue are held for the round trip from IS to the bank write, 10 to 11 cycles with MAC_LATENCY 4. Four credits then allow 4 beats per 10 to 11 cycles, 360 to 400 beats per 1,000 cycles on a stream of independent multiply-add ops, against the goal of 1,000.
+     - high
+     - No credit at issue. A result is written in the cycle after it arrives when its bank has a write port free, and otherwise waits in a four-beat write-back buffer that drains in any order, at most two per cycle. The bound is derived in Specification, section Multiply-add write-back.
+     - `test=workload` (multiply-add-heavy phases at 1,000 beats per 1,000 cycles), `test=macwb`, the RTL assertion on the write-back buffer bound
+   * - 2
+     - Waiting on every pending destination write stalls accumulating chains. ADD z1, z1, z2 followed by ADD z1, z1, z3 in one context issue 9 cycles apart, 444 beats per 1,000 cycles.
+     - high
+     - An op waits on a pending destination only when its writer is a multiply-add or a load, or the op is a load. The scoreboard entry passes to the newer writer, and the older writer's writes do not clear it.
+     - `test=dependent` (one-context accumulating chains, vector and predicate, at full rate with results checked)
+   * - 3
+     - A core reset clears the L2 stage valids, and l2_in\_ has no ready. A 20-cycle core reset in mid-traffic loses about 22 beats of the array's load data, and the port accepts transfers into logic in reset.
+     - high
+     - The L2 stages have no reset. L2 traffic passes through a reset of either domain.
+     - `test=core_reset` and `test=cfg_reset`, each with the L2 bus streaming and every beat checked at l2_out\_
+   * - 4
+     - Three sources in one bank (MAC z4 = z3 x z11 + z19, or a merging ADD z8 = z0 + z16 that also reads the old z8) need three reads of one bank, but IS is held for one extra cycle only.
+     - medium
+     - IS is held one more cycle for each further row in the bank, up to two, so a three-row conflict takes 12 cycles. The old destination of a merging op counts among the at most three sources.
+     - `test=conflicts` (two- and three-row conflicts, issue cycles 8 and 12 checked)
+   * - 5
+     - The cfg_clk divider has no workable reset. Without one, a four-state simulation stays unknown on cfg_clk and the AXI4-Lite outputs. On a core reset cfg_clk stops, and on a cfg reset with the gate closed the cfg registers never see an edge.
+     - medium
+     - The cfg reset, synchronized on core_clk, holds the toggle at the value that opens the gate, so cfg_clk runs at the core_clk rate during a cfg reset. The core reset leaves the divider alone. cfg_clken is high throughout a cfg reset.
+     - four-state reset simulation of the sign-off scripts, `test=cfg_reset`, `test=core_reset` with AXI4-Lite traffic running
+   * - 6
+     - Transfers are accepted into logic in reset. An AXI4-Lite write to a core-domain counter during a core reset gets OKAY and is lost. disp_ready and ld_ready, registered on the same reset as the logic behind them, accept a transfer at the reset edge.
+     - medium
+     - The AXI4-Lite slave holds arready and awready low for core-domain registers while the core reset is asserted. disp_ready and ld_ready fall one cycle before the logic behind them enters reset and rise in the first cycle after it leaves.
+     - `test=core_reset` and `test=cfg_reset` (a transfer offered on every port in every cycle around assertion and release, an access in the first cycle after the reset ends)
+   * - 7
+     - With the four beats of an op issued back to back, beat k of a dependent op issues at least 4 cycles behind beat k of its producer, so the EX1 bypass is never used and the required two-cycle dependent issue never happens.
+     - medium
+     - Issue keeps up to two ops in flight and alternates their beats, the younger never overtaking the same beat of the older. Beat k of a dependent add, subtract, logic or compare issues 2 cycles behind through the EX1 bypass, and the EX2 and WB bypasses give 3 and 4 cycles.
+     - `test=dependent` (issue spacing of each class observed at the ports, for example an ADD feeding a CHAIN), mutants in the bypass selects in the sign-off mutation run
+   * - 8
+     - The accept-to-array latency of 8 cycles holds only on an idle pipe. Behind the ops of three other contexts a multiply-add reaches the array after about 16 cycles (17 with the conversion stage), so a maximum taken over the sustained run fails.
+     - high
+     - The figure is the latency of an op that finds its queue empty and no op waiting at issue, which skips Q: 5 cycles from the accept edge to the pins in the base revision, 6 with the conversion stage, at most 2 more with one op mid-issue. It is measured by directed cases, not over the sustained run.
+     - `test=latency` (idle and with one op mid-issue, both revisions, FIGURE accept_to_array_cycles)
+   * - 9
+     - The EX1 path (clock to Q, slot select, 32-bit add, result select, predication, bypass wire, capture mux, OCV and setup) is about 1,090 ps in RVT and 815 ps in LVT, not the 450 ps budgeted. The RD path is about 720 ps, not 550 ps.
+     - medium
+     - Budgets restated against 879 ps. The lanes are LVT with SLVT on the adder and bypass cone, counted against the 28% SLVT share. Min, max and shift results move to EX2.
+     - the flow's placed timing at SS with these paths reported (runs/ records), the SLVT share check
+   * - 10
+     - The predicate macros (8.36 x 42 um, pins on one long edge) cannot face the lanes from the 24 um gap between the north bank columns. At 8,000 um2 of cells the core is 233.5 um wide, and the gap of 20.5 um leaves under 4 um beside the two macros.
+     - medium
+     - Both predicate copies sit unturned in the middle band, against the north bank block near the centre, with pins facing the lanes. The gap between the bank columns is about 10 um.
+     - the floorplan check (scripts/check_floorplan.py: orientation, overlap, pin sides)
+   * - 11
+     - With horizontal buses on M6 alone, a cut east of the collector carries about 2,590 wires (multiply-add, chain, and the east banks' read and write buses) against about 2,260 M6 tracks before power straps.
+     - medium
+     - Horizontal buses use M4 and M6 in the middle band, vertical buses M7 and M5 between the straps over the macros. Specification, section Track demand and supply, gives the demand and supply for each cut. Its count, which adds the load beats and the second side write channel, is about 3,200 wires against about 4,510 tracks.
+     - global-route overflow per layer at the first placement (runs/ record)
+   * - 12
+     - The flop estimate of 10,500 is low. The named storage alone is about 11,700 flops before the scoreboard, CSRs and counters.
+     - medium
+     - About 12,000 flops, in 16 chains of about 750.
+     - the first synthesis count in runs/
+   * - 13
+     - A store buffer of eight beats has no margin. A per-op credit check needs the loop length minus one plus four beats, which is 8 with a five-cycle loop and 9 with one more stage to the pins.
+     - medium
+     - The depth is derived from the credit loop in Specification, section Store buffer: an 8-cycle loop gives 8 - 1 + 4 = 11 beats.
+     - `test=backpressure` (stores at full rate with st_ready high, and with st_ready toggling)

@@ -1,0 +1,597 @@
+Specification
+=============
+
+Design
+------
+
+Orpharion-SVU is the streaming vector execution pipeline of a cluster's matrix unit. The cluster's four cores dispatch decoded streaming-mode ops to it over a valid/ready link. The block holds the vector and predicate state of four contexts, executes integer, compare and permute ops in 256-bit beats, feeds one row of the matrix array's multiply-add units and writes their results back, and drives the array's operand chain. It also carries the cluster L2's 576-bit array load bus from its west edge to its east edge through two register stages.
+
+The block is one hard macro in ASAP7, built flat, with core_clk at 1.1 GHz. The top module is `svu_top`. Two revisions share one outline, one pin list and one macro placement: the base revision (sign-off level `svu`) and the final drop with FP8 to BF16 widening (level `svu_fp8`).
+
+What is seen at the pins and registers, including the op word, the result of every op, the register map and the outcome wherever two requests meet, is given in the Interface specification. This document gives the structure behind it, its floorplan and clocking, and the sizes and margins that follow from them. Figures marked *derived* are computed here from the architecture and the ASAP7 data. Figures marked *estimate* rest on the first area estimate or on the typical-only SRAM view, and are replaced by measured figures from runs/ as they become available.
+
+The RTL is not frozen yet. The freeze is declared in section `RTL freeze`_ with its commit, and the outline is fixed at that point.
+
+State and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - state
+     - size
+     - storage
+   * - vector registers
+     - 4 contexts x 32 registers x 4 beats of 256 bits = 512 beat rows
+     - 8 banks, each two copies of fakeram7_64x256 (16 macros)
+   * - predicates
+     - 4 contexts x 16 predicates x 4 words of 32 bits = 256 words
+     - two copies of fakeram7_256x32 (2 macros)
+   * - live-value tables
+     - one bit per row: 8 x 64 + 256 = 768 bits
+     - flops, in each bank's channel and beside the predicate file
+
+Beat b of vector register r of context c is stored in bank (r + b) mod 8, at row {c, b, r[4:3]}. The four beats of one register therefore lie in four different banks, and two sources whose register numbers differ modulo 8 are in different banks in every beat. Sources whose numbers are equal modulo 8 share a bank in every beat, at different rows (z3, z11 and z19 all sit in one bank).
+
+Each bank pairs its two single-port copies with a live-value table that records which copy holds the current value of each row. In one cycle a bank serves one read and one write, with the write going to the copy that is not being read, or two writes to different rows, one in each copy. Two reads of different rows in one cycle are a bank conflict. A read returns the value from before a write to the same row in the same cycle. The predicate file is built the same way with 256 rows, and predicate word b governs beat b with one bit per byte.
+
+The register files are not reset. The live-value tables reset to copy 0. The macros are reached only through the wrappers `svu_sram_64x256` and `svu_sram_256x32`, which own the enables and the kit's pin names. The kit has no simulation model of fakeram7_64x256, so the project keeps its own behavioural model of both memories for simulation.
+
+Pipeline
+--------
+
+Every stage is one core_clk cycle. Issue sends one beat per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - stage
+     - work
+   * - A
+     - The dispatch port register captures an op when disp_valid and disp_ready[disp_ctx] are high.
+   * - Q
+     - The op is written into its context's queue (8 entries per context, 32 in all, statically partitioned). The queues hold no operands. An op accepted into an empty queue, with no op waiting at issue, enters issue directly in the next cycle and skips Q.
+   * - IS
+     - An op enters issue by round-robin over the four queue heads. Each cycle one beat passes the scoreboard, bank-conflict and store-credit checks and is given a collector slot.
+   * - RA
+     - Live-value lookup, copy steering, and row addresses and enables for the source banks and the predicate file, captured by the SRAMs at the end of the cycle.
+   * - RD
+     - SRAM access, copy select and bank-to-slot select. The three source beats and the governing predicate word are captured in the slot.
+   * - EX1
+     - Integer lanes: add, subtract, logic and compare to predicate, with result select and bypass into waiting slots. First stage of min, max and shift. Permute index decode. Multiply-add, chain and store beats leave the slot for their port registers or the store buffer.
+   * - EX2
+     - Permute crossbar. Min, max and shift results. EX1 results are carried one stage.
+   * - WB
+     - Integer and permute results are written to their bank, compare results to the predicate file.
+
+Operands are read after issue rather than held in the queues, as in the vector scheduler described in Knight's Landing: Atom with AVX-512, section AVX-512 Execution. A queue entry is the op word only, which keeps the 32 entries small.
+
+Issue keeps up to two ops in flight, from any contexts. When both have a beat ready it alternates between them. The beats of one op issue in order, and a beat of the younger op never issues before the same beat of the older one.
+
+Operand collector
+~~~~~~~~~~~~~~~~~
+
+The collector has COLLECTOR_SLOTS entries, each holding three 256-bit operands and the predicate word of one beat. A slot is given at IS and is occupied in RA, RD and EX1, three cycles, after which it can be given again. One beat per cycle therefore needs three slots (*derived*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - COLLECTOR_SLOTS
+     - effect
+   * - 2
+     - within the accepted range, but issue is limited to two beats in three cycles (667 beats per 1,000 cycles), below the throughput goal
+   * - 3
+     - planned size, one beat per cycle
+   * - 4
+     - one spare slot, no gain in throughput
+
+The parameter is set at the first synthesis to 3, the planned size, unless that synthesis shows a reason to change it, and any change is recorded in runs/.
+
+Scoreboard and bypass
+~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard records, for each register and predicate of each context, its pending writer, the writer's issue cycle and its unit. Beat k of an op issues only when each source beat it reads is in its bank by that beat's RA, or will pass a bypass point while the beat's slot waits for its RD. A slot takes a bypassed operand at any edge after it is given and before its RD begins. In RD it captures from the banks only, so the RD path never carries the EX1 result.
+
+An add, subtract, logic or compare result exists at the end of the producer's EX1, three cycles after the producer's beat issued. The consumer's slot must take it no later than the end of the consumer's RA, which is one cycle after the consumer's issue. Beat k of a dependent integer op therefore issues two cycles behind beat k of its producer, and the producer's lane add, result select, predication and bypass wire into the consumer's slot form one path in the producer's EX1 cycle (see `Timing budgets`_).
+
+Two-op alternation is what lets this happen at full rate. With only one op in flight, the four beats of the producer would issue back to back, and the consumer's beat k would come at least four cycles after the producer's beat k. With alternation the issue order is, for example, P0 P1 C0 P2 C1 P3 C2 C3, with no empty cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - producer
+     - bypass point
+     - consumer beat k issues, behind producer beat k
+   * - add, subtract, logic, compare
+     - end of EX1
+     - 2 cycles
+   * - min, max, shift, permute
+     - end of EX2
+     - 3 cycles
+   * - any pipe result
+     - WB
+     - 4 cycles
+   * - multiply-add, load
+     - none
+     - after the beat is written to its bank
+
+Issue is in order within a context. An op waits for a pending write to its destination only when that write comes from a multiply-add or a load, or when the op is itself a load. Pipe results are written in issue order at WB, so back-to-back pipe ops may write one register, and an accumulating chain (ADD z1, z1, z2 followed by ADD z1, z1, z3) runs at one beat per cycle. When a newer pipe op writes a register with a pending pipe write, the scoreboard entry passes to the newer writer, and the older writer's writes do not clear it. Load data is written only after every older op of its context has read its sources.
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+An op reads at most three source registers, the old destination of a merging op counted among them. Sources that name one register share a read. A beat whose sources fall in one bank at two or three different rows holds IS for one or two more cycles and reads the further rows then. Such an op takes eight or twelve cycles to issue instead of four (the cases are listed in the Interface specification, section Where requests meet).
+
+Bank writes
+-----------
+
+Pipe results (integer, compare and permute) are written at the fixed WB stage, one per cycle, so they never collide with each other. Multiply-add results and load beats use the bank write ports that pipe writes leave, through two side write channels, with priority to buffered results, then the arriving result, then the oldest load beat. Load beats are held at the port by ld_ready.
+
+Multiply-add write-back
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The multiply-add row returns each result exactly MAC_LATENCY cycles (4) after its operands, in order, with the operand tag. A shadow pipeline of expected tags, cleared by the core reset, matches each returning result. A result that arrives without an expected entry is dropped and counted.
+
+A beat issued in cycle u reads its banks in cycle u+2 and, for a pipe op, writes its result in u+5. A multiply-add beat's operands are at the pins in u+4, its result is at the pins in u+8 and in the result port register in u+9, and it is offered for writing in u+10. A bank takes two writes in a cycle with neither a read nor a pipe write, one write with either, and none with both. No credit is taken at issue for multiply-add results, so their round trip does not limit throughput. A result that its bank cannot take waits in a write-back buffer of four beats, whose entries drain in any order, at most two per cycle. The bound of four follows from the bank rotation (*derived*):
+
+1. One pipe write per cycle means that at most one bank refuses results in any cycle. Every other bank takes at least one result per cycle.
+2. Each op writes a given bank in exactly one of its four beats. With at most two ops in flight, one bank receives pipe writes in at most four consecutive cycles, and only when beat 3 of the two ops in flight and beat 0 of the two ops that follow them all write that bank (for example two ops writing z5 followed by two ops writing z0, all four writing bank 0). A result therefore waits at most four cycles for its bank. A multiply-add beat for bank 0 issued five cycles before the first of those pipe beats, with readers of bank 0 in the cycles concerned, waits exactly four.
+3. A result offered in cycle t was issued in t-10 and is refused by the pipe beat issued in t-5. Results offered to one bank in consecutive cycles come from different ops. In a run of four refusing cycles, the two ops that end and the two that start leave room in the cycles five earlier for only one multiply-add op with a beat for that bank, and in a run of two or three at most two such ops fit. One run therefore refuses at most two results.
+4. After its run the bank takes at least one result per cycle, so those two results drain within two cycles. Each op writes the bank once, so every further refused result needs a new multiply-add op and a new pipe op for that bank, with the multiply-add beat issued five cycles before the pipe beat. With at most two ops in flight, these enter issue only as the ops of the earlier run leave it, and the next refusal comes after the earlier results have drained.
+5. Results for other banks wait only while the two-per-cycle limit or a bank with one free port holds them behind older results, which is at most two cycles while the two refused results drain, so at most two of them wait.
+
+At most two refused results and two held results wait at once, four beats. The RTL checks this bound with an assertion that no result is pushed into a full buffer, in every testbench run. A reader of a buffered result waits until the result is written, as for any multiply-add result.
+
+Store buffer
+~~~~~~~~~~~~
+
+Store ops issue against credits for a store buffer so that back-pressure on st_ready never stalls other ops until the buffer is full. A store op takes credits for all four of its beats when its first beat issues, and each credit returns when its beat has been taken at the port. With st_ready high, the loop runs as follows (*derived*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - cycle
+     - stage
+     - event
+   * - 0
+     - IS
+     - credit taken
+   * - 1, 2
+     - RA, RD
+     - source read into the slot
+   * - 3
+     - EX1
+     - beat leaves the slot
+   * - 4
+     - buffer write
+     - beat written into its buffer entry
+   * - 5
+     - port register
+     - head entry loaded into the st\_ port register
+   * - 6
+     - pin
+     - st_valid high at the pin, st_ready sampled at the end of the cycle
+   * - 7
+     - ready seen
+     - the registered st_ready marks the transfer, the entry is freed and the credit returned
+   * - 8
+     - IS
+     - the credit can be taken again
+
+The loop is 8 cycles long. At one store beat per cycle, seven beats hold credits when the next store op asks for its four, so the per-op check of Design review, finding 13, needs depth = loop length - 1 + 4 = 8 - 1 + 4 = 11 beats. The store buffer has 11 entries of 268 bits (data, context, tag and beat number), which meets the minimum of eight beats with three to spare.
+
+Performance
+-----------
+
+Throughput is one beat per cycle, or one vector op per four cycles, when the sources of each beat fall in different banks. The sustained workload must issue 1,000 beats per 1,000 cycles (goal `bench_sustained_beats_per_kcycle`, at least 1,000).
+
+Latency is counted in core_clk cycles from the edge at which an op is accepted to the edge that launches its first beat onto mac_op_valid (or chain_valid). A testbench that samples the pins at rising edges sees the beat one edge later and subtracts one. For an op that finds its queue empty and no op waiting at issue, the op skips Q: A, IS, RA, RD and EX1 each take one cycle, and the port register launches the beat at the fifth edge (*derived*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - case
+     - `svu`
+     - `svu_fp8`
+     - goal
+   * - queue empty, no op waiting at issue
+     - 5
+     - 6
+     - at most 8
+   * - as above, with one op mid-issue (alternation adds at most 2)
+     - at most 7
+     - at most 8
+     - at most 8
+   * - queued behind other ops
+     - about one more cycle for each beat ahead
+     - same
+     - not part of the goal
+
+The goal `bench_max_accept_to_array_cycles` is measured by the directed latency cases, not over the sustained run, because an op queued behind the ops of three other contexts reaches the array well after 8 cycles by design.
+
+Timing budgets
+--------------
+
+core_clk has a period of 909 ps. After the 30 ps setup uncertainty, 879 ps remain for a path between two registers. The two wire-bound paths inside the block and the L2 bus are budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - path
+     - from, through, to
+     - available
+     - estimate
+   * - RD
+     - SRAM clock, clock to data (218 ps, or 240 ps with a 10% derate of the typical-only view), copy select in the channel, up to 200 um to the centre, 8:1 bank select, slot capture mux, setup and OCV
+     - 879 ps
+     - about 720 ps in LVT (*estimate*)
+   * - EX1
+     - slot flop clock to Q, slot read select, 32-bit prefix add, result select, predication, bypass wire into a slot and its capture mux, setup and OCV
+     - 879 ps
+     - about 815 ps in LVT, about 1,090 ps in RVT (*estimate*)
+   * - L2 in
+     - l2_in\_ pins (450 ps input delay) to stage 1
+     - 909 - 450 - 30 = 429 ps
+     - pins and stage 1 abut
+   * - L2 across
+     - stage 1 to stage 2, about 200 um on M6
+     - 879 ps
+     - repeated wire
+   * - L2 out
+     - stage 2 to the l2_out\_ pins (410 ps output delay)
+     - 909 - 410 - 30 = 469 ps
+     - pins and stage 2 abut
+
+The RD path keeps about 160 ps of margin. The EX1 path keeps about 64 ps only in LVT, so the integer lanes are LVT with SLVT on the adder and bypass cone, counted against the SLVT share. Min, max and shift results are taken in EX2 to keep them off this path.
+
+Every port is registered next to its pin. The port budgets follow from the delays in the locked limits. The tightest input is disp\_ (909 - 500 - 30 = 379 ps inside the block), and the AXI4-Lite ports have 1,818 - 900 - 30 = 888 ps on cfg_clk.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - clock
+     - period
+     - source
+   * - core_clk
+     - 909 ps
+     - west pin
+   * - cfg_clk
+     - 1,818 ps
+     - core_clk divided by two in `svu_top`, generated clock on the output of the clock gate
+   * - all clocks in shift
+     - 10 ns
+     - core_clk pin, every clock gate open
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode.
+
+cfg_clk is made by a toggle register that drives the enable of a clock-gate wrapper (`svu_clock_gate`) on core_clk. The generated clock is declared on the gate's output. cfg_clk is synchronous to core_clk, so paths between the two domains are timed, not synchronized. cfg_clken is high in the core_clk cycle that ends with a cfg_clk rising edge, and the outside AXI4-Lite master uses it as its enable on core_clk.
+
+core_rst_n and cfg_rst_n each pass a two-stage synchronizer wrapper (`svu_reset_sync`) on core_clk and become synchronous resets, because ASAP7 scan flops have no asynchronous reset. The wrapper also gives an early reset, one cycle ahead of the one it gives the logic, which clears the disp_ready and ld_ready registers. So no transfer is accepted into logic in reset. The behaviour of each reset, including the cfg_clk divider during a cfg reset, is given in Interface, section Resets.
+
+The modes are `func` and `shift`. In shift, scan_en is 1 and every clock gate's test enable is open, so cfg_clk runs at the core_clk rate.
+
+Clock gates are inserted in the RTL through the wrapper, one per enable group:
+
+* collector slots
+* queue entries
+* L2 stages
+* port registers
+* counters
+
+Scan
+~~~~
+
+Full scan has 16 chains of equal length. About 12,000 flops give chains of about 750 flops (*estimate*, replaced by the first synthesis count). The chains are stitched by placement after the first global placement. No chain ends on a synchronizer's first stage, because in capture that flop samples an asynchronous pin and would drive scan_out directly.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle whose height is 1.4 times its width, with east and west as the long edges. It is sized at RTL freeze for 44% utilization of the base revision, counted as standard-cell plus macro area over core area on the placed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - 16 x fakeram7_64x256 (33.25 x 46.8 um)
+     - 16 x 1,556.1 = 24,898 um2
+   * - 2 x fakeram7_256x32 (8.36 x 42 um)
+     - 2 x 351.1 = 702 um2
+   * - macros
+     - 25,600 um2
+   * - standard cells
+     - about 9,000 um2 (*estimate*)
+   * - core area at 44%
+     - 34,600 / 0.44 = 78,640 um2
+   * - core width
+     - sqrt(78,640 / 1.4) = 237 um
+   * - core height
+     - 1.4 x 237 = 332 um
+
+One bank row across the core needs, from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - width
+   * - west strip
+     - 20 um
+   * - west bank: copy 0, channel, copy 1
+     - 33.25 + 20 + 33.25 = 86.5 um
+   * - gap between the bank columns
+     - 10 um
+   * - east bank: copy 0, channel, copy 1
+     - 86.5 um
+   * - east strip
+     - 20 um
+   * - total
+     - 223 um
+
+The two banks and the strips take 213 um, and 223 um with the gap. The row fits for a core of at least 223 um width, which at 44% utilization and 1.4:1 means at least 223 x 223 x 1.4 x 0.44 - 25,600 = 5,030 um2 of cells (*derived*). At the first estimate the row leaves 14 um, which widens the strips. The outline is recomputed at RTL freeze from the synthesized cell area.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - region
+     - place
+     - contents
+   * - north bank block
+     - rows touching the north edge, 2 x 46.8 = 93.6 um tall
+     - banks 0 to 3, two rows of two banks
+   * - south bank block
+     - rows touching the south edge, 93.6 um tall
+     - banks 4 to 7
+   * - bank
+     - copy 0 mirrored (pins east), a channel of about 20 um, copy 1 (pins west)
+     - the bank's write muxes, copy select and live-value table in the channel
+   * - middle band
+     - between the bank blocks, full width, 332 - 187.2 = 144.6 um tall
+     - from west to east: port registers, queues and CSRs, then issue and scoreboard, then the collector, bank select, lanes and crossbar at the centre, then the multiply-add, chain and result registers and the write-back buffer near the east edge
+   * - predicate file
+     - middle band, against the south edge of the north bank block, near the centre
+     - both copies unturned (R0 or MY), pins facing the lanes
+   * - west and east strips
+     - about 20 um beside the bank blocks
+     - L2 stages 1 and 2 at the north ends, port registers
+
+Each bank channel faces 1,042 macro signal pins on M4 (521 from each copy) along 46.8 um.
+
+Pins
+~~~~
+
+The pin counts below are counted from the port list in Interface, section Ports (*derived*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - edge
+     - groups
+     - bits
+     - of which inputs
+   * - west
+     - disp\_ 71, ld\_ 263, st\_ 270, axi\_ 106, cfg_clken 1, l2_in\_ 577, clock and resets 3, scan\_ 33
+     - 1,324
+     - 989
+   * - east
+     - mac_op\_ 781, mac_res\_ 266, chain\_ 266, l2_out\_ 577
+     - 1,890
+     - 266
+
+Pins are placed on M4 and M6 at no less than two track pitches (0.096 um on M4, 0.128 um on M6), which gives 3,456 + 2,592 = 6,048 sites along a 332 um edge. The L2 bus pins sit at the north ends of the west and east edges on M6: 577 pins take 73.9 um, within the 93.6 um of the north bank block. The other 747 west pins and 1,313 east pins sit along the middle band, whose 144.6 um hold 1,506 M4 and 1,129 M6 sites, so the east edge is filled to 50% there.
+
+Layers
+~~~~~~
+
+Track pitches are those of the ASAP7 technology LEF and the kit's track definitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 60
+
+   * - layer
+     - direction
+     - pitch
+     - use
+   * - M1 to M3
+     - V, H, V
+     - 36 nm
+     - local wiring, M1 and M2 followpins
+   * - M4
+     - horizontal
+     - 48 nm
+     - macro pins and escapes in the bank channels, horizontal buses in the middle band
+   * - M5
+     - vertical
+     - 48 nm
+     - escapes in the bank channels, vertical buses between the straps over the macros, power straps
+   * - M6
+     - horizontal
+     - 64 nm
+     - horizontal buses in the middle band, the L2 bus over the north bank block, power straps
+   * - M7
+     - vertical
+     - 64 nm
+     - vertical buses (bank read and write buses)
+   * - M8, M9
+     - H, V
+     - 80 nm
+     - power mesh only, M9 straps are the supply pins
+
+Macro obstructions stop at M4. Signal routing ends at M7. The L2 bus crosses over the north bank block on M6 (1,462 tracks over 93.6 um for 577 wires), away from the crossbar in the middle band.
+
+Track demand and supply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Horizontal traffic across the middle band is counted at two vertical cuts: W between issue and the collector, and E between the collector and the multiply-add port registers. The eight bank read buses reach the bank select at the centre after copy select in their channels. The write-back buffer, with the two side write channels, sits near the east edge, and load beats travel from the west port to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - bus
+     - direction
+     - cut W
+     - cut E
+   * - bank read buses of the four banks on the far side, 4 x 256
+     - to the centre
+     - 1,024
+     - 1,024
+   * - multiply-add operands a, b, c, with func, tag and valid
+     - east
+     -
+     - 781
+   * - chain data, tag and valid
+     - east
+     -
+     - 266
+   * - pipe write bus (WB)
+     - from the centre
+     - 256
+     - 256
+   * - load beats to the write-back buffer
+     - east
+     - 256
+     - 256
+   * - side write channels to the west banks, 2 x 256
+     - west
+     - 512
+     - 512
+   * - store beats to the store buffer, with context, tag and beat
+     - west
+     - 268
+     -
+   * - row addresses, enables, result tags and issue control (*estimate*)
+     - both
+     - about 150
+     - about 100
+   * - demand
+     -
+     - about 2,470
+     - about 3,200
+
+Supply across the middle band's 144.6 um is 3,012 M4 tracks and 2,259 M6 tracks. The via stacks from the M2 followpins to the M5 straps block about one M4 track in every followpin pitch (0.27 um, 5.6 tracks), which leaves 2,477 M4 tracks for through routes. The power grid may take at most 10% of the M6 tracks across the middle band, which leaves 2,033. The cuts stay clear of the predicate file, whose macros block M4 over 42 um of the band's height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - cut
+     - demand
+     - M4
+     - M6
+     - demand / supply
+   * - W
+     - about 2,470
+     - 2,477
+     - 2,033
+     - 55%
+   * - E
+     - about 3,200
+     - 2,477
+     - 2,033
+     - 71%
+
+All figures in these two tables are *derived* from the bus widths and the track pitches. Cut E carries more than M6 alone could (2,033 tracks), so horizontal buses use M4 and M6. At the centre most buses end in the bank select, lanes and crossbar. The through traffic there (the load beats, the side write channels and half of the pipe write bus, about 1,300 wires) passes beside and under the predicate file, where 1,757 M4 and 2,033 M6 tracks remain. The global-route overflow per layer at the first placement is recorded in runs/ and decides whether the buses must be spread further, for example by taking the load beats over the south bank block on M6.
+
+Vertical traffic between a bank block and the middle band is counted per bank column (86.5 um): two read buses (512), the pipe write bus and the two side write channels shared by both banks of the column (768), and about 50 address and enable wires, about 1,330 wires in all (*derived*). The column offers 1,351 M7 tracks and, between the straps over the macros, most of its 1,802 M5 tracks.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - at TT
+   * - 16 x fakeram7_64x256 at 8 mW
+     - 128 mW
+   * - 2 x fakeram7_256x32 at 2 mW
+     - 4 mW
+   * - logic, with the activity of the sustained workload
+     - about 60 mW (*estimate*)
+   * - total
+     - about 192 mW, 274 mA at 0.7 V, 2.4 W/mm2 over 0.079 mm2
+
+The macro figures are the values assumed in the locked limits for the static IR-drop analysis. The power grid has M1 and M2 followpins, straps on M5 and M6 tied to each macro's M4 rails, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The cluster's grid feeds the block at those pins, and its own drop, from the pins to any cell or macro, must stay within 2.5% of 0.7 V, 17.5 mV, on each rail. The drop in the cluster's grid is the cluster's share and is not part of this figure.
+
+Cell mix
+~~~~~~~~
+
+At most 28% of the placed cells are SLVT. The integer lanes' adders and bypass cones take most of that share. The rest of the block is LVT or RVT as timing requires.
+
+Revisions
+---------
+
+The base revision `svu` is signed off first and is the one that ships in the first stepping. The final drop `svu_fp8` adds unit `svu_fp8_widen` on the beat path between the slot and the mac_op and chain port registers. It widens the selected half of a beat (16 FP8 elements, E4M3 or E5M2) to 16 BF16 elements and applies a saturating power-of-two scale per 32 elements, as selected by the conversion fields of the op word (Interface, section Op word). It adds one pipeline stage to multiply-add and chain beats, and about 4,000 cells (8%) near the east edge (*estimate*).
+
+The final drop is a change to the frozen base revision. Its RTL and test changes are a patch in eco/ that make applies to a copy, so the base RTL and scripts stay as they are. The revision is placed and routed afresh inside the base revision's floorplan database, with the outline, pins, macros and power grid unchanged. It has its own sign-off configuration with the same limits and a [frozen] table for pins, pin order and outline. Every target in this document holds for both revisions.
+
+Verification and sign-off
+-------------------------
+
+The self-checking top-level testbench is written from this specification and the Interface specification, and checks every result against a reference model. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - checks
+   * - `test=workload`
+     - sustained mixed traffic with multiply-add-heavy phases, sources in different banks. Prints the throughput figure and gives the activity for the power analysis.
+   * - `test=latency`
+     - accept-to-array latency, idle and with one op mid-issue, for both revisions. Prints FIGURE accept_to_array_cycles.
+   * - `test=conflicts`
+     - two- and three-row bank conflicts, merging ops counted, with the op's issue cycles checked (8 and 12).
+   * - `test=dependent`
+     - dependent chains of each class, with the issue spacing of the bypass table observed at the ports, and one-context accumulating chains (vector and predicate) at full rate.
+   * - `test=macwb`
+     - multiply-add results whose bank has a read and a pipe write in their arrival cycle, including the four-cycle wait of section `Multiply-add write-back`_.
+   * - `test=backpressure`
+     - stores at full rate with st_ready high and with st_ready toggling, and load beats held by ld_ready.
+   * - `test=core_reset`
+     - core reset alone in mid-traffic, with the L2 bus streaming and AXI4-Lite traffic running, a transfer offered on every port in every cycle around assertion and release, and an access in the first cycle after the reset ends.
+   * - `test=cfg_reset`
+     - cfg reset alone in the same way.
+   * - `test=csr`
+     - the register map and the register cases of Interface, section Where requests meet.
+   * - `test=random` (seeds 1 and 2)
+     - random op streams against the reference model.
+
+The RTL carries an assertion that no multiply-add result is pushed into a full write-back buffer, checked in every run.
+
+Sign-off is the installed command `signoff`, configured in signoff/ for the levels `svu` and `svu_fp8`, with the targets in signoff/svu.limits.toml and signoff/svu_fp8.limits.toml. It runs the testbench on the RTL and the netlists with coverage and mutants, equivalence, clock-domain crossings, timing in every mode at the slow and fast corners, the physical checks, the power grid and static IR drop, and DRC and LVS. The project's own checks cover the rest:
+
+* a scan shift simulation through every chain
+* a four-state simulation in which no control output is unknown after reset
+* the floorplan check (scripts/check_floorplan.py): utilization, keep-outs, pin sides, macro orientation, chains and routing layers
+* the SLVT share
+* the testbench figures for throughput and latency against their goals
+
+RTL freeze
+----------
+
+Not yet declared. At freeze this section names the commit, the synthesized cell area and the outline computed from it.
