@@ -1,0 +1,41 @@
+export PLATFORM = asap7
+export DESIGN_NAME = svu_top
+export DESIGN_NICKNAME = svu
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export SVU_BUILD ?= $(abspath $(FLOW_DIR)/../build/svu)
+
+# libraries
+# LVT is named first, so the flow's own buffers, ties and taps come from it.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(SVU_BUILD)/synth/svu_top.v
+export SDC_FILE = $(SVU_BUILD)/flow.sdc
+
+# floorplan
+-include $(SVU_BUILD)/floorplan/outline.mk
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(SVU_BUILD)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SVU_BUILD)/floorplan/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_report.tcl
+export SCAN_CHAINS = 16
+export SCAN_ASYNC_INPUTS = core_rst_n cfg_rst_n
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+"""Write the outline, macro placement and pin placement of svu_top as make and Tcl files."""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+ASPECT = 1.4
+DIE_MARGIN = 1.08
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+
+# Macros go where their M4 pins fall on the M4 tracks, which is every 48 nm in y.
+MACRO_Y_GRID = 0.048
+
+BANK_MACRO = "fakeram7_64x256"
+BANK_SIZE = (33.25, 46.8)
+BANK_PATTERN = r"bank\[?(\d+)\]?(?:\.u_bank)?/u_copy(\d)/"
+BANK_CHANNEL = 20.0
+CHANNEL_INSET = 3.0
+COLUMN_GAP = 10.0
+SIDE_STRIP_MIN = 20.0
+
+PREDICATE_MACRO = "fakeram7_256x32"
+PREDICATE_SIZE = (8.36, 42.0)
+PREDICATE_PATTERN = r"u_prf/u_copy(\d)/"
+PREDICATE_CHANNEL = 16.0
+
+# bank rows from the edge inwards, each row west column first
+NORTH_BANKS = [(0, 1), (2, 3)]
+SOUTH_BANKS = [(6, 7), (4, 5)]
+
+# Copy 0 is mirrored so that its pins face east into the bank channel, copy 1 stays unturned with its
+# pins facing west. The predicate copies face each other across a channel at the centre of the block.
+BANK_ORIENT = {0: "MY", 1: "R0"}
+PREDICATE_ORIENT = {0: "MY", 1: "R0"}
+
+# pin groups from the north end of each edge southwards, with the layers they take in turn
+PIN_GROUPS = {
+    "west": [
+        (["l2_in_"], ["M6"]),
+        (["disp_", "cfg_clken", "axi_", "core_clk", "core_rst_n", "cfg_rst_n", "ld_", "st_", "scan_"], ["M4", "M6"]),
+    ],
+    "east": [
+        (["l2_out_"], ["M6"]),
+        (["mac_op_", "chain_", "mac_res_"], ["M4", "M6"]),
+    ],
+}
+PIN_LAYERS = {"M4", "M6"}
+
+# the L2 bus pins stand beside the north bank block, so that the bus crosses it on M6
+L2_SPAN_OF_BANK_BLOCK = 1.0
+
+PLAN_CORE = (237.0, 332.0)
+MACRO_AREA = 16 * BANK_SIZE[0] * BANK_SIZE[1] + 2 * PREDICATE_SIZE[0] * PREDICATE_SIZE[1]
+
+
+def snap(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 4)
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 4)
+
+
+def edge_prefixes():
+    table = {}
+    for edge, groups in PIN_GROUPS.items():
+        for prefixes, _ in groups:
+            for prefix in prefixes:
+                table[prefix] = edge
+    return table
+
+
+def bank_block_width():
+    bank = 2 * BANK_SIZE[0] + BANK_CHANNEL
+    return 2 * bank + COLUMN_GAP
+
+
+def outline(core_width):
+    if core_width < bank_block_width() + 2 * SIDE_STRIP_MIN:
+        sys.exit(f"floorplan: a core of {core_width:.1f} um is narrower than the bank rows and side strips need "
+                 f"({bank_block_width() + 2 * SIDE_STRIP_MIN:.1f} um)")
+    die_width = snap(core_width + 2 * DIE_MARGIN, SITE_WIDTH)
+    die_height = snap(die_width * ASPECT, ROW_HEIGHT)
+    core = (DIE_MARGIN, DIE_MARGIN, snap(die_width - DIE_MARGIN, SITE_WIDTH), snap(die_height - DIE_MARGIN, ROW_HEIGHT))
+    return (0.0, 0.0, die_width, die_height), core
+
+
+def core_width_from_area(area, utilization):
+    core_area = area / utilization
+    return math.sqrt(core_area / ASPECT)
+
+
+def synthesized_area(report):
+    text = Path(report).read_text()
+    match = re.search(r"^area\s+([\d.]+)", text, re.MULTILINE)
+    if not match:
+        sys.exit(f"floorplan: no area line in {report}")
+    return float(match.group(1))
+
+
+def macro_slots(core):
+    x0, y0, x1, y1 = core
+    bank_width = 2 * BANK_SIZE[0] + BANK_CHANNEL
+    west_x = (x0 + x1) / 2 - COLUMN_GAP / 2 - bank_width
+    east_x = (x0 + x1) / 2 + COLUMN_GAP / 2
+    height = BANK_SIZE[1]
+
+    north_top = snap(y1 - height, MACRO_Y_GRID) + height
+    south_bottom = snap_up(y0, MACRO_Y_GRID)
+    slots = []
+    for row, (west_bank, east_bank) in enumerate(NORTH_BANKS):
+        y = north_top - (row + 1) * height
+        slots += bank_pair(west_bank, west_x, y)
+        slots += bank_pair(east_bank, east_x, y)
+    for row, (west_bank, east_bank) in enumerate(SOUTH_BANKS):
+        y = south_bottom + row * height
+        slots += bank_pair(west_bank, west_x, y)
+        slots += bank_pair(east_bank, east_x, y)
+
+    predicate_y = north_top - len(NORTH_BANKS) * height - PREDICATE_SIZE[1]
+    centre = (x0 + x1) / 2
+    slots.append(("predicate", 0, centre - PREDICATE_CHANNEL / 2 - PREDICATE_SIZE[0], predicate_y, PREDICATE_ORIENT[0]))
+    slots.append(("predicate", 1, centre + PREDICATE_CHANNEL / 2, predicate_y, PREDICATE_ORIENT[1]))
+    return [(kind, key, round(x, 3), round(y, 3), orient) for kind, key, x, y, orient in slots]
+
+
+def bank_pair(bank, x, y):
+    return [
+        ("bank", (bank, 0), x, y, BANK_ORIENT[0]),
+        ("bank", (bank, 1), x + BANK_SIZE[0] + BANK_CHANNEL, y, BANK_ORIENT[1]),
+    ]
+
+
+def blockages(core):
+    x0, y0, x1, y1 = core
+    centre = (x0 + x1) / 2
+    block_height = len(NORTH_BANKS) * BANK_SIZE[1]
+    bank_width = 2 * BANK_SIZE[0] + BANK_CHANNEL
+    regions = []
+
+    # The gap between the bank columns faces only the backs of the macros, so it is closed to cells.
+    regions.append(("hard", 0, centre - COLUMN_GAP / 2, y1 - block_height, centre + COLUMN_GAP / 2, y1))
+    regions.append(("hard", 0, centre - COLUMN_GAP / 2, y0, centre + COLUMN_GAP / 2, y0 + block_height))
+
+    # Bank channels hold only the bank's own logic and the escapes of 1,036 macro pins, so they are kept half
+    # empty. The limit stops short of the row ends, where the end caps stand fixed.
+    for west_x in (centre - COLUMN_GAP / 2 - bank_width, centre + COLUMN_GAP / 2):
+        left = west_x + BANK_SIZE[0] + CHANNEL_INSET
+        right = west_x + BANK_SIZE[0] + BANK_CHANNEL - CHANNEL_INSET
+        regions.append(("partial", 50, left, y1 - block_height, right, y1))
+        regions.append(("partial", 50, left, y0, right, y0 + block_height))
+    return [(kind, density, round(a, 3), round(b, 3), round(c, 3), round(d, 3)) for kind, density, a, b, c, d in regions]
+
+
+def pin_segments(die, core):
+    _, _, _, die_height = die
+    block_height = len(NORTH_BANKS) * BANK_SIZE[1]
+    top = die_height - DIE_MARGIN
+    l2_bottom = top - block_height * L2_SPAN_OF_BANK_BLOCK
+    bottom = DIE_MARGIN
+    segments = []
+    for edge, groups in PIN_GROUPS.items():
+        (l2_prefixes, l2_layers), (rest_prefixes, rest_layers) = groups
+        segments.append((edge, l2_prefixes, l2_layers, round(top, 3), round(l2_bottom, 3)))
+        segments.append((edge, rest_prefixes, rest_layers, round(l2_bottom - 1.0, 3), round(bottom, 3)))
+    return segments
+
+
+def write_outline(path, die, core):
+    lines = [
+        f"export DIE_AREA = {die[0]} {die[1]} {die[2]} {die[3]}",
+        f"export CORE_AREA = {core[0]} {core[1]} {core[2]} {core[3]}",
+    ]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_macros(path, core):
+    lines = [
+        "set bank_slots {",
+    ]
+    slots = macro_slots(core)
+    for kind, key, x, y, orient in slots:
+        if kind == "bank":
+            lines.append(f"  {key[0]},{key[1]} {{{x} {y} {orient}}}")
+    lines.append("}")
+    lines.append("set predicate_slots {")
+    for kind, key, x, y, orient in slots:
+        if kind == "predicate":
+            lines.append(f"  {key} {{{x} {y} {orient}}}")
+    lines.append("}")
+    lines.append("")
+    lines.append("# banks")
+    lines.append(f"set banks [get_cells -hierarchical -filter \"ref_name == {BANK_MACRO}\"]")
+    lines.append(f"if {{[llength $banks] != {len([s for s in slots if s[0] == 'bank'])}}} {{")
+    lines.append(f"  error \"found [llength $banks] instances of {BANK_MACRO}\"")
+    lines.append("}")
+    lines.append("foreach macro $banks {")
+    lines.append("  set name [get_full_name $macro]")
+    lines.append(f"  if {{![regexp {{{BANK_PATTERN}}} $name -> bank copy] || ![dict exists $bank_slots $bank,$copy]}} {{")
+    lines.append("    error \"$name fits no bank slot\"")
+    lines.append("  }")
+    lines.append("  lassign [dict get $bank_slots $bank,$copy] x y orient")
+    lines.append("  place_macro -macro_name $name -location [list $x $y] -orientation $orient")
+    lines.append("}")
+    lines.append("")
+    lines.append("# predicate pair")
+    lines.append(f"set predicates [get_cells -hierarchical -filter \"ref_name == {PREDICATE_MACRO}\"]")
+    lines.append("if {[llength $predicates] != 2} {")
+    lines.append(f"  error \"found [llength $predicates] instances of {PREDICATE_MACRO}\"")
+    lines.append("}")
+    lines.append("foreach macro $predicates {")
+    lines.append("  set name [get_full_name $macro]")
+    lines.append(f"  if {{![regexp {{{PREDICATE_PATTERN}}} $name -> copy] || ![dict exists $predicate_slots $copy]}} {{")
+    lines.append("    error \"$name fits no predicate slot\"")
+    lines.append("  }")
+    lines.append("  lassign [dict get $predicate_slots $copy] x y orient")
+    lines.append("  place_macro -macro_name $name -location [list $x $y] -orientation $orient")
+    lines.append("}")
+    lines.append("")
+    lines.append("# blockages")
+    for kind, density, a, b, c, d in blockages(core):
+        if kind == "hard":
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}}")
+        else:
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -max_density {density}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_pins(path, die, core):
+    lines = [
+        "set ::die_width " + str(die[2]),
+        "",
+        "# Ports of a group are spread evenly over their stretch of the edge in bit order, taking the",
+        "# group's layers in turn, and the placer moves each to the nearest free track.",
+        "proc place_edge_group {edge prefixes layers top bottom} {",
+        "  set ports {}",
+        "  foreach prefix $prefixes {",
+        "    set found [lsort -dictionary [lmap port [get_ports $prefix*] {get_full_name $port}]]",
+        "    if {![llength $found]} {",
+        "      error \"no port begins with $prefix\"",
+        "    }",
+        "    lappend ports {*}$found",
+        "  }",
+        "  set step [expr {($top - $bottom) / [llength $ports]}]",
+        "  set x [expr {$edge eq \"west\" ? 0.0 : $::die_width}]",
+        "  set index 0",
+        "  foreach port $ports {",
+        "    set y [expr {$top - ($index + 0.5) * $step}]",
+        "    set layer [lindex $layers [expr {$index % [llength $layers]}]]",
+        "    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary",
+        "    incr index",
+        "  }",
+        "}",
+        "",
+    ]
+    for edge, prefixes, layers, top, bottom in pin_segments(die, core):
+        lines.append(f"place_edge_group {edge} {{{' '.join(prefixes)}}} {{{' '.join(layers)}}} {top} {bottom}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", required=True, help="folder for outline.mk, macros.tcl and pins.tcl")
+    size = parser.add_mutually_exclusive_group()
+    size.add_argument("--core-width", type=float, help="core width in um")
+    size.add_argument("--area-report", help="synthesis area report; the core is sized for --utilization")
+    parser.add_argument("--utilization", type=float, default=0.44)
+    args = parser.parse_args()
+
+    if args.area_report:
+        core_width = core_width_from_area(synthesized_area(args.area_report), args.utilization)
+    else:
+        core_width = args.core_width or PLAN_CORE[0]
+    die, core = outline(core_width)
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    write_outline(out / "outline.mk", die, core)
+    write_macros(out / "macros.tcl", core)
+    write_pins(out / "pins.tcl", die, core)
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    print(f"floorplan: die {die[2]} x {die[3]} um, core {width:.2f} x {height:.2f} um, "
+          f"macros {MACRO_AREA:.0f} um2 ({100 * MACRO_AREA / (width * height):.1f}% of the core)")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,102 @@
+include = "signoff/svu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/svu/synth/svu_top.v"
+def = "build/svu/svu_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/svu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svu_shift.sdc"]
+
+[timing]
+max_delay_ns = 0.909
+
+# the project's own port budgets: cfg_clken and the scan ports in func, and every port in shift at the
+# budgets of func (scan ports 3 ns at the 10 ns shift clock)
+[[timing.port]]
+name = ["cfg_clken"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["disp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["ld_*", "st_*", "l2_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = ["mac_op_*", "chain_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["mac_res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["l2_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.410]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by place after the first global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the pins and each enters a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages are links of their scan chain, with the first stage followed by its second"
