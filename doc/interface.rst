@@ -227,7 +227,7 @@ offset   name          access  reset       contents
 0x118    ST_STALLS     RW1C    0           cycles with st_valid high and st_ready low (core domain)
 =======  ============  ======  ==========  ============================================================
 
-RW1C here means that any write clears the counter to 0. The counters are 32 bits and wrap. The registers marked core domain are reset by the core reset, the others by the cfg reset.
+RW1C here means that any write clears the counter to 0. The counters are 32 bits and wrap. An event seen at the pins is counted at the core_clk edge that ends its cycle: an accepted op (OPS_ACCEPTED, OPS_DROPPED) at its accept edge, a stall (ST_STALLS) at the edge that ends a cycle with st_valid high and st_ready low, and a dropped result (MAC_DROPPED) at the edge that ends the cycle in which it is at the mac_res_ pins. A write clears the counter at the core_clk edge that coincides with the cfg_clk edge taking the write, and an event counted at that edge is lost. The registers marked core domain are reset by the core reset, the others by the cfg reset.
 
 Where requests meet
 -------------------
@@ -251,8 +251,8 @@ a multiply-add result around a core reset               results that arrive whil
                                                         counted; results of ops issued before the reset that arrive after it ends
                                                         are dropped and counted in MAC_DROPPED
 an AXI read and write of one register in one cfg cycle  the read returns the value from before the write
-a counter read while it counts                          the read returns the count up to the core cycle before the cfg_clk edge
-                                                        that takes the read address
+a counter read while it counts                          the read returns every event counted at or before the core_clk edge that
+                                                        comes one core cycle before the cfg_clk edge taking the read address
 a counter write while it counts                         the write wins: the counter is 0 after that edge
 an AXI access to a core-domain register during a core   arready or awready stays low until the core reset has ended; the access
 reset                                                   then completes normally
