@@ -36,7 +36,7 @@ Beat b of vector register r of context c is stored in bank (r + b) mod 8, at row
 
 Each bank pairs its two single-port copies with a live-value table that records which copy holds the current value of each row. In one cycle a bank serves one read and one write, with the write going to the copy that is not being read, or two writes to different rows, one in each copy. Two reads of different rows in one cycle are a bank conflict. A read returns the value from before a write to the same row in the same cycle. The predicate file is built the same way with 256 rows, and predicate word b governs beat b with one bit per byte.
 
-The register files are not reset. The live-value tables reset to copy 0. The macros are reached only through the wrappers `svu_sram_64x256` and `svu_sram_256x32`, which own the enables and the kit's pin names. The kit has no simulation model of fakeram7_64x256, so the project keeps its own behavioural model of both memories for simulation.
+The register files and the live-value tables are not reset, so a core reset leaves every register with the value it had (Interface, section Resets). After power-up a register holds an undefined value until it is written, because its live-value bits and both copies start undefined. The macros are reached only through the wrappers `svu_sram_64x256` and `svu_sram_256x32`, which own the enables and the kit's pin names. The kit has no simulation model of fakeram7_64x256, so the project keeps its own behavioural model of both memories for simulation.
 
 Pipeline
 --------
@@ -149,7 +149,7 @@ At most two refused results and two held results wait at once, four beats. The R
 Store buffer
 ~~~~~~~~~~~~
 
-Store ops issue against credits for a store buffer so that back-pressure on st_ready never stalls other ops until the buffer is full. A store op takes credits for all four of its beats when its first beat issues, and each credit returns when its beat has been taken at the port. With st_ready high, the loop runs as follows (*derived*):
+Store ops issue against credits for a store buffer so that back-pressure on st_ready never stalls other ops until the buffer is full. A store op takes credits for all four of its beats when its first beat issues, and each credit returns when its beat leaves the buffer for the st\_ port register. The buffer's head moves into the port register when the port register is empty or st_ready is high at the pin, so st_ready reaches only that enable and the buffer's pop. With st_ready high, the loop of one beat runs as follows (*derived*):
 
 .. list-table::
    :header-rows: 1
@@ -160,30 +160,21 @@ Store ops issue against credits for a store buffer so that back-pressure on st_r
      - event
    * - 0
      - IS
-     - credit taken
+     - credit taken (by the op's first beat)
    * - 1, 2
      - RA, RD
      - source read into the slot
    * - 3
      - EX1
-     - beat leaves the slot
+     - beat leaves the slot and is written into its buffer entry at the end of the cycle
    * - 4
-     - buffer write
-     - beat written into its buffer entry
+     - buffer
+     - head entry moves into the st\_ port register at the end of the cycle, and its credit returns
    * - 5
-     - port register
-     - head entry loaded into the st\_ port register
-   * - 6
-     - pin
-     - st_valid high at the pin, st_ready sampled at the end of the cycle
-   * - 7
-     - ready seen
-     - the registered st_ready marks the transfer, the entry is freed and the credit returned
-   * - 8
      - IS
      - the credit can be taken again
 
-The loop is 8 cycles long. At one store beat per cycle, seven beats hold credits when the next store op asks for its four, so the per-op check of Design review, finding 13, needs depth = loop length - 1 + 4 = 8 - 1 + 4 = 11 beats. The store buffer has 11 entries of 268 bits (data, context, tag and beat number), which meets the minimum of eight beats with three to spare.
+A beat's credit is therefore held for five cycles from its issue. Issue alternates between two ops in flight, so when store ops of two contexts run together each op's four beats issue two cycles apart. When the next op's first beat issues in such a stream, seven credits of the two ops ahead of it are still held, and it needs four more: the buffer holds 7 + 4 = 11 beats. Each entry holds 268 bits (data, context, tag and beat number). This meets the minimum of eight beats of Design review, finding 13, with three to spare.
 
 Performance
 -----------
