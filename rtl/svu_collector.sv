@@ -52,14 +52,18 @@ module svu_collector
   // execute
   output logic                 lane_valid,
   output logic [1:0]           lane_class,
+  output logic [2:0]           lane_func,
+  output logic [1:0]           lane_pmode,
   output logic [7:0]           lane_active,
+  output logic [255:0]         lane_a,
+  output logic [255:0]         lane_b,
+  output logic [255:0]         lane_old,
   output logic                 perm_valid,
   output logic [255:0]         ex1_a,
   output logic [255:0]         ex1_b,
   output logic [255:0]         ex1_c,
   output logic [31:0]          ex1_pred,
   output logic [2:0]           ex1_func,
-  output logic [1:0]           ex1_pmode,
   output logic [7:0]           ex1_extra,
   output beat_tag_t            ex1_tag,
   input  logic [255:0]         lane_ex1_result,
@@ -99,10 +103,8 @@ module svu_collector
   logic [2:0]       ra_read;
   logic [2:0][7:0]  ra_bank;
   logic [2:0][5:0]  ra_row;
-  logic [2:0][2:0]  ra_bypass;
   logic             ra_pred_read;
   logic [7:0]       ra_pred_row;
-  logic [2:0]       ra_pred_bypass;
   logic [1:0]       ra_ctx;
   logic [2:0]       ra_class;
   logic [2:0]       ra_func;
@@ -127,10 +129,8 @@ module svu_collector
     ra_read <= is_read;
     ra_bank <= is_bank;
     ra_row <= is_row;
-    ra_bypass <= is_bypass;
     ra_pred_read <= is_pred_read;
     ra_pred_row <= is_pred_row;
-    ra_pred_bypass <= is_pred_bypass;
     ra_ctx <= is_ctx;
     ra_class <= is_class;
     ra_func <= is_func;
@@ -162,9 +162,7 @@ module svu_collector
   logic             rd_valid;
   logic             rd_launch;
   logic [SLOTS-1:0] rd_slot;
-  logic [2:0]       rd_read;
   logic [2:0][7:0]  rd_bank;
-  logic             rd_pred_read;
   logic [1:0]       rd_ctx;
   logic [2:0]       rd_class;
   logic [2:0]       rd_func;
@@ -186,9 +184,7 @@ module svu_collector
   always_ff @(posedge clk) begin
     rd_launch <= ra_launch;
     rd_slot <= ra_slot;
-    rd_read <= ra_read;
     rd_bank <= ra_bank;
-    rd_pred_read <= ra_pred_read;
     rd_ctx <= ra_ctx;
     rd_class <= ra_class;
     rd_func <= ra_func;
@@ -234,7 +230,6 @@ module svu_collector
     ex1_ctx <= rd_ctx;
     ex1_class <= rd_class;
     ex1_func <= rd_func;
-    ex1_pmode <= rd_pmode;
     ex1_extra <= rd_extra;
     ex1_dest <= rd_dest;
     ex1_beat <= rd_beat;
@@ -302,48 +297,61 @@ module svu_collector
   assign pred_write_row = {wb_tag.ctx, wb_tag.reg_number[3:0], wb_tag.beat};
   assign pred_write_data = predicate_word(wb_compare);
 
-  // bypass into the slot at the end of RA, from the stage fixed by the producer's distance
-  logic [2:0][255:0] bypass_value;
-  logic [31:0]       pred_bypass_value;
-
-  always_comb begin
-    for (int x = 0; x < 3; x++) begin
-      bypass_value[x] = ({256{ra_bypass[x][BYPASS_EX1]}} & lane_ex1_result)
-                      | ({256{ra_bypass[x][BYPASS_EX2]}} & ex2_value)
-                      | ({256{ra_bypass[x][BYPASS_WB]}} & wb_value);
-    end
-    pred_bypass_value = ({32{ra_pred_bypass[BYPASS_EX1]}} & predicate_word(lane_ex1_compare))
-                      | ({32{ra_pred_bypass[BYPASS_EX2]}} & predicate_word(ex2_compare))
-                      | ({32{ra_pred_bypass[BYPASS_WB]}} & predicate_word(wb_compare));
-  end
-
   // slots
   logic [SLOTS-1:0][2:0][255:0] slot_operand;
   logic [SLOTS-1:0][31:0]       slot_pred;
   logic [SLOTS-1:0]             slot_busy;
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot
-    logic [2:0] from_bypass;
-    logic [2:0] from_bank;
-    logic       pred_from_bypass;
-    logic       pred_from_bank;
+    // capture selects, one-hot, registered a cycle ahead: a bypass in RA (from the stage fixed
+    // by the producer's distance) takes priority over the bank read of an earlier read group
+    logic [2:0][2:0] from_bypass;
+    logic [2:0]      from_bank;
+    logic [2:0]      pred_from_bypass;
+    logic            pred_from_bank;
+    logic [2:0]      bypass_next;
+    logic            pred_bypass_next;
+
+    always_comb begin
+      for (int x = 0; x < 3; x++) begin
+        bypass_next[x] = is_valid && is_slot[s] && (|is_bypass[x]);
+      end
+      pred_bypass_next = is_valid && is_slot[s] && (|is_pred_bypass);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        from_bypass <= '0;
+        from_bank <= '0;
+        pred_from_bypass <= '0;
+        pred_from_bank <= 1'b0;
+      end
+      else begin
+        for (int x = 0; x < 3; x++) begin
+          from_bypass[x] <= {3{is_valid && is_slot[s]}} & is_bypass[x];
+          from_bank[x] <= ra_valid && ra_slot[s] && ra_read[x] && !bypass_next[x];
+        end
+        pred_from_bypass <= {3{is_valid && is_slot[s]}} & is_pred_bypass;
+        pred_from_bank <= ra_valid && ra_slot[s] && ra_pred_read && !pred_bypass_next;
+      end
+    end
 
     for (genvar x = 0; x < 3; x++) begin : operand
       logic         operand_clk;
       logic [255:0] value;
 
-      assign from_bypass[x] = ra_valid && ra_slot[s] && (|ra_bypass[x]);
-      assign from_bank[x] = rd_valid && rd_slot[s] && rd_read[x];
-
       svu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (from_bypass[x] || from_bank[x]),
+        .enable      ((|from_bypass[x]) || from_bank[x]),
         .test_enable (test_enable),
         .gated_clk   (operand_clk)
       );
 
       always_ff @(posedge operand_clk) begin
-        value <= from_bypass[x] ? bypass_value[x] : bank_value[x];
+        value <= ({256{from_bypass[x][BYPASS_EX1]}} & lane_ex1_result)
+               | ({256{from_bypass[x][BYPASS_EX2]}} & ex2_value)
+               | ({256{from_bypass[x][BYPASS_WB]}} & wb_value)
+               | ({256{from_bank[x]}} & bank_value[x]);
       end
 
       assign slot_operand[s][x] = value;
@@ -352,18 +360,18 @@ module svu_collector
     logic        pred_clk;
     logic [31:0] pred_value;
 
-    assign pred_from_bypass = ra_valid && ra_slot[s] && (|ra_pred_bypass);
-    assign pred_from_bank = rd_valid && rd_slot[s] && rd_pred_read;
-
     svu_clock_gate u_pred_gate (
       .clk         (clk),
-      .enable      (pred_from_bypass || pred_from_bank),
+      .enable      ((|pred_from_bypass) || pred_from_bank),
       .test_enable (test_enable),
       .gated_clk   (pred_clk)
     );
 
     always_ff @(posedge pred_clk) begin
-      pred_value <= pred_from_bypass ? pred_bypass_value : pred_data;
+      pred_value <= ({32{pred_from_bypass[BYPASS_EX1]}} & predicate_word(lane_ex1_compare))
+                  | ({32{pred_from_bypass[BYPASS_EX2]}} & predicate_word(ex2_compare))
+                  | ({32{pred_from_bypass[BYPASS_WB]}} & predicate_word(wb_compare))
+                  | ({32{pred_from_bank}} & pred_data);
     end
 
     assign slot_pred[s] = pred_value;
@@ -393,7 +401,7 @@ module svu_collector
     end
   end
 
-  // slot read in EX1
+  // slot read in EX1, for the ports and the crossbar
   always_comb begin
     ex1_a = '0;
     ex1_b = '0;
@@ -407,18 +415,44 @@ module svu_collector
     end
   end
 
-  // EX1 decode
-  assign lane_valid = ex1_valid && ((ex1_class == CLASS_INT) || (ex1_class == CLASS_INT_EX2));
+  // slot read in EX1 for the lanes, a copy with its own select flops for each lane and operand,
+  // so that the lane inputs and their selects drive little else
+  logic [7:0][3:0][SLOTS-1:0] lane_slot;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      for (int x = 0; x < 4; x++) begin
+        lane_slot[i][x] <= rd_slot;
+      end
+    end
+  end
 
   always_comb begin
-    case (ex1_class)
+    lane_a = '0;
+    lane_b = '0;
+    lane_old = '0;
+    lane_active = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        lane_a[32 * i +: 32] = lane_a[32 * i +: 32] | ({32{lane_slot[i][0][s]}} & slot_operand[s][0][32 * i +: 32]);
+        lane_b[32 * i +: 32] = lane_b[32 * i +: 32] | ({32{lane_slot[i][1][s]}} & slot_operand[s][1][32 * i +: 32]);
+        lane_old[32 * i +: 32] = lane_old[32 * i +: 32] | ({32{lane_slot[i][2][s]}} & slot_operand[s][2][32 * i +: 32]);
+        lane_active[i] = lane_active[i] | (lane_slot[i][3][s] && slot_pred[s][4 * i]);
+      end
+    end
+  end
+
+  // lane control, taken from RD and registered in each lane
+  assign lane_valid = ex1_valid && ((ex1_class == CLASS_INT) || (ex1_class == CLASS_INT_EX2));
+  assign lane_func = rd_func;
+  assign lane_pmode = rd_pmode;
+
+  always_comb begin
+    case (rd_class)
       CLASS_INT_EX2: lane_class = LANE_EX2;
       CLASS_CMP: lane_class = LANE_CMP;
       default: lane_class = LANE_EX1;
     endcase
-    for (int i = 0; i < 8; i++) begin
-      lane_active[i] = ex1_pred[4 * i];
-    end
   end
 
   assign perm_valid = ex1_valid && (ex1_class == CLASS_PERM);

@@ -2,7 +2,7 @@ module svu_csr (
   input  logic        core_clk,
   input  logic        cfg_clk,
   input  logic        core_rst,
-  input  logic        core_rst_early,
+  input  logic        core_rst_request,
   input  logic        cfg_rst,
   input  logic        cfg_rst_early,
   input  logic        test_enable,
@@ -60,12 +60,6 @@ module svu_csr (
     return is_core_register(address) || (address == ADDR_ID) || (address == ADDR_CTRL) || (address == ADDR_SCRATCH);
   endfunction
 
-  logic core_in_reset;
-  logic cfg_in_reset;
-
-  assign core_in_reset = core_rst || core_rst_early;
-  assign cfg_in_reset = cfg_rst || cfg_rst_early;
-
   // write channel
   logic       write_ready_q;
   logic       write_offer;
@@ -73,11 +67,14 @@ module svu_csr (
   logic       bvalid_q;
   logic [1:0] bresp_q;
 
-  assign write_offer = axi_awvalid && axi_wvalid && !(is_core_register(axi_awaddr) && core_in_reset);
+  // a ready raised at one cfg edge is taken at the next, two core edges later, and
+  // core_rst_request leads the core reset by two cycles: a core register is taken exactly
+  // at the cfg edges at which the core logic is out of reset
+  assign write_offer = axi_awvalid && axi_wvalid && !(is_core_register(axi_awaddr) && core_rst_request);
   assign write_take = write_ready_q && axi_awvalid && axi_wvalid;
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_in_reset) begin
+    if (cfg_rst_early) begin
       write_ready_q <= 1'b0;
     end
     else begin
@@ -126,9 +123,8 @@ module svu_csr (
   assign ctx_enable = ctrl_q;
 
   // counter clear request
-  // clear_q stays high for a whole cfg cycle, so a counter clears at the first
-  // core edge after the write edge only; loading the count of that core cycle
-  // alone drops the count taken at the write edge, so the write still wins
+  // the counters run one core cycle behind the events (see count inputs), so the clear
+  // that the interface places at the write edge loads 0 at the core edge after it
   logic [COUNTERS-1:0] clear_q;
   logic                clear_seen_q;
   logic [COUNTERS-1:0] clear_now;
@@ -154,26 +150,49 @@ module svu_csr (
   // counters
   logic [COUNTERS-1:0]       count_in;
   logic [COUNTERS-1:0][31:0] count_q;
+  logic [COUNTERS-1:0][31:0] count_step;
   logic [COUNTERS-1:0][31:0] count_next;
   logic                      count_clk;
+  logic [1:0]                cvt_delay_q;
 
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cvt_delay_q <= '0;
+    end
+    else begin
+      cvt_delay_q <= {cvt_delay_q[0], count_cvt_beat};
+    end
+  end
+
+  // count inputs, each high in the core cycle after the edge at which the interface counts
+  // its event, so count_q holds the interface count one cycle late:
+  // ops accepted and dropped: the A register, loaded at the accept edge
+  // beats issued and conflicts: the RA stage, loaded at the edge that ends the issue cycle
+  // mac dropped: the result port register, loaded at the edge that ends the pin cycle
+  // cvt beats: EX1, two cycles ahead of the port register's pin cycle, delayed by two
+  // st stalls: the registered stall, loaded at the edge that ends the stall cycle
   assign count_in = {
     count_st_stall,
     count_ops_dropped,
-    count_cvt_beat,
+    cvt_delay_q[1],
     count_mac_dropped,
     count_conflict,
     count_beats_issued,
     count_ops_accepted
   };
 
+  // the count inputs arrive late, so they only select the stepped value
   always_comb begin
     for (int k = 0; k < COUNTERS; k++) begin
+      count_step[k] = count_q[k] + 32'd1;
       if (clear_now[k]) begin
-        count_next[k] = {31'd0, count_in[k]};
+        count_next[k] = 32'd0;
+      end
+      else if (count_in[k]) begin
+        count_next[k] = count_step[k];
       end
       else begin
-        count_next[k] = count_q[k] + {31'd0, count_in[k]};
+        count_next[k] = count_q[k];
       end
     end
   end
@@ -202,39 +221,43 @@ module svu_csr (
   logic [1:0]  rresp_q;
   logic [31:0] rdata_q;
   logic [31:0] read_value;
-  logic [31:0] counter_value;
+  logic [31:0] core_value;
+  logic [COUNTERS:0] core_select_q;
 
-  assign read_offer = axi_arvalid && !(is_core_register(axi_araddr) && core_in_reset);
+  assign read_offer = axi_arvalid && !(is_core_register(axi_araddr) && core_rst_request);
   assign read_take = read_ready_q && axi_arvalid;
 
-  // a counter reads its next value, which holds the count of the core cycle
-  // that ends at this edge
-  always_comb begin
-    counter_value = 32'd0;
+  // core register select, decoded at the edge that raises arready; the master holds the
+  // address from there to the edge that takes it
+  always_ff @(posedge cfg_clk) begin
     for (int k = 0; k < COUNTERS; k++) begin
-      if (axi_araddr[4:2] == 3'(k)) begin
-        counter_value = count_next[k];
-      end
+      core_select_q[k] <= is_counter(axi_araddr) && (axi_araddr[4:2] == 3'(k));
+    end
+    core_select_q[COUNTERS] <= axi_araddr == ADDR_STATUS;
+  end
+
+  // a counter read at a cfg edge returns count_q plus the count input of the core cycle that
+  // ends there, the interface count one core cycle before that edge; no clear loads at a
+  // cfg edge, as a write is never taken at the cfg edge before
+  always_comb begin
+    core_value = {24'd0, {8{core_select_q[COUNTERS]}} & status};
+    for (int k = 0; k < COUNTERS; k++) begin
+      core_value = core_value | ({32{core_select_q[k] && count_in[k]}} & count_step[k]);
+      core_value = core_value | ({32{core_select_q[k] && !count_in[k]}} & count_q[k]);
     end
   end
 
   always_comb begin
-    if (is_counter(axi_araddr)) begin
-      read_value = counter_value;
-    end
-    else begin
-      case (axi_araddr)
-        ADDR_ID: read_value = ID_VALUE;
-        ADDR_CTRL: read_value = {28'd0, ctrl_q};
-        ADDR_SCRATCH: read_value = scratch_q;
-        ADDR_STATUS: read_value = {24'd0, status};
-        default: read_value = 32'd0;
-      endcase
-    end
+    case (axi_araddr)
+      ADDR_ID: read_value = ID_VALUE;
+      ADDR_CTRL: read_value = {28'd0, ctrl_q};
+      ADDR_SCRATCH: read_value = scratch_q;
+      default: read_value = core_value;
+    endcase
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_in_reset) begin
+    if (cfg_rst_early) begin
       read_ready_q <= 1'b0;
     end
     else begin

@@ -29,6 +29,8 @@ module svu_dispatch
   logic                a_valid;
   logic [1:0]          a_ctx;
   logic [OPW_USED-1:0] a_word;
+  logic                a_legal;
+  logic                disp_legal;
 
   assign accept = disp_valid && disp_ready[disp_ctx];
 
@@ -51,6 +53,7 @@ module svu_dispatch
   always_ff @(posedge word_clk) begin
     a_ctx <= disp_ctx;
     a_word <= disp_op[OPW_USED-1:0];
+    a_legal <= disp_legal;
   end
 
   // fields
@@ -80,20 +83,24 @@ module svu_dispatch
   assign cvt_fmt = a_word[OPW_CVT_FMT +: 2];
   assign tag = a_word[OPW_TAG +: 8];
 
-  // defined opcodes
-  logic legal;
+  // defined opcodes, decoded at the port so that the drop count comes from a flop
+  logic [2:0] disp_class;
+  logic [2:0] disp_func;
+
+  assign disp_func = disp_op[OPW_OPCODE +: 3];
+  assign disp_class = disp_op[OPW_OPCODE + 3 +: 3];
 
   always_comb begin
-    case (op_class)
-      CLASS_INT: legal = func <= FUNC_LAST;
-      CLASS_INT_EX2: legal = func <= FUNC_LAST;
-      CLASS_CMP: legal = func <= FUNC_CMP_LAST;
-      CLASS_PERM: legal = func <= FUNC_LAST;
-      CLASS_MAC: legal = 1'b1;
-      default: legal = func == 3'd0;
+    case (disp_class)
+      CLASS_INT: disp_legal = disp_func <= FUNC_LAST;
+      CLASS_INT_EX2: disp_legal = disp_func <= FUNC_LAST;
+      CLASS_CMP: disp_legal = disp_func <= FUNC_CMP_LAST;
+      CLASS_PERM: disp_legal = disp_func <= FUNC_LAST;
+      CLASS_MAC: disp_legal = 1'b1;
+      default: disp_legal = disp_func == 3'd0;
     endcase
-    if (pmode == 2'd3) begin
-      legal = 1'b0;
+    if (disp_op[OPW_PMODE +: 2] == 2'd3) begin
+      disp_legal = 1'b0;
     end
   end
 
@@ -177,7 +184,7 @@ module svu_dispatch
     last_group: last_group
   };
 
-  assign op_valid = a_valid && legal;
+  assign op_valid = a_valid && a_legal;
   assign op_ctx = a_ctx;
 
   // ready: room for one more op behind the A register and an op accepted now
@@ -196,6 +203,6 @@ module svu_dispatch
   assign disp_ready = ready_q;
 
   assign count_ops_accepted = a_valid;
-  assign count_ops_dropped = a_valid && !legal;
+  assign count_ops_dropped = a_valid && !a_legal;
 
 endmodule

@@ -1,10 +1,10 @@
 module svu_int_lane (
   input  logic        clk,
   input  logic        test_enable,
+  input  logic [1:0]  rd_class,
+  input  logic [2:0]  rd_func,
+  input  logic [1:0]  rd_pmode,
   input  logic        ex1_valid,
-  input  logic [1:0]  ex1_class,
-  input  logic [2:0]  ex1_func,
-  input  logic [1:0]  ex1_pmode,
   input  logic        ex1_active,
   input  logic [31:0] ex1_a,
   input  logic [31:0] ex1_b,
@@ -42,6 +42,26 @@ module svu_int_lane (
   localparam logic [1:0] PMODE_NONE = 2'd0;
   localparam logic [1:0] PMODE_MERGE = 2'd1;
 
+  // parallel-prefix (Kogge-Stone) add, carry out in bit 32
+  function automatic logic [32:0] prefix_add(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] propagate;
+    logic [31:0] generate_any;
+    logic [31:0] propagate_all;
+    logic [31:0] carry;
+    propagate = a ^ b;
+    generate_any = a & b;
+    generate_any[0] = generate_any[0] | (propagate[0] & carry_in);
+    propagate_all = propagate;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int i = 31; i >= distance; i--) begin
+        generate_any[i] = generate_any[i] | (propagate_all[i] & generate_any[i - distance]);
+        propagate_all[i] = propagate_all[i] & propagate_all[i - distance];
+      end
+    end
+    carry = {generate_any[30:0], carry_in};
+    return {generate_any[31], propagate ^ carry};
+  endfunction
+
   function automatic logic [31:0] reversed(input logic [31:0] value);
     logic [31:0] result;
     for (int i = 0; i < 32; i++) begin
@@ -50,15 +70,31 @@ module svu_int_lane (
     return result;
   endfunction
 
+  // control, registered in each lane so that its flops drive one lane only
+  logic [1:0] ex1_class;
+  logic [2:0] ex1_func;
+  logic       subtract;
+  logic       sum_op;
+  logic       unpredicated;
+  logic       merging;
+
+  always_ff @(posedge clk) begin
+    ex1_class <= rd_class;
+    ex1_func <= rd_func;
+    subtract <= !((rd_class == CLASS_EX1) && (rd_func == FUNC_ADD));
+    sum_op <= (rd_func == FUNC_ADD) || (rd_func == FUNC_SUB);
+    unpredicated <= rd_pmode == PMODE_NONE;
+    merging <= rd_pmode == PMODE_MERGE;
+  end
+
   // predication
   logic lane_on;
   logic keep_old;
 
-  assign lane_on = (ex1_pmode == PMODE_NONE) || ex1_active;
-  assign keep_old = !lane_on && (ex1_pmode == PMODE_MERGE);
+  assign lane_on = unpredicated || ex1_active;
+  assign keep_old = !lane_on && merging;
 
   // shared adder
-  logic        subtract;
   logic [31:0] addend;
   logic [31:0] sum;
   logic        carry;
@@ -66,9 +102,8 @@ module svu_int_lane (
   logic        ge_unsigned;
   logic        ge_signed;
 
-  assign subtract = !((ex1_class == CLASS_EX1) && (ex1_func == FUNC_ADD));
   assign addend = ex1_b ^ {32{subtract}};
-  assign {carry, sum} = {1'b0, ex1_a} + {1'b0, addend} + {32'd0, subtract};
+  assign {carry, sum} = prefix_add(ex1_a, addend, subtract);
 
   assign equal = (ex1_a == ex1_b);
   assign ge_unsigned = carry;
@@ -92,8 +127,8 @@ module svu_int_lane (
   logic take_sum;
   logic take_logic;
 
-  assign take_sum = lane_on && ((ex1_func == FUNC_ADD) || (ex1_func == FUNC_SUB));
-  assign take_logic = lane_on && !((ex1_func == FUNC_ADD) || (ex1_func == FUNC_SUB));
+  assign take_sum = lane_on && sum_op;
+  assign take_logic = lane_on && !sum_op;
 
   assign ex1_result = ({32{take_sum}} & sum) | ({32{take_logic}} & logic_value) | ({32{keep_old}} & ex1_old);
 

@@ -1,6 +1,7 @@
 module svu_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
+  output logic rst_request,
   output logic rst_early,
   output logic rst
 );
@@ -23,7 +24,8 @@ module svu_reset_sync (
   end
 
   // a ready register loaded with !rst_early falls one cycle before rst rises
-  // and rises in the cycle in which rst falls
+  // and rises in the cycle in which rst falls; rst_request leads rst by two cycles
+  assign rst_request = requested;
   assign rst_early = requested | rst_1;
   assign rst = rst_2;
 

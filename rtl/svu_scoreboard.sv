@@ -92,7 +92,25 @@ module svu_scoreboard
     assign bypass_pred[e] = {3{check[e].read_pred}} & result_pred[2:0];
   end
 
-  // set at issue, cleared by the bank write
+  // set at issue, cleared one cycle after the bank write. The bit stays set while its clear
+  // is registered, so a reader or a new writer of that beat, which issues only on a clear
+  // bit, waits one cycle longer and never meets the clear in flight
+  logic [1:0]      clear_valid_q;
+  beat_tag_t [1:0] clear_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_valid_q <= '0;
+    end
+    else begin
+      clear_valid_q <= clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_tag_q <= clear_tag;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
@@ -104,8 +122,8 @@ module svu_scoreboard
             logic set;
             logic clear;
             set = set_valid && (set_tag == {2'(c), 5'(r), 2'(b)});
-            clear = (clear_valid[0] && (clear_tag[0] == {2'(c), 5'(r), 2'(b)}))
-                 || (clear_valid[1] && (clear_tag[1] == {2'(c), 5'(r), 2'(b)}));
+            clear = (clear_valid_q[0] && (clear_tag_q[0] == {2'(c), 5'(r), 2'(b)}))
+                 || (clear_valid_q[1] && (clear_tag_q[1] == {2'(c), 5'(r), 2'(b)}));
             pending[c][b][r] <= (pending[c][b][r] || set) && !clear;
           end
         end
@@ -123,6 +141,10 @@ module svu_scoreboard
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(set_valid && pending[set_tag.ctx][set_tag.beat][set_tag.reg_number]));
+      for (int i = 0; i < 2; i++) begin
+        assert (!clear_valid_q[i] || pending[clear_tag_q[i].ctx][clear_tag_q[i].beat][clear_tag_q[i].reg_number]);
+        assert (!(set_valid && clear_valid_q[i] && (set_tag == clear_tag_q[i])));
+      end
     end
   end
 

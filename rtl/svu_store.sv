@@ -44,10 +44,20 @@ module svu_store
   logic [3:0]              tail;
   logic [DEPTH-1:0]        occupied;
   logic [3:0]              credits;
+  logic [3:0]              head_index;
+  logic [3:0]              tail_index;
   logic                    pop;
   logic                    port_valid;
 
-  assign pop = occupied[head] && (!port_valid || st_ready);
+  // the pointers never pass DEPTH - 1; the wrap keeps every index in range by construction
+  function automatic logic [3:0] wrap(input logic [3:0] pointer);
+    return (pointer >= 4'(DEPTH)) ? pointer - 4'(DEPTH) : pointer;
+  endfunction
+
+  assign head_index = wrap(head);
+  assign tail_index = wrap(tail);
+
+  assign pop = occupied[head_index] && (!port_valid || st_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,12 +68,12 @@ module svu_store
     end
     else begin
       if (pop) begin
-        head <= (head == 4'(DEPTH - 1)) ? 4'd0 : head + 4'd1;
-        occupied[head] <= 1'b0;
+        head <= (head_index == 4'(DEPTH - 1)) ? 4'd0 : head_index + 4'd1;
+        occupied[head_index] <= 1'b0;
       end
       if (beat_valid) begin
-        tail <= (tail == 4'(DEPTH - 1)) ? 4'd0 : tail + 4'd1;
-        occupied[tail] <= 1'b1;
+        tail <= (tail_index == 4'(DEPTH - 1)) ? 4'd0 : tail_index + 4'd1;
+        occupied[tail_index] <= 1'b1;
       end
       credits <= credits - (credit_take ? 4'd4 : 4'd0) + 4'(pop);
     end
@@ -77,7 +87,7 @@ module svu_store
 
     svu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_valid && (tail == 4'(i))),
+      .enable      (beat_valid && (tail_index == 4'(i))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -110,7 +120,7 @@ module svu_store
   end
 
   always_ff @(posedge port_clk) begin
-    port <= entry[head];
+    port <= entry[head_index];
   end
 
   assign st_valid = port_valid;
@@ -130,11 +140,24 @@ module svu_store
     end
   end
 
-  assign count_st_stall = port_valid && !st_ready;
+  // stall count, registered off the st_ready pin
+  logic stall_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_q <= 1'b0;
+    end
+    else begin
+      stall_q <= port_valid && !st_ready;
+    end
+  end
+
+  assign count_st_stall = stall_q;
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(beat_valid && occupied[tail] && !(pop && (head == tail))));
+      assert (!(beat_valid && occupied[tail_index] && !(pop && (head_index == tail_index))));
+      assert ((head < 4'(DEPTH)) && (tail < 4'(DEPTH)));
       assert (!(credit_take && !credit_ok));
     end
   end

@@ -74,12 +74,15 @@ module svu_top
   // resets
   logic core_rst;
   logic core_rst_early;
+  logic core_rst_request;
   logic cfg_rst;
   logic cfg_rst_early;
+  logic cfg_rst_request;
 
   svu_reset_sync u_core_reset (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
+    .rst_request (core_rst_request),
     .rst_early   (core_rst_early),
     .rst         (core_rst)
   );
@@ -87,6 +90,7 @@ module svu_top
   svu_reset_sync u_cfg_reset (
     .clk         (core_clk),
     .rst_n_async (cfg_rst_n),
+    .rst_request (cfg_rst_request),
     .rst_early   (cfg_rst_early),
     .rst         (cfg_rst)
   );
@@ -104,14 +108,20 @@ module svu_top
     cfg_clken_q <= cfg_toggle_next;
   end
 
+  // The reset's early flag opens the gate one edge before the toggle can, so the AXI readies
+  // fall at the third edge after the pin in either divider phase.
+  logic cfg_gate_enable;
+
+  assign cfg_gate_enable = cfg_toggle || cfg_rst_early;
+
   svu_clock_gate u_cfg_clock_gate (
     .clk         (core_clk),
-    .enable      (cfg_toggle),
+    .enable      (cfg_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
   );
 
-  assign cfg_clken = cfg_clken_q;
+  assign cfg_clken = cfg_clken_q || cfg_rst_early;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
@@ -294,14 +304,18 @@ module svu_top
   logic [31:0]       pred_write_data;
   logic              lane_valid;
   logic [1:0]        lane_class;
+  logic [2:0]        lane_func;
+  logic [1:0]        lane_pmode;
   logic [7:0]        lane_active;
+  logic [255:0]      lane_a;
+  logic [255:0]      lane_b;
+  logic [255:0]      lane_old;
   logic              perm_valid;
   logic [255:0]      ex1_a;
   logic [255:0]      ex1_b;
   logic [255:0]      ex1_c;
   logic [31:0]       ex1_pred;
   logic [2:0]        ex1_func;
-  logic [1:0]        ex1_pmode;
   logic [7:0]        ex1_extra;
   beat_tag_t         ex1_tag;
   logic [255:0]      lane_ex1_result;
@@ -361,14 +375,18 @@ module svu_top
     .stage_tag          (stage_tag),
     .lane_valid         (lane_valid),
     .lane_class         (lane_class),
+    .lane_func          (lane_func),
+    .lane_pmode         (lane_pmode),
     .lane_active        (lane_active),
+    .lane_a             (lane_a),
+    .lane_b             (lane_b),
+    .lane_old           (lane_old),
     .perm_valid         (perm_valid),
     .ex1_a              (ex1_a),
     .ex1_b              (ex1_b),
     .ex1_c              (ex1_c),
     .ex1_pred           (ex1_pred),
     .ex1_func           (ex1_func),
-    .ex1_pmode          (ex1_pmode),
     .ex1_extra          (ex1_extra),
     .ex1_tag            (ex1_tag),
     .lane_ex1_result    (lane_ex1_result),
@@ -419,14 +437,14 @@ module svu_top
     svu_int_lane u_lane (
       .clk         (core_clk),
       .test_enable (scan_en),
+      .rd_class    (lane_class),
+      .rd_func     (lane_func),
+      .rd_pmode    (lane_pmode),
       .ex1_valid   (lane_valid),
-      .ex1_class   (lane_class),
-      .ex1_func    (ex1_func),
-      .ex1_pmode   (ex1_pmode),
       .ex1_active  (lane_active[i]),
-      .ex1_a       (ex1_a[32 * i +: 32]),
-      .ex1_b       (ex1_b[32 * i +: 32]),
-      .ex1_old     (ex1_c[32 * i +: 32]),
+      .ex1_a       (lane_a[32 * i +: 32]),
+      .ex1_b       (lane_b[32 * i +: 32]),
+      .ex1_old     (lane_old[32 * i +: 32]),
       .ex1_result  (lane_ex1_result[32 * i +: 32]),
       .ex1_compare (lane_ex1_compare[i]),
       .ex2_result  (lane_ex2_result[32 * i +: 32])
@@ -609,7 +627,7 @@ module svu_top
     .core_clk           (core_clk),
     .cfg_clk            (cfg_clk),
     .core_rst           (core_rst),
-    .core_rst_early     (core_rst_early),
+    .core_rst_request   (core_rst_request),
     .cfg_rst            (cfg_rst),
     .cfg_rst_early      (cfg_rst_early),
     .test_enable        (scan_en),

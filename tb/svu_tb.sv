@@ -197,11 +197,17 @@ module svu_tb;
   int last_accept_cycle = 0;
   longint visible_ops_total = 0;
   longint port_beats_total = 0;
-  longint stall_total = 0;
-  longint stall_base = 0;
-  longint mac_dropped_expected = 0;
-  int accepted_hist[HISTORY];
-  int stall_hist[HISTORY];
+
+  // pin events behind the counters: each is counted at the edge that ends its cycle
+  localparam int EV_ACCEPTED = 0;
+  localparam int EV_DROPPED = 1;
+  localparam int EV_STALLS = 2;
+  localparam int EV_MAC_DROPPED = 3;
+  longint ev_total[4] = '{0, 0, 0, 0};
+  int ev_hist[4][HISTORY];
+  int ev_clears[4][$];
+  bit mac_drop_next = 1'b0;
+  int late_drops = 0;
 
   // port behaviour knobs
   int disp_gap_pct = 0;
@@ -217,37 +223,54 @@ module svu_tb;
   int rotate_start = 0;
   int ld_rotate_start = 0;
 
-  // reset windows: index 0 is the core domain, 1 the cfg domain
+  // reset windows: index 0 is the core domain, 1 the cfg domain; low_run is the number of
+  // the edge after the pin fell, high_run after it rose
   int low_run[2] = '{0, 0};
   int high_run[2] = '{0, 0};
   int last_low_len[2] = '{0, 0};
   int release_cycle[2] = '{0, 0};
   int cfg_reset_count = 0;
-  int core_reset_count = 0;
-  int first_access_deadline[2] = '{-1, -1};
-  int core_flush_cycle = -1;
+  bit core_hold_done = 1'b0;
+  bit core_ar_held = 1'b0;
+  bit core_aw_held = 1'b0;
+  int core_hold_edge = -1;
+  logic arvalid_prev = 1'b0;
+  logic awvalid_prev = 1'b0;
 
   bit [3:0] ctrl_shadow = 4'hF;
   int ctrl_change_cycle = 0;
 
-  // the first reset starts from an unknown state, so its window is judged only once the
-  // synchronizers have surely filled
-  function automatic bit quiet_required(int d);
-    if (!checking)
-      return low_run[d] >= 6;
-    if (low_run[d] >= 5)
-      return 1;
-    return low_run[d] == 0 && high_run[d] >= 1 && high_run[d] <= 3
-           && last_low_len[d] + high_run[d] - 1 >= 4;
+  // from edge from_fall after the pin fell up to edge upto_rise after it rose
+  function automatic bit in_window(int d, int from_fall, int upto_rise);
+    if (low_run[d] > 0)
+      return low_run[d] >= from_fall;
+    return high_run[d] >= 1 && high_run[d] <= upto_rise
+           && last_low_len[d] + high_run[d] >= from_fall;
   endfunction
 
+  // ready outputs low from edge 4 after the fall to edge 4 after the rise
   function automatic bit ready_low_required(int d);
-    if (!checking)
-      return low_run[d] >= 6;
-    if (low_run[d] >= 3)
-      return 1;
-    return low_run[d] == 0 && high_run[d] >= 1 && high_run[d] <= 2
-           && last_low_len[d] + high_run[d] - 1 >= 2;
+    return in_window(d, 4, 4);
+  endfunction
+
+  // logic reset at edges 5 after the fall to 4 after the rise, so outputs hold their reset
+  // values in the cycles that end at edges 6 after the fall to 5 after the rise
+  function automatic bit logic_reset_edge(int d);
+    return in_window(d, 5, 4);
+  endfunction
+
+  function automatic bit quiet_required(int d);
+    return in_window(d, 6, 5);
+  endfunction
+
+  function automatic bit first_reset_edge(int d);
+    return low_run[d] == 5
+           || (low_run[d] == 0 && high_run[d] >= 1 && high_run[d] <= 4
+               && last_low_len[d] + high_run[d] == 5);
+  endfunction
+
+  function automatic bit first_run_edge(int d);
+    return low_run[d] == 0 && high_run[d] == 5;
   endfunction
 
   function automatic bit settled(int d);
@@ -261,12 +284,25 @@ module svu_tb;
     return value;
   endfunction
 
-  function automatic longint accepted_at(int at);
-    return (at < 0) ? 0 : accepted_hist[at % HISTORY];
+  function automatic int event_kind(bit [11:0] addr);
+    case (addr)
+      ADDR_OPS_ACCEPTED: return EV_ACCEPTED;
+      ADDR_OPS_DROPPED: return EV_DROPPED;
+      ADDR_ST_STALLS: return EV_STALLS;
+      ADDR_MAC_DROPPED: return EV_MAC_DROPPED;
+      default: return -1;
+    endcase
   endfunction
 
-  function automatic longint stalls_at(int at);
-    return (at < 0) ? 0 : stall_hist[at % HISTORY];
+  // a read taken at edge h returns the events counted from the last clear, exclusive, to
+  // edge h-1; a clear at edge h does not reach it
+  function automatic longint counter_expected(int kind, int handshake);
+    int from = -1;
+    for (int i = 0; i < ev_clears[kind].size(); i++)
+      if (ev_clears[kind][i] <= handshake - 1)
+        from = ev_clears[kind][i];
+    return ((handshake < 1) ? 0 : ev_hist[kind][handshake - 1])
+           - ((from < 0) ? 0 : ev_hist[kind][from]);
   endfunction
 
   function automatic bit is_core_address(bit [11:0] addr);
@@ -286,6 +322,9 @@ module svu_tb;
     if (po.mark != 0)
       mark_to_id[po.mark] = id;
     executed = model.accept(c, po.word, id, data);
+    ev_total[EV_ACCEPTED]++;
+    if (!executed)
+      ev_total[EV_DROPPED]++;
     if (trace)
       $display("[cycle %0d] accepted op %0d context %0d word %h class %0d func %0d vd %0d vs %0d %0d %0d pmode %0d%s",
                cycle, id, c, po.word, op.cls, op.func, op.vd, op.vs1, op.vs2, op.vs3, op.pmode,
@@ -298,15 +337,18 @@ module svu_tb;
       visible_ops_total++;
   endfunction
 
-  function automatic void core_reset_released();
+  // the core logic is reset at this edge: ops, beats and results in flight are lost
+  function automatic void core_reset_acted();
     model.core_reset();
     for (int c = 0; c < CONTEXTS; c++)
       ld_pending[c].delete();
-    stall_base = stall_total;
-    mac_dropped_expected = 0;
-    late_results_low = 0;
-    late_results_high = 0;
-    core_reset_count++;
+  endfunction
+
+  // a result at the pins in the cycle ending at edge at, of an op at the pins at edge sent,
+  // is dropped and counted when a core reset lay between them
+  function automatic bit late_result(int sent, int at);
+    int fall = release_cycle[0] - last_low_len[0];
+    return low_run[0] == 0 && sent <= fall + 4 && at >= release_cycle[0] + 4;
   endfunction
 
   // multiply-add row: results leave exactly MAC_LATENCY cycles after their operands
@@ -318,8 +360,6 @@ module svu_tb;
   } row_stage_t;
 
   row_stage_t row_stage[3];
-  int late_results_low = 0;
-  int late_results_high = 0;
 
   initial
     for (int i = 0; i < 3; i++)
@@ -337,7 +377,7 @@ module svu_tb;
   bit l2_out_known = 1'b0;
   logic [575:0] l2_out_prev = '0;
 
-  logic [42:0] axi_out_prev = '0;
+  logic [40:0] axi_out_prev = '0;
   logic cfg_clken_prev = 1'b0;
   bit b_waiting = 1'b0;
   logic [1:0] b_prev_resp = '0;
@@ -363,7 +403,7 @@ module svu_tb;
   always @(posedge core_clk) begin : monitor
     bit accepted;
     bit [1:0] c;
-    logic [42:0] axi_out;
+    logic [40:0] axi_out;
     bit cfg_edge_now;
     logic pin;
     int slot;
@@ -394,6 +434,8 @@ module svu_tb;
       if (pin !== 1'b1) begin
         if (low_run[d] == 0 && d == 1)
           cfg_reset_count++;
+        if (low_run[d] == 0 && d == 0)
+          core_hold_done = 1'b0;
         low_run[d]++;
         high_run[d] = 0;
       end else if (low_run[d] > 0) begin
@@ -401,26 +443,20 @@ module svu_tb;
         low_run[d] = 0;
         high_run[d] = 1;
         release_cycle[d] = cycle;
-        if (checking && d == 0) begin
-          core_flush_cycle = cycle - last_low_len[0] + 4;
-          if (core_flush_cycle < cycle)
-            core_flush_cycle = cycle;
-          if (disp_valid === 1'b1)
-            first_access_deadline[0] = cycle + 3;
-        end
-        if (checking && d == 1) begin
+        if (d == 1)
           ctrl_shadow = 4'hF;
-          if (axi_arvalid === 1'b1 || axi_awvalid === 1'b1)
-            first_access_deadline[1] = cycle + 5;
-        end
       end else if (high_run[d] < 1000000) begin
         high_run[d]++;
       end
     end
 
-    // beats from before a short reset can still leave until the reset has acted
-    if (checking && cycle == core_flush_cycle)
-      core_reset_released();
+    // the last edge at which the core logic is reset clears the counters
+    if (high_run[0] == 4)
+      for (int k = 0; k < 4; k++)
+        ev_clears[k].push_back(cycle);
+    if (mac_drop_next)
+      ev_total[EV_MAC_DROPPED]++;
+    mac_drop_next = 1'b0;
 
     if (trace && (low_run[0] > 0 || high_run[0] < 8 || low_run[1] > 0 || high_run[1] < 8))
       $display("[cycle %0d] core_rst_n %b cfg_rst_n %b disp_valid %b ctx %0d disp_ready %b ld_valid %b ld_ready %b cfg_clken %b",
@@ -428,18 +464,23 @@ module svu_tb;
 
     if (quiet_required(0)) begin
       if (mac_op_valid !== 1'b0 || chain_valid !== 1'b0 || st_valid !== 1'b0)
-        fail("mac_op_valid, chain_valid or st_valid not low during the core reset");
+        fail($sformatf("mac_op_valid %b, chain_valid %b or st_valid %b not low while the core logic is in reset",
+                       mac_op_valid, chain_valid, st_valid));
     end
     if (ready_low_required(0)) begin
       if (disp_ready !== 4'b0 || ld_ready !== 4'b0)
-        fail($sformatf("disp_ready %b or ld_ready %b high while the core logic is in reset",
+        fail($sformatf("disp_ready %b or ld_ready %b high from the fourth edge after core_rst_n fell to the fourth after it rose",
                        disp_ready, ld_ready));
+    end
+    if (ready_low_required(1)) begin
+      if ({axi_awready, axi_wready, axi_arready} !== 3'b0)
+        fail("AXI ready outputs high from the fourth edge after cfg_rst_n fell to the fourth after it rose");
     end
     if (quiet_required(1)) begin
       if (cfg_clken !== 1'b1)
-        fail("cfg_clken not high during the cfg reset");
-      if ({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b0)
-        fail("AXI ready or valid outputs not dropped during the cfg reset");
+        fail("cfg_clken not high while the cfg logic is in reset");
+      if ({axi_bvalid, axi_rvalid} !== 2'b0)
+        fail("axi_bvalid or axi_rvalid not low while the cfg logic is in reset");
     end
 
     if (checking) begin
@@ -473,10 +514,14 @@ module svu_tb;
         accept_op(c, pending[c].pop_front());
         accepted = 1;
         last_accept_cycle = cycle;
-        first_access_deadline[0] = -1;
       end
-      if (first_access_deadline[0] >= 0 && cycle >= first_access_deadline[0])
-        fail("no op accepted in the first cycle after the core reset ended");
+      if (first_run_edge(0)) begin
+        if (cycle - ctrl_change_cycle > 4 && disp_ready !== ctrl_shadow)
+          fail($sformatf("disp_ready %b at the fifth edge after core_rst_n rose, expected %b",
+                         disp_ready, ctrl_shadow));
+        if (disp_valid === 1'b1 && !accepted)
+          fail("no op accepted at the fifth edge after core_rst_n rose");
+      end
 
       // multiply-add port
       if (mac_op_valid === 1'b1) begin
@@ -547,9 +592,9 @@ module svu_tb;
                        store_seen.op_id);
           end
         end else begin
-          stall_total++;
+          ev_total[EV_STALLS]++;
         end
-      end else if (st_prev_stalled && !ready_low_required(0)) begin
+      end else if (st_prev_stalled && !quiet_required(0)) begin
         fail("st_valid fell while st_ready was low");
       end
       st_prev_stalled = st_valid === 1'b1 && st_ready !== 1'b1;
@@ -558,28 +603,25 @@ module svu_tb;
       st_prev_beat = st_beat;
       st_prev_data = st_data;
     end
-    accepted_hist[cycle % HISTORY] = int'(accepted_total);
-    stall_hist[cycle % HISTORY] = int'(stall_total - stall_base);
+    if (first_reset_edge(0))
+      core_reset_acted();
+    for (int k = 0; k < 4; k++)
+      ev_hist[k][cycle] = int'(ev_total[k]);
 
     // row model
     if (row_stage[2].valid) begin
-      if (row_stage[2].sampled < release_cycle[0] && cycle + 1 >= release_cycle[0])
-        late_results_high++;
-      if (row_stage[2].sampled < release_cycle[0] && cycle + 1 >= release_cycle[0] + 4)
-        late_results_low++;
       mac_res_valid <= 1'b1;
       mac_res_tag <= corrupt_next_tag ? row_stage[2].tag ^ 9'h001 : row_stage[2].tag;
       mac_res_data <= row_stage[2].data;
-      if (corrupt_next_tag) begin
-        corrupt_next_tag = 1'b0;
-        mac_dropped_expected++;
-      end
+      mac_drop_next = corrupt_next_tag || late_result(row_stage[2].sampled, cycle + 1);
+      late_drops += late_result(row_stage[2].sampled, cycle + 1);
+      corrupt_next_tag = 1'b0;
     end else if (inject_extra_result) begin
       mac_res_valid <= 1'b1;
       mac_res_tag <= 9'($urandom());
       mac_res_data <= random_beat();
       inject_extra_result = 1'b0;
-      mac_dropped_expected++;
+      mac_drop_next = 1'b1;
     end else begin
       mac_res_valid <= 1'b0;
       mac_res_tag <= 9'($urandom());
@@ -616,7 +658,7 @@ module svu_tb;
     // AXI slave behaviour
     axi_out = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid,
                axi_rdata, axi_rresp};
-    if (trace && (axi_arvalid || axi_awvalid || axi_out[42:33] != 0))
+    if (trace && (axi_arvalid || axi_awvalid || axi_out[40:33] != 0))
       $display("[cycle %0d] cfg_clken %b aw %b/%b w %b/%b b %b/%b ar %b/%b r %b/%b data %h",
                cycle, cfg_clken, axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid,
                axi_bready, axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_rdata);
@@ -627,7 +669,11 @@ module svu_tb;
       if (cfg_clken === cfg_clken_prev)
         fail("cfg_clken does not alternate outside a cfg reset");
     end
-    if (checking && cfg_edge_now && !quiet_required(1)) begin
+    if (quiet_required(1)) begin
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+    end
+    if (checking && cfg_edge_now && !ready_low_required(1)) begin
       if (axi_awready !== axi_wready)
         fail("axi_awready and axi_wready differ");
       if (axi_awready === 1'b1 && !(axi_awvalid === 1'b1 && axi_wvalid === 1'b1))
@@ -642,15 +688,38 @@ module svu_tb;
         fail("write response not held until taken");
       if (settled(1) && r_waiting && (axi_rvalid !== 1'b1 || {axi_rdata, axi_rresp} !== r_prev))
         fail("read response not held until taken");
+
+      // an access held over a reset is taken at the first cfg_clk edge after it, the fifth
+      // edge after the pin rose or, for the core reset, the sixth when the fifth is not one
+      if (first_run_edge(1)) begin
+        if (arvalid_prev === 1'b1 && axi_arvalid === 1'b1 && axi_arready !== 1'b1)
+          fail("held AXI read not taken at the fifth edge after cfg_rst_n rose");
+        if (awvalid_prev === 1'b1 && axi_awvalid === 1'b1 && axi_awready !== 1'b1)
+          fail("held AXI write not taken at the fifth edge after cfg_rst_n rose");
+      end
+      if (!core_hold_done && low_run[0] == 0 && high_run[0] >= 5) begin
+        core_hold_done = 1'b1;
+        core_hold_edge = cycle;
+        if (core_ar_held && axi_arready !== 1'b1)
+          fail($sformatf("held AXI read of core-domain register %h not taken at the first cfg_clk edge after the core reset",
+                         axi_araddr));
+        if (core_aw_held && axi_awready !== 1'b1)
+          fail($sformatf("held AXI write of core-domain register %h not taken at the first cfg_clk edge after the core reset",
+                         axi_awaddr));
+      end
+      core_ar_held = axi_arvalid === 1'b1 && axi_arready !== 1'b1 && is_core_address(axi_araddr)
+                     && !(axi_rvalid === 1'b1 && axi_rready !== 1'b1);
+      core_aw_held = axi_awvalid === 1'b1 && axi_wvalid === 1'b1 && axi_awready !== 1'b1
+                     && is_core_address(axi_awaddr) && !(axi_bvalid === 1'b1 && axi_bready !== 1'b1);
+
       b_waiting = axi_bvalid === 1'b1 && axi_bready !== 1'b1;
       b_prev_resp = axi_bresp;
       r_waiting = axi_rvalid === 1'b1 && axi_rready !== 1'b1;
       r_prev = {axi_rdata, axi_rresp};
       if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
         last_ar_cycle = cycle;
-        first_access_deadline[1] = -1;
-        if (is_core_address(axi_araddr) && quiet_required(0))
-          fail($sformatf("AXI read of core-domain register %h accepted during the core reset", axi_araddr));
+        if (is_core_address(axi_araddr) && logic_reset_edge(0))
+          fail($sformatf("AXI read of core-domain register %h taken during the core reset", axi_araddr));
       end
       if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
         last_aw_cycle = cycle;
@@ -659,17 +728,14 @@ module svu_tb;
             ctrl_shadow = axi_wdata[3:0];
           ctrl_change_cycle = cycle;
         end
-        first_access_deadline[1] = -1;
-        if (is_core_address(axi_awaddr) && quiet_required(0))
-          fail($sformatf("AXI write of core-domain register %h accepted during the core reset", axi_awaddr));
+        if (event_kind(axi_awaddr) >= 0)
+          ev_clears[event_kind(axi_awaddr)].push_back(cycle);
+        if (is_core_address(axi_awaddr) && logic_reset_edge(0))
+          fail($sformatf("AXI write of core-domain register %h taken during the core reset", axi_awaddr));
       end
     end
-    if (quiet_required(1)) begin
-      b_waiting = 1'b0;
-      r_waiting = 1'b0;
-    end
-    if (first_access_deadline[1] >= 0 && cycle >= first_access_deadline[1])
-      fail("no AXI access accepted at the first cfg_clk edges after the cfg reset ended");
+    arvalid_prev = axi_arvalid;
+    awvalid_prev = axi_awvalid && axi_wvalid;
     axi_out_prev = axi_out;
     cfg_clken_prev = cfg_clken;
 
@@ -979,60 +1045,33 @@ module svu_tb;
       fail($sformatf("%s write response %0d, expected %0d", name, resp, expected_resp));
   endtask
 
-  // a counter read while it counts, against the bench's own count of pin events since the
-  // last clear; the count may end with the cycle that ends at the edge taking the address or
-  // with the cycle before it, and every read of a run must follow the same one of the two
-  bit [1:0] counter_alignment = 2'b11;
-
-  function automatic longint events_between(bit [11:0] addr, int from, int upto);
-    if (addr == ADDR_OPS_ACCEPTED)
-      return accepted_at(upto) - ((from <= 0) ? 0 : accepted_at(from));
-    return stalls_at(upto) - ((from <= 0) ? 0 : stalls_at(from));
-  endfunction
-
-  function automatic bit counter_matches(bit [11:0] addr, bit [31:0] data, int handshake,
-                                         int clear_cycle, string name);
-    bit [1:0] fits = 2'b00;
-    for (int d = 0; d < 2; d++)
-      fits[d] = data == 32'(events_between(addr, clear_cycle - d, handshake - d));
-    $display("[cycle %0d] %s read %0d while counting, %0d or %0d by the two alignments", cycle, name,
-             data, events_between(addr, clear_cycle, handshake),
-             events_between(addr, clear_cycle - 1, handshake - 1));
-    counter_alignment &= fits;
-    return counter_alignment != 2'b00;
-  endfunction
-
-  task automatic read_counter_window(bit [11:0] addr, int clear_cycle, string name);
+  // a counter that counts pin events, read while it counts
+  task automatic read_counter(bit [11:0] addr, string name);
     bit [31:0] data;
     bit [1:0] resp;
     int handshake;
     axi_read(addr, data, resp, handshake);
-    if (resp !== RESP_OKAY || !counter_matches(addr, data, handshake, clear_cycle, name))
-      fail($sformatf("%s read %0d (response %0d) while counting, expected %0d or %0d, and one alignment for every read",
-                     name, data, resp, events_between(addr, clear_cycle, handshake),
-                     events_between(addr, clear_cycle - 1, handshake - 1)));
+    check_counter_read(addr, data, resp, handshake, name);
   endtask
 
-  // results of ops issued before a core reset that arrive after it are counted, and the
-  // reset acts two or three cycles after its pin, so MAC_DROPPED is checked against a range
-  task automatic check_counters(int accepted_clear = -1);
-    bit [31:0] data;
-    bit [1:0] resp;
-    int handshake;
-    if (accepted_clear < 0)
-      read_expect(ADDR_OPS_ACCEPTED, 32'(model.ops_accepted), "OPS_ACCEPTED");
-    else
-      read_counter_window(ADDR_OPS_ACCEPTED, accepted_clear, "OPS_ACCEPTED since its clear");
+  task automatic check_counter_read(bit [11:0] addr, bit [31:0] data, bit [1:0] resp,
+                                    int handshake, string name);
+    longint expected = counter_expected(event_kind(addr), handshake);
+    if (trace)
+      $display("[cycle %0d] %s read %0d, address taken at cycle %0d", cycle, name, data, handshake);
+    if (resp !== RESP_OKAY || data !== 32'(expected))
+      fail($sformatf("%s read %0d (response %0d), address taken at cycle %0d, expected %0d", name, data,
+                     resp, handshake, expected));
+  endtask
+
+  task automatic check_counters();
+    read_counter(ADDR_OPS_ACCEPTED, "OPS_ACCEPTED");
     read_expect(ADDR_BEATS_ISSUED, 32'(model.beats_issued), "BEATS_ISSUED");
     read_expect(ADDR_CONFLICTS, 32'(model.conflicts), "CONFLICTS");
-    axi_read(ADDR_MAC_DROPPED, data, resp, handshake);
-    if (resp !== RESP_OKAY || data < mac_dropped_expected + late_results_low
-        || data > mac_dropped_expected + late_results_high)
-      fail($sformatf("MAC_DROPPED read %0d, expected %0d to %0d", data,
-                     mac_dropped_expected + late_results_low, mac_dropped_expected + late_results_high));
+    read_counter(ADDR_MAC_DROPPED, "MAC_DROPPED");
     read_expect(ADDR_CVT_BEATS, 32'(model.cvt_beats), "CVT_BEATS");
-    read_expect(ADDR_OPS_DROPPED, 32'(model.ops_dropped), "OPS_DROPPED");
-    read_expect(ADDR_ST_STALLS, 32'(stall_total - stall_base), "ST_STALLS");
+    read_counter(ADDR_OPS_DROPPED, "OPS_DROPPED");
+    read_counter(ADDR_ST_STALLS, "ST_STALLS");
   endtask
 
   task automatic check_idle_status();
@@ -1081,6 +1120,20 @@ module svu_tb;
         push_op(c, encode(CLASS_CMP, 2 + $urandom_range(3), 0, $urandom_range(31),
                           $urandom_range(31), 0, 0, 0, p));
     drain();
+    wait_block_idle();
+  endtask
+
+  // compares leave nothing at the ports, so the set-up ends when STATUS shows the block idle
+  task automatic wait_block_idle(int limit = 2000);
+    bit [31:0] data;
+    bit [1:0] resp;
+    int handshake;
+    int start = cycle;
+    do begin
+      axi_read(ADDR_STATUS, data, resp, handshake);
+      if (cycle - start > limit)
+        fail($sformatf("STATUS %h, not every context idle %0d cycles after the set-up drained", data, limit));
+    end while (data[7:0] !== 8'hFF);
   endtask
 
   task automatic dump_registers(bit predicates);
@@ -1193,12 +1246,29 @@ module svu_tb;
   bit feeding = 1'b0;
   int feed_kind = 0;
 
+  function automatic bit [63:0] undefined_op();
+    int cls = $urandom_range(7);
+    if ($urandom_range(1) == 0)
+      return encode(cls, 1 + $urandom_range(6), 20, 1, 2, 3, 0, 3);
+    return encode(cls, (cls == CLASS_CMP) ? 6 + $urandom_range(1) : 7, 20, 1, 2, 3);
+  endfunction
+
   task automatic feed();
     while (feeding) begin
       for (int c = 0; c < CONTEXTS; c++)
         while (pending[c].size() < 4)
-          push_op(c, (feed_kind == 0) ? workload_op(c) : random_op());
+          if (feed_kind == 2 && $urandom_range(5) == 0)
+            push_op(c, undefined_op());
+          else
+            push_op(c, (feed_kind == 1) ? random_op() : workload_op(c));
       @(posedge core_clk);
+    end
+  endtask
+
+  task automatic inject_results();
+    while (feeding) begin
+      wait_cycles(7 + $urandom_range(20));
+      inject_extra_result = 1'b1;
     end
   endtask
 
@@ -1640,25 +1710,12 @@ module svu_tb;
 
   // core-domain register reads kept going across a reset
   bit axi_reading = 1'b0;
-  int accepted_clear_cycle = 0;
 
   task automatic counter_reader();
-    while (axi_reading) begin
-      bit [31:0] data;
-      bit [1:0] resp;
-      int handshake;
-      int base;
-      axi_read(ADDR_OPS_ACCEPTED, data, resp, handshake);
-      if (resp !== RESP_OKAY)
-        fail($sformatf("OPS_ACCEPTED read response %0d", resp));
-      base = (accepted_clear_cycle > release_cycle[0]) ? accepted_clear_cycle : release_cycle[0];
-      if (low_run[0] == 0 && handshake > base + 3
-          && !counter_matches(ADDR_OPS_ACCEPTED, data, handshake,
-                              (base == release_cycle[0]) ? base + 1 : base, "OPS_ACCEPTED"))
-        fail($sformatf("OPS_ACCEPTED read %0d after a core reset or clear, expected %0d or %0d", data,
-                       events_between(ADDR_OPS_ACCEPTED, base, handshake),
-                       events_between(ADDR_OPS_ACCEPTED, base - 1, handshake - 1)));
-    end
+    bit [11:0] addrs[4] = '{ADDR_OPS_ACCEPTED, ADDR_ST_STALLS, ADDR_MAC_DROPPED, ADDR_OPS_DROPPED};
+    string names[4] = '{"OPS_ACCEPTED", "ST_STALLS", "MAC_DROPPED", "OPS_DROPPED"};
+    for (int i = 0; axi_reading; i++)
+      read_counter(addrs[i % 4], names[i % 4]);
   endtask
 
   task automatic reset_traffic(int count);
@@ -1714,6 +1771,16 @@ module svu_tb;
         counter_reader();
       join_none
       wait_cycles(150 + n);
+      if (n == 1) begin
+        // multiply-add beats at the pins up to the fifth edge, whose results come after the reset
+        for (int c = 0; c < 2; c++)
+          for (int i = 0; i < 6; i++)
+            pending[c].push_front('{word: encode(CLASS_MAC, i, 24 + i, i, 8 + i, 15 - i), data: '{default: '0},
+                                    has_data: 1'b0, mark: 0});
+        wait (mac_op_valid === 1'b1);
+        wait_cycles(2);
+        late_drops = 0;
+      end
 
       fork
         pulse_reset(0, lengths[n]);
@@ -1727,15 +1794,17 @@ module svu_tb;
           // a counter write offered inside the core reset waits for its end
           wait_cycles(4);
           axi_write(ADDR_OPS_ACCEPTED, 32'h0, 4'hF, resp, write_cycle);
-          accepted_clear_cycle = write_cycle;
           if (resp !== RESP_OKAY)
             fail("OPS_ACCEPTED write offered during the core reset did not complete normally");
-          if (write_cycle <= release_cycle[0] + 2)
-            fail("OPS_ACCEPTED write taken before the core reset ended");
+          if (write_cycle != core_hold_edge)
+            fail($sformatf("OPS_ACCEPTED write held over the core reset taken at cycle %0d, expected %0d",
+                           write_cycle, core_hold_edge));
         end
       join
       forget_volatile();
       wait_cycles(100);
+      if (n == 1 && late_drops == 0)
+        fail("no multiply-add result of an op from before the short core reset arrived after it");
       axi_reading = 1'b0;
       drain();
       wait_cycles(20);
@@ -1744,7 +1813,7 @@ module svu_tb;
 
       // stable registers keep their values and the counters count from the reset
       dump_partial();
-      check_counters((n == 2) ? write_cycle : -1);
+      check_counters();
       check_idle_status();
       reload_volatile();
     end
@@ -1770,7 +1839,7 @@ module svu_tb;
       int handshake;
       int epoch = cfg_reset_count;
       axi_read(ADDR_SCRATCH, data, resp, handshake);
-      if (resp == RESP_OKAY && epoch == cfg_reset_count && handshake > release_cycle[1] + 2
+      if (resp == RESP_OKAY && epoch == cfg_reset_count && handshake >= release_cycle[1] + 4
           && data !== scratch_value)
         fail($sformatf("SCRATCH read %h, expected %h", data, scratch_value));
     end
@@ -1825,7 +1894,6 @@ module svu_tb;
     bit [1:0] resp;
     int read_cycle;
     int write_cycle;
-    int clear_cycle;
 
     // reset values
     read_expect(ADDR_ID, ID_VALUE, "ID");
@@ -1899,35 +1967,44 @@ module svu_tb;
     read_expect(ADDR_SCRATCH, 32'h600D_CAFE, "SCRATCH after the write");
 
     // counters while they count
-    feed_kind = 0;
+    feed_kind = 2;
     st_mode = 1;
     feeding = 1'b1;
     fork
       feed();
+      inject_results();
     join_none
     wait_cycles(200);
-    clear_cycle = 0;
     for (int i = 0; i < 3; i++) begin
-      read_counter_window(ADDR_OPS_ACCEPTED, clear_cycle, "OPS_ACCEPTED");
-      read_counter_window(ADDR_ST_STALLS, clear_cycle, "ST_STALLS");
+      read_counter(ADDR_OPS_ACCEPTED, "OPS_ACCEPTED while counting");
+      read_counter(ADDR_ST_STALLS, "ST_STALLS while counting");
+      read_counter(ADDR_OPS_DROPPED, "OPS_DROPPED while counting");
+      read_counter(ADDR_MAC_DROPPED, "MAC_DROPPED while counting");
     end
     write_expect(ADDR_ST_STALLS, 32'hFFFF_FFFF, 4'b0001, "ST_STALLS");
-    axi_write(ADDR_OPS_ACCEPTED, 32'h0, 4'b0000, resp, clear_cycle);
+    write_expect(ADDR_OPS_ACCEPTED, 32'h0, 4'b0000, "OPS_ACCEPTED");
+    write_expect(ADDR_OPS_DROPPED, 32'h0, 4'b0100, "OPS_DROPPED");
+    write_expect(ADDR_MAC_DROPPED, 32'h0, 4'b1000, "MAC_DROPPED");
     wait_cycles(30);
-    read_counter_window(ADDR_OPS_ACCEPTED, clear_cycle, "OPS_ACCEPTED after a write while counting");
-    fork
-      axi_read(ADDR_OPS_ACCEPTED, data, resp, read_cycle);
-      begin
-        bit [1:0] write_resp;
-        axi_write(ADDR_OPS_ACCEPTED, 32'h1, 4'hF, write_resp, write_cycle);
-      end
-    join
-    if (read_cycle == write_cycle && !counter_matches(ADDR_OPS_ACCEPTED, data, read_cycle, clear_cycle,
-                                                      "OPS_ACCEPTED in the cycle of a write"))
-      fail($sformatf("OPS_ACCEPTED read in the cycle of a write returned %0d, not the count before it", data));
-    clear_cycle = write_cycle;
-    wait_cycles(20);
-    read_counter_window(ADDR_OPS_ACCEPTED, clear_cycle, "OPS_ACCEPTED after a clear");
+    read_counter(ADDR_OPS_ACCEPTED, "OPS_ACCEPTED after a write while counting");
+    read_counter(ADDR_ST_STALLS, "ST_STALLS after a write while counting");
+    read_counter(ADDR_OPS_DROPPED, "OPS_DROPPED after a write while counting");
+    read_counter(ADDR_MAC_DROPPED, "MAC_DROPPED after a write while counting");
+    for (int i = 0; i < 4; i++) begin
+      bit [11:0] addr = (i % 2 == 0) ? ADDR_OPS_ACCEPTED : ADDR_ST_STALLS;
+      fork
+        axi_read(addr, data, resp, read_cycle);
+        begin
+          bit [1:0] write_resp;
+          axi_write(addr, 32'h1, 4'hF, write_resp, write_cycle);
+        end
+      join
+      if (read_cycle != write_cycle)
+        fail("the counter read and write were not taken at one cfg_clk edge");
+      check_counter_read(addr, data, resp, read_cycle, "counter read in the cycle of its write");
+      wait_cycles(20 + i);
+      read_counter(addr, "counter after a clear");
+    end
     feeding = 1'b0;
     st_mode = 0;
     drain();
@@ -1941,8 +2018,6 @@ module svu_tb;
     write_expect(ADDR_OPS_DROPPED, 32'h0, 4'hF, "OPS_DROPPED");
     write_expect(ADDR_ST_STALLS, 32'h0, 4'hF, "ST_STALLS");
     model.clear_counters();
-    stall_base = stall_total;
-    mac_dropped_expected = 0;
     check_counters();
 
     // undefined ops, conversion fields and unexpected results
