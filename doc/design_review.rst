@@ -75,5 +75,10 @@ The plan was reviewed before any design work, against the requirements and the p
    * - 13
      - A store buffer of eight beats has no margin. A per-op credit check needs the loop length minus one plus four beats, which is 8 with a five-cycle loop and 9 with one more stage to the pins.
      - medium
-     - The depth is derived from the credit loop in Specification, section Store buffer: an 8-cycle loop gives 8 - 1 + 4 = 11 beats.
+     - The depth is derived from the credit loop in Specification, section Store buffer: a credit is held five cycles, and with two store ops alternating seven credits are held when the next op needs four, so the buffer holds 11 beats.
      - `test=backpressure` (stores at full rate with st_ready high, and with st_ready toggling)
+   * - 14
+     - Found while the RTL was written, after the plan review. Live-value tables that reset to copy 0 make every register read its copy 0 after a core reset, whatever copy held its last value, so a core reset corrupts register state that the interface keeps.
+     - medium
+     - The live-value tables are not reset. A core reset keeps every register's value (Interface, section Resets), and a register is undefined after power-up until written.
+     - the four-state start check (tests/xstart), which shows that no control output depends on the unreset tables after reset; register contents after a core reset are not yet compared by `test=core_reset`
