@@ -1,6 +1,6 @@
 PROJECT_ROOT := $(CURDIR)
 TOP := svu_top
-BUILD := build/svu
+BUILD ?= build/svu
 RTL_FILE_LIST ?= rtl/files.f
 NUM_CORES ?= 8
 SYNTH_THREADS ?= 8
@@ -42,9 +42,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PR
 	WORK_HOME=$(ORFS_HOME) SVU_BUILD=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(PNR_DONT_USE)" $(ORFS_TOOL_VARS)
 
-# floorplan sizing: the plan's estimate until RTL freeze, then --area-report with the target utilization
-FLOORPLAN_ARGS ?= --core-width 237
-FLOORPLAN_TARGET ?=
+# floorplan sizing
+# Until RTL freeze the core follows the standard-cell area as last placed (placement-rtl-3), at the
+# target utilization with the macros.
+FLOORPLAN_ARGS ?= --cell-area 13190
+FLOORPLAN_TARGET ?= --target-utilization 44
 
 # A stage reruns when the hash of its inputs changes, not their dates. Each stamp is rewritten only
 # when the hash differs, and the stage's result depends on its stamp.
@@ -57,7 +59,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place image ci-flow check-floorplan test-check-floorplan test-ci-flow early clean FORCE
+.PHONY: all synth floorplan place image ci ci-flow check-floorplan test-check-floorplan test-ci-flow early clean FORCE
 all: place
 
 # synthesis
@@ -73,7 +75,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 synth: $(SYNTH_NETLIST)
 
 # floorplan
-$(FLOORPLAN_DIR)/floorplan.stamp: FORCE
+$(FLOORPLAN_DIR)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
 	$(call stamp,cat $(SYNTH_NETLIST) flow/floorplan.py flow/pdn.tcl flow/floorplan_dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/config.mk constraints/*.sdc tools/tools.mk; echo $(FLOORPLAN_ARGS) $(PNR_DONT_USE))
 
 $(BUILD)/floorplan.done: $(FLOORPLAN_DIR)/floorplan.stamp $(SYNTH_NETLIST)
@@ -89,7 +91,7 @@ floorplan: $(BUILD)/floorplan.done
 
 # placement through global placement, legalised, with its checks and the DEF
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,cat flow/scan_stitch.tcl flow/global_place_report.tcl flow/place_checks.tcl flow/config.mk)
+	$(call stamp,cat flow/scan_stitch.tcl flow/scan_enable_ideal.tcl flow/scan_enable_tree.tcl flow/l2_repeaters.tcl flow/global_place_post.tcl flow/global_place_report.tcl flow/place_repair.tcl flow/place_checks.tcl flow/config.mk)
 
 $(BUILD)/place.done: $(BUILD)/place.stamp $(BUILD)/floorplan.done
 	rm -f $(RESULTS)/3_*
@@ -106,8 +108,10 @@ place: $(BUILD)/place.done
 # picture of the placed layout
 image: $(BUILD)/place.done
 	mkdir -p runs/images
+	rm -f runs/images/svu_placed.png
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(PROJECT_ROOT)/runs/images/svu_placed.png \
 	LEFS="$(TECH_LEFS)" $(VIEWER_EXE) -no_splash -exit flow/render.tcl > $(BUILD)/image.log 2>&1
+	@test -s runs/images/svu_placed.png || { tail -20 $(BUILD)/image.log; echo "no picture was written"; exit 1; }
 
 # the project's floorplan check on the placed design
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(TECH_LEFS)
@@ -141,7 +145,14 @@ test-ci-flow:
 early: $(BUILD)/place.done
 	signoff run signoff/svu.toml --early $(PLACED_DEF) --out build/signoff/svu.early
 
+# what CI runs: function, flow through global placement, equivalence, early sign-off, floorplan check
+ci:
+	bash scripts/ci.sh
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include tools/equiv.mk
+include tools/sim.mk

@@ -32,8 +32,15 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Global placement weights nets by timing but keeps none of its repairs. Their buffers went in while the
+# cells were still far from their places, and they ended as chains of up to 22 buffers (placement-rtl-7).
+export GPL_KEEP_OVERFLOW = 0
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SVU_BUILD)/floorplan/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_report.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_ideal.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/global_place_report.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 16
 export SCAN_ASYNC_INPUTS = core_rst_n cfg_rst_n
 

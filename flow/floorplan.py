@@ -53,6 +53,31 @@ PIN_LAYERS = {"M4", "M6"}
 # the L2 bus pins stand beside the north bank block, so that the bus crosses it on M6
 L2_SPAN_OF_BANK_BLOCK = 1.0
 
+# Port registers stand in strips along their pins. Each group is found by the names of its registers and
+# clock gates, and is given as its region, its edge, and the stretch of the edge that it takes (beside the
+# north bank block or below it).
+PORT_REGIONS = [
+    ("l2_west", ["u_l2_stage1/*"], "west", "north"),
+    ("l2_east", ["u_l2_stage2/*"], "east", "north"),
+    ("ports_west", ["u_dispatch/a_*", "u_dispatch/ready_q*", "u_dispatch/u_*", "u_load/port*", "u_load/ready_q*",
+                    "u_store/port*", "u_store/u_port*", "cfg_clken_q*", "u_csr/rdata_q*", "u_csr/rresp_q*",
+                    "u_csr/rvalid_q*", "u_csr/bresp_q*", "u_csr/bvalid_q*", "u_csr/read_ready_q*",
+                    "u_csr/write_ready_q*"], "west", "below"),
+    ("ports_east", ["u_mac_port/mac_op_*", "u_mac_port/op_valid_q*", "u_mac_port/res_*", "u_mac_port/u_*",
+                    "u_chain/*"], "east", "below"),
+]
+
+# Global placement keeps every other cell out of a region, so each is only as wide as its cells need at
+# this density, and at least the minimum width.
+REGION_DENSITY = 0.4
+REGION_MIN_WIDTH = 5.0
+
+# The bank buses leave each channel downwards (north block) or upwards (south block), so global placement
+# keeps cells off a channel's mouth and leaves the vertical layers there to the buses. The blockage is soft
+# because taps stand in the rows under it.
+MOUTH_DEPTH = 15.0
+MOUTH_MARGIN = 10.0
+
 PLAN_CORE = (237.0, 332.0)
 MACRO_AREA = 16 * BANK_SIZE[0] * BANK_SIZE[1] + 2 * PREDICATE_SIZE[0] * PREDICATE_SIZE[1]
 
@@ -140,11 +165,15 @@ def blockages(core):
     centre = (x0 + x1) / 2
     block_height = len(NORTH_BANKS) * BANK_SIZE[1]
     bank_width = 2 * BANK_SIZE[0] + BANK_CHANNEL
+    north_bottom, south_top = bank_block_edges(core)
     regions = []
 
-    # The gap between the bank columns faces only the backs of the macros, so it is closed to cells.
-    regions.append(("hard", 0, centre - COLUMN_GAP / 2, y1 - block_height, centre + COLUMN_GAP / 2, y1))
-    regions.append(("hard", 0, centre - COLUMN_GAP / 2, y0, centre + COLUMN_GAP / 2, y0 + block_height))
+    # The gap between the bank columns faces only the backs of the macros, so global placement keeps it
+    # free. In the north block it takes the L2 bus inverters, which the flow moves there after placement
+    # to repeat the bus halfway across the block. The blockages are soft because end caps stand in the
+    # gap's rows.
+    regions.append(("soft", 0, centre - COLUMN_GAP / 2, y1 - block_height, centre + COLUMN_GAP / 2, y1))
+    regions.append(("soft", 0, centre - COLUMN_GAP / 2, y0, centre + COLUMN_GAP / 2, y0 + block_height))
 
     # Bank channels hold only the bank's own logic and the escapes of 1,036 macro pins, so they are kept half
     # empty. The limit stops short of the row ends, where the end caps stand fixed.
@@ -153,7 +182,20 @@ def blockages(core):
         right = west_x + BANK_SIZE[0] + BANK_CHANNEL - CHANNEL_INSET
         regions.append(("partial", 50, left, y1 - block_height, right, y1))
         regions.append(("partial", 50, left, y0, right, y0 + block_height))
+
+        mouth_left = west_x + BANK_SIZE[0] - MOUTH_MARGIN
+        mouth_right = west_x + BANK_SIZE[0] + BANK_CHANNEL + MOUTH_MARGIN
+        regions.append(("soft", 0, mouth_left, north_bottom - MOUTH_DEPTH, mouth_right, north_bottom))
+        regions.append(("soft", 0, mouth_left, south_top, mouth_right, south_top + MOUTH_DEPTH))
     return [(kind, density, round(a, 3), round(b, 3), round(c, 3), round(d, 3)) for kind, density, a, b, c, d in regions]
+
+
+def bank_block_edges(core):
+    x0, y0, x1, y1 = core
+    height = BANK_SIZE[1]
+    north_top = snap(y1 - height, MACRO_Y_GRID) + height
+    south_bottom = snap_up(y0, MACRO_Y_GRID)
+    return north_top - len(NORTH_BANKS) * height, south_bottom + len(SOUTH_BANKS) * height
 
 
 def pin_segments(die, core):
@@ -225,6 +267,8 @@ def write_macros(path, core):
     for kind, density, a, b, c, d in blockages(core):
         if kind == "hard":
             lines.append(f"create_blockage -region {{{a} {b} {c} {d}}}")
+        elif kind == "soft":
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -soft")
         else:
             lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -max_density {density}")
     path.write_text("\n".join(lines) + "\n")
@@ -262,17 +306,61 @@ def write_pins(path, die, core):
     path.write_text("\n".join(lines) + "\n")
 
 
+def write_regions(path, core):
+    x0, y0, x1, y1 = core
+    north_bottom, _ = bank_block_edges(core)
+    stretches = {"north": (north_bottom, y1), "below": (y0, north_bottom)}
+    lines = [
+        "# Global placement keeps all other cells out of a region, so a region is only as wide as its cells",
+        "# need, from its edge inwards.",
+        "proc group_region {name patterns edge x bottom top} {",
+        "  set block [ord::get_db_block]",
+        "  set dbu [$block getDbUnitsPerMicron]",
+        "  set cells [get_cells -quiet $patterns]",
+        "  if {![llength $cells]} {",
+        "    error \"region $name finds no cell\"",
+        "  }",
+        "  set area 0.0",
+        "  foreach cell $cells {",
+        "    set master [[sta::sta_to_db_inst $cell] getMaster]",
+        "    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]",
+        "  }",
+        f"  set width [expr {{max({REGION_MIN_WIDTH}, $area / {REGION_DENSITY} / ($top - $bottom))}}]",
+        "  set inner [expr {$edge eq \"west\" ? $x + $width : $x - $width}]",
+        "  set region [odb::dbRegion_create $block $name]",
+        "  $region setRegionType INCLUSIVE",
+        "  odb::dbBox_create $region [expr {round(min($x, $inner) * $dbu)}] [expr {round($bottom * $dbu)}] \\",
+        "    [expr {round(max($x, $inner) * $dbu)}] [expr {round($top * $dbu)}]",
+        "  set group [odb::dbGroup_create $region $name]",
+        "  foreach cell $cells {",
+        "    $group addInst [sta::sta_to_db_inst $cell]",
+        "  }",
+        "  puts [format \"floorplan: region %s holds %d cells of %.0f um2 in %.1f um\" $name [llength $cells] $area $width]",
+        "}",
+        "",
+    ]
+    for name, patterns, edge, stretch in PORT_REGIONS:
+        bottom, top = stretches[stretch]
+        start = x0 if edge == "west" else x1
+        lines.append(f"group_region {name} {{{' '.join(patterns)}}} {edge} {start:.3f} {bottom:.3f} {top:.3f}")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", required=True, help="folder for outline.mk, macros.tcl and pins.tcl")
+    parser.add_argument("--out", required=True, help="folder for outline.mk, macros.tcl, pins.tcl and regions.tcl")
     size = parser.add_mutually_exclusive_group()
     size.add_argument("--core-width", type=float, help="core width in um")
     size.add_argument("--area-report", help="synthesis area report; the core is sized for --utilization")
+    size.add_argument("--cell-area", type=float, help="standard-cell area of the placed design in um2; the core is "
+                      "sized for it and the macros at --utilization")
     parser.add_argument("--utilization", type=float, default=0.44)
     args = parser.parse_args()
 
     if args.area_report:
         core_width = core_width_from_area(synthesized_area(args.area_report), args.utilization)
+    elif args.cell_area:
+        core_width = core_width_from_area(args.cell_area + MACRO_AREA, args.utilization)
     else:
         core_width = args.core_width or PLAN_CORE[0]
     die, core = outline(core_width)
@@ -282,6 +370,7 @@ def main():
     write_outline(out / "outline.mk", die, core)
     write_macros(out / "macros.tcl", core)
     write_pins(out / "pins.tcl", die, core)
+    write_regions(out / "regions.tcl", core)
     width = core[2] - core[0]
     height = core[3] - core[1]
     print(f"floorplan: die {die[2]} x {die[3]} um, core {width:.2f} x {height:.2f} um, "

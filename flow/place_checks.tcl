@@ -115,6 +115,45 @@ dict for {flavour count} $flavours {
 }
 puts $summary "slvt_share_pct [format %.2f [expr {100.0 * [dict get $flavours SL] / $cells}]]"
 
+# cells that synthesis did not make
+# Each step names the cells that it adds, so the names tell where the placed cells beyond the netlist
+# came from. A buffer or inverter under a name that no step gives is counted as unknown.
+set origins {
+  port_buffers {^(input|output)[0-9]+$}
+  timing_buffers {^(rebuffer|split|clone|gain)[0-9]+$}
+  rebuilt_logic {^remap[0-9]+$}
+  design_buffers {^(load_slew|max_cap|max_length|wire|fanout|slew)[0-9]+$}
+  scan_enable_tree {^scan_enable_(tree|trunk)_}
+  scan_out_buffers {^scan_out_buffer_}
+  lockup_latches {^scan_lockup_}
+}
+set counts [dict create unknown_buffers 0 tie_cells 0]
+dict for {origin pattern} $origins {
+  dict set counts $origin 0
+}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match TIE* $master_name]} {
+    dict incr counts tie_cells
+    continue
+  }
+  set found 0
+  dict for {origin pattern} $origins {
+    if {[regexp $pattern $name]} {
+      dict incr counts $origin
+      set found 1
+      break
+    }
+  }
+  if {!$found && [regexp {^(BUF|INV|HB)} $master_name] && ![regexp {^_[0-9]+_$} $name]} {
+    dict incr counts unknown_buffers
+  }
+}
+dict for {origin count} $counts {
+  puts $summary "added_$origin $count"
+}
+
 # congestion
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -2,4 +2,6 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(PLACED_DEF)
-save_image -width 1000 $::env(IMAGE)
+
+# Display settings and the picture need the layout viewer, which runs here without a window.
+gui::show "source [file join [file dirname [info script]] render_view.tcl]" false

@@ -5,3 +5,17 @@ floorplan-3,stand-in,placement,-205.5,-78493.3,8.4,2386,,6415.9,40.65,47083
 placement-rtl-1,rtl,placement,-298.1,-208346.6,17.8,4084,,13088.9,49.12,94512
 placement-rtl-2,rtl,placement,-419.3,-126103.6,19.2,3294,,13144.9,49.20,93556
 placement-rtl-3,rtl,placement,-255.4,-649128.9,20.6,7851,,13189.5,49.25,94218
+placement-rtl-4,rtl,detailed placement (failed),,,,,,,,
+placement-rtl-5,rtl,detailed placement (failed),-705.4,-3223862.4,,,,,,80186
+placement-rtl-6,rtl,placement,-634.9,-3159325.9,26.6,37006,,12969.6,43.66,88823
+placement-rtl-7,rtl,placement,-999.2,-3151930.6,7.8,5855,,13169.0,43.88,91434
+placement-rtl-8,rtl,placement,-830.1,-2757638.1,9.9,4834,,13185.7,43.90,91390
+placement-rtl-9,rtl,placement,-371.3,-157963.7,18.3,8435,,12975.3,43.66,88013
+placement-rtl-10,rtl,placement,-146.1,-151880.6,17.9,17268,,12975.3,43.66,88013
+placement-rtl-11,rtl,placement,-145.1,-152768.8,18.3,9257,,12975.3,43.66,88013
+placement-rtl-12,rtl,placement,-148.3,-140374.7,18.9,8155,,13004.8,43.69,87723
+placement-rtl-13,rtl,placement,-76.5,-51805.1,19.7,11982,,13021.6,43.71,87188
+placement-rtl-14,rtl,placement,-83.8,-49767.0,19.5,5001,,13013.7,43.71,87405
+placement-rtl-15,rtl,placement,-4.3,-4.3,18.3,15399,,13572.3,44.34,92017
+placement-rtl-16,rtl,placement,-0.1,-0.1,18.7,11836,,13565.2,44.33,91959
+placement-rtl-17,rtl,placement,1.3,0.0,18.7,11792,,13565.2,44.33,91959
