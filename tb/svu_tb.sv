@@ -215,6 +215,7 @@ module svu_tb;
   int ld_gap_pct = 0;
   bit ld_offer_idle = 1'b0;
   bit [3:0] ld_hold = 4'b0;
+  int ld_quota[CONTEXTS] = '{-1, -1, -1, -1};
   int st_mode = 0;
   int st_ready_pct = 100;
   int l2_valid_pct = 75;
@@ -239,6 +240,11 @@ module svu_tb;
 
   bit [3:0] ctrl_shadow = 4'hF;
   int ctrl_change_cycle = 0;
+
+  // a context's load beats are held, or its quota of beats is used up
+  function automatic bit ld_held(int c);
+    return ld_hold[c] || ld_quota[c] == 0;
+  endfunction
 
   // from edge from_fall after the pin fell up to edge upto_rise after it rose
   function automatic bit in_window(int d, int from_fall, int upto_rise);
@@ -500,6 +506,8 @@ module svu_tb;
           fail("load driver out of step");
         else
           void'(ld_pending[c].pop_front());
+        if (ld_quota[c] > 0)
+          ld_quota[c]--;
       end
 
       // dispatch port
@@ -773,12 +781,12 @@ module svu_tb;
       if ($urandom_range(99) >= ld_gap_pct) begin
         for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
           cc = (ld_rotate_start + k) % CONTEXTS;
-          if (ld_pending[cc].size() > 0 && !ld_hold[cc] && ld_ready[cc] === 1'b1)
+          if (ld_pending[cc].size() > 0 && !ld_held(cc) && ld_ready[cc] === 1'b1)
             pick = cc;
         end
         for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
           cc = (ld_rotate_start + k) % CONTEXTS;
-          if (ld_pending[cc].size() > 0 && !ld_hold[cc])
+          if (ld_pending[cc].size() > 0 && !ld_held(cc))
             pick = cc;
         end
         if (pick < 0 && ld_offer_idle) begin
@@ -1416,6 +1424,26 @@ module svu_tb;
     expect_conflicts(4 * extra, name);
   endtask
 
+  // the other op in flight has read its first row and waits for load data to read its second
+  task automatic conflict_beside_wait(int mark);
+    string name = "two rows in one bank beside an op waiting for load data";
+    ld_hold[1] = 1'b1;
+    push_op(1, encode(CLASS_LD, 0, 11));
+    push_op(1, encode(CLASS_INT, 0, 20, 3, 11));
+    wait_cycles(20);
+    push_op(2, encode(CLASS_MAC, 0, 21, 4, 12, 5), mark);
+    wait_port(mark, 3);
+    $display("conflicts: %s, beats at %0d %0d %0d %0d", name, beat_delay(mark, 0, mark),
+             beat_delay(mark, 1, mark), beat_delay(mark, 2, mark), beat_delay(mark, 3, mark));
+    for (int b = 1; b < BEATS; b++)
+      if (beat_delay(mark, b, mark) - beat_delay(mark, b - 1, mark) != 2)
+        fail($sformatf("%s: beats %0d and %0d left %0d cycles apart, expected 2", name, b - 1, b,
+                       beat_delay(mark, b, mark) - beat_delay(mark, b - 1, mark)));
+    ld_hold[1] = 1'b0;
+    drain();
+    expect_conflicts(8, name);
+  endtask
+
   // timing cases start once an op has passed through the pipe after the register set-up
   task automatic warm_up();
     push_op(3, encode(CLASS_CHAIN, 0, 0, 0));
@@ -1436,6 +1464,7 @@ module svu_tb;
     conflict_case(3, 11, 19, 2, 20, "three rows in one bank");
     conflict_case(3, 3, 3, 0, 30, "three sources naming one register");
     conflict_case(3, 11, 3, 1, 40, "two rows, one register named twice");
+    conflict_beside_wait(50);
 
     push_op(1, encode(CLASS_INT, 0, 8, 0, 16, 0, 0, 1));
     push_op(1, encode(CLASS_ST, 0, 0, 8, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8));
@@ -1611,8 +1640,39 @@ module svu_tb;
     end
     drain();
 
+    side_writes();
+
     dump_registers(0);
     check_counters();
+  endtask
+
+  // multiply-add results and load beats at the bank write ports in one cycle, swept over their
+  // offset, while a chain op waits for the last two beats of a load of another context
+  task automatic side_writes();
+    int mark = 600;
+    ld_hold = 4'b1000;
+    ld_quota[1] = 2;
+    push_op(0, encode(CLASS_INT, 0, 20, 1, 2));
+    push_op(1, encode(CLASS_LD, 0, 21));
+    push_op(1, encode(CLASS_CHAIN, 0, 21, 21));
+    for (int d = 0; d < 12; d++)
+      for (int v = 5; v <= 6; v++) begin
+        push_op(3, encode(CLASS_LD, 0, v));
+        push_op(2, encode(CLASS_MAC, mark % 8, 5, 1, 2, 3), mark);
+        wait_port(mark, 0);
+        wait_cycles(d);
+        ld_hold[3] = 1'b0;
+        while (ld_pending[3].size() != 0)
+          @(posedge core_clk);
+        ld_hold[3] = 1'b1;
+        push_op(2, encode(CLASS_ST, 0, 0, 5, 0, 0, 0, 0, 0, 0, 0, 0, 0, mark));
+        push_op(3, encode(CLASS_ST, 0, 0, v, 0, 0, 0, 0, 0, 0, 0, 0, 0, mark));
+        mark++;
+      end
+    push_op(0, encode(CLASS_ST, 0, 0, 20, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h20));
+    ld_hold = 4'b0;
+    ld_quota[1] = -1;
+    drain();
   endtask
 
   task automatic run_backpressure();
