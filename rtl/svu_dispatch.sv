@@ -127,7 +127,7 @@ module svu_dispatch
   logic       bank_ac;
   logic       bank_bc;
   logic [1:0] rows_before_c;
-  logic [1:0] group_b;
+  logic       group_b;
   logic [1:0] group_c;
   logic [1:0] last_group;
 
@@ -144,14 +144,14 @@ module svu_dispatch
   assign bank_bc = vs2[2:0] == source_c[2:0];
 
   assign rows_before_c = 2'(read_a && bank_ac) + 2'(read_b && bank_bc && !(read_a && same_ab));
-  assign group_b = (read_a && bank_ab && !same_ab) ? 2'd1 : 2'd0;
+  assign group_b = read_a && bank_ab && !same_ab;
 
   always_comb begin
     if (read_a && same_ac) begin
       group_c = 2'd0;
     end
     else if (read_b && same_bc) begin
-      group_c = group_b;
+      group_c = 2'(group_b);
     end
     else begin
       group_c = rows_before_c;
@@ -160,8 +160,8 @@ module svu_dispatch
 
   always_comb begin
     last_group = 2'd0;
-    if (read_b && (group_b > last_group)) begin
-      last_group = group_b;
+    if (read_b && group_b) begin
+      last_group = 2'd1;
     end
     if (read_c && (group_c > last_group)) begin
       last_group = group_c;
@@ -178,7 +178,6 @@ module svu_dispatch
     pg: pg,
     pmode: pmode,
     cvt: (cvt_fmt != 2'd0) && ((op_class == CLASS_MAC) || (op_class == CLASS_CHAIN)),
-    group_a: 2'd0,
     group_b: group_b,
     group_c: group_c,
     last_group: last_group

@@ -92,8 +92,8 @@ module svu_issue
     assign read_pred = reads_pred(op.op_class, op.func, op.pmode);
 
     assign launch[e] = entry_group[e] == op.last_group;
-    assign read_now[e][0] = read_a && (op.group_a == entry_group[e]);
-    assign read_now[e][1] = read_b && (op.group_b == entry_group[e]);
+    assign read_now[e][0] = read_a && (entry_group[e] == 2'd0);
+    assign read_now[e][1] = read_b && (2'(op.group_b) == entry_group[e]);
     assign read_now[e][2] = read_c && (op.group_c == entry_group[e]);
     assign pred_now[e] = read_pred && launch[e];
     assign source[e][0] = op.vs1;

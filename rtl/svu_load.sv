@@ -40,16 +40,28 @@ module svu_load
   // beats released by EX1 and not yet taken from the port
   logic [3:0][4:0]            owed;
 
-  // port registers, two beats so that the port runs at one beat per cycle
+  // port registers: the pins are registered first and the beat is taken or dropped a cycle later
+  logic                       offered;
+  logic [1:0]                 offered_ctx;
+  logic [3:0]                 offered_ready;
+  logic [3:0]                 ready_q;
   logic                       accept;
-  logic [1:0]                 beat_valid;
-  beat_tag_t [1:0]            beat_tag;
-  logic [1:0][7:0]            beat_bank;
-  logic [1:0][255:0]          beat_data;
-  logic                       fill;
-  logic                       drain;
 
-  assign accept = ld_valid && ld_ready[ld_ctx];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offered <= 1'b0;
+    end
+    else begin
+      offered <= ld_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offered_ctx <= ld_ctx;
+    offered_ready <= ready_q;
+  end
+
+  assign accept = offered && offered_ready[offered_ctx];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -65,7 +77,7 @@ module svu_load
         logic taken;
         logic closed;
         opened = issue_valid && (issue_ctx == 2'(c));
-        taken = accept && (ld_ctx == 2'(c));
+        taken = accept && (offered_ctx == 2'(c));
         closed = taken && (next_beat[c] == 2'd3);
         if (opened) begin
           load_tail[c] <= load_tail[c] + 2'd1;
@@ -94,45 +106,76 @@ module svu_load
     end
   end
 
-  // port buffer
+  // beat entries, a ring of three: the entry at fill holds the beat being decided, and the
+  // entries from drain up to it hold taken beats. Three entries keep the port at one beat per cycle.
+  localparam int ENTRIES = 3;
+
+  function automatic logic [1:0] next_entry(input logic [1:0] index);
+    return (index == 2'(ENTRIES - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  logic [ENTRIES-1:0]         beat_valid;
+  beat_tag_t [ENTRIES-1:0]    beat_tag;
+  logic [ENTRIES-1:0][7:0]    beat_bank;
+  logic [ENTRIES-1:0][255:0]  beat_data;
+  logic [1:0]                 fill;
+  logic [1:0]                 drain;
+  logic [1:0]                 capture;
+  logic                       capture_enable;
+
+  assign capture = accept ? next_entry(fill) : fill;
+  assign capture_enable = ld_valid && (ready_q != 4'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid <= 2'b00;
-      fill <= 1'b0;
-      drain <= 1'b0;
+      beat_valid <= '0;
+      fill <= 2'd0;
+      drain <= 2'd0;
     end
     else begin
       if (accept) begin
         beat_valid[fill] <= 1'b1;
-        fill <= !fill;
+        fill <= next_entry(fill);
       end
       if (write_grant) begin
         beat_valid[drain] <= 1'b0;
-        drain <= !drain;
+        drain <= next_entry(drain);
       end
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : port
-    logic         beat_clk;
-    beat_tag_t    tag_next;
+  beat_tag_t tag_next;
+
+  assign tag_next = {offered_ctx, load_vd[offered_ctx][load_head[offered_ctx]], next_beat[offered_ctx]};
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : port
+    logic         data_clk;
+    logic         tag_clk;
     beat_tag_t    tag_q;
     logic [7:0]   bank_q;
     logic [255:0] data_q;
 
-    assign tag_next = {ld_ctx, load_vd[ld_ctx][load_head[ld_ctx]], next_beat[ld_ctx]};
-
-    svu_clock_gate u_gate (
+    svu_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (accept && (fill == i[0])),
+      .enable      (capture_enable && (capture == 2'(i))),
       .test_enable (test_enable),
-      .gated_clk   (beat_clk)
+      .gated_clk   (data_clk)
     );
 
-    always_ff @(posedge beat_clk) begin
+    svu_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (accept && (fill == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= ld_data;
+    end
+
+    always_ff @(posedge tag_clk) begin
       tag_q <= tag_next;
       bank_q <= 8'(1) << bank_of(tag_next.reg_number, tag_next.beat);
-      data_q <= ld_data;
     end
 
     assign beat_tag[i] = tag_q;
@@ -145,17 +188,20 @@ module svu_load
   assign write_bank = beat_bank[drain];
   assign write_data = beat_data[drain];
 
-  // ready: a released beat is owed and a port register is free after the next edge
-  logic [1:0] held_next;
-  logic [3:0] ready_q;
+  // ready: a released beat is owed and an entry is free two edges on. A beat offered now is
+  // decided only in the next cycle, so room counts it wherever ld_ready is high; the owed count
+  // takes it from the pins, as ld_ready must fall after the last owed beat.
+  logic [2:0] held_next;
 
-  assign held_next = 2'(beat_valid[0]) + 2'(beat_valid[1]) + 2'(accept) - 2'(write_grant);
+  assign held_next = 3'(beat_valid[0]) + 3'(beat_valid[1]) + 3'(beat_valid[2]) + 3'(accept) - 3'(write_grant) + 3'(ready_q != 4'd0);
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic [4:0] owed_next;
-      owed_next = owed[c] + 5'(release_valid && (release_ctx == 2'(c))) - 5'(accept && (ld_ctx == 2'(c)));
-      ready_q[c] <= !rst_early && (held_next <= 2'd1) && (owed_next != 5'd0);
+      logic       taken_now;
+      owed_next = owed[c] + 5'(release_valid && (release_ctx == 2'(c))) - 5'(accept && (offered_ctx == 2'(c)));
+      taken_now = ld_valid && (ld_ctx == 2'(c)) && ready_q[c];
+      ready_q[c] <= !rst_early && (held_next <= 3'd2) && ((owed_next > 5'd1) || ((owed_next == 5'd1) && !taken_now));
     end
   end
 
@@ -164,9 +210,10 @@ module svu_load
   // load data is taken only after every older op of its context has read that beat
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(accept && (owed[ld_ctx] == 5'd0)));
-      assert (!(accept && (load_count[ld_ctx] == 3'd0)));
+      assert (!(accept && (owed[offered_ctx] == 5'd0)));
+      assert (!(accept && (load_count[offered_ctx] == 3'd0)));
       assert (!(accept && beat_valid[fill]));
+      assert (!(capture_enable && beat_valid[capture]));
     end
   end
 

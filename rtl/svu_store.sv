@@ -30,6 +30,8 @@ module svu_store
   // depth from the credit loop: a beat's credit is back at issue five cycles after the beat
   // issued. Store ops of two contexts alternate their beats two cycles apart, so when the next
   // op's first beat issues in such a stream seven credits are still held, and it needs four more.
+  // The pop reaches the credit count a cycle late, but credit_ok adds it back in that cycle, so
+  // the loop and the depth are unchanged.
   localparam int DEPTH = 11;
 
   typedef struct packed {
@@ -47,6 +49,7 @@ module svu_store
   logic [3:0]              head_index;
   logic [3:0]              tail_index;
   logic                    pop;
+  logic                    pop_q;
   logic                    port_valid;
 
   // the pointers never pass DEPTH - 1; the wrap keeps every index in range by construction
@@ -75,11 +78,21 @@ module svu_store
         tail <= (tail_index == 4'(DEPTH - 1)) ? 4'd0 : tail_index + 4'd1;
         occupied[tail_index] <= 1'b1;
       end
-      credits <= credits - (credit_take ? 4'd4 : 4'd0) + 4'(pop);
+      credits <= credits - (credit_take ? 4'd4 : 4'd0) + 4'(pop_q);
     end
   end
 
-  assign credit_ok = credits >= 4'd4;
+  // st_ready reaches only the pop; the credit count takes the pop from a register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_q <= 1'b0;
+    end
+    else begin
+      pop_q <= pop;
+    end
+  end
+
+  assign credit_ok = (credits >= 4'd4) || ((credits == 4'd3) && pop_q);
 
   for (genvar i = 0; i < DEPTH; i++) begin : buffer
     logic        entry_clk;
