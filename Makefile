@@ -16,6 +16,13 @@ SLOW_LIBS := $(foreach flavour,$(FLAVOURS),\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
 	$(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x32.lib
+FAST_LIBS := $(foreach flavour,$(FLAVOURS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(flavour)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_FF_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(flavour)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_FF_nldm_220123.lib) \
+	$(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x32.lib
 TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -37,6 +44,9 @@ LOGS := $(ORFS_HOME)/logs/asap7/svu/base
 REPORTS := $(ORFS_HOME)/reports/asap7/svu/base
 PLACED_DEF := $(BUILD)/svu_placed.def
 CHECKS_DIR := $(BUILD)/place_checks
+FINAL_DEF := $(BUILD)/svu_final.def
+FINAL_NETLIST := $(BUILD)/svu_final.v
+FINAL_GDS := $(BUILD)/svu_final.gds
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(ORFS_HOME) SVU_BUILD=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) \
@@ -59,7 +69,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place image ci ci-flow check-floorplan test-check-floorplan test-ci-flow early clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds clock-report image image-route ci ci-flow check-floorplan test-check-floorplan test-ci-flow early clean FORCE
 all: place
 
 # synthesis
@@ -105,13 +115,107 @@ $(BUILD)/place.done: $(BUILD)/place.stamp $(BUILD)/floorplan.done
 
 place: $(BUILD)/place.done
 
+# clock tree, with timing repair against the built tree
+$(BUILD)/cts.stamp: FORCE
+	$(call stamp,cat flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/route.mk constraints/*.sdc)
+
+# timing of a saved stage at both corners, with the cells and their area
+STAGE_TIMING = STAGE_SLOW_LIBS="$(SLOW_LIBS)" STAGE_FAST_LIBS="$(FAST_LIBS)" STAGE_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \
+	STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit flow/stage_timing.tcl
+
+define stage_summary
+	mkdir -p $(BUILD)/$(1)
+	STAGE_ODB=$(RESULTS)/$(2) STAGE_PARASITICS=$(3) STAGE_SUMMARY=$(abspath $(BUILD)/$(1)/summary.txt) \
+	$(STAGE_TIMING) > $(BUILD)/$(1)/timing.log 2>&1 || { tail -20 $(BUILD)/$(1)/timing.log; exit 1; }
+	cat $(BUILD)/$(1)/summary.txt
+endef
+
+$(BUILD)/cts.done: $(BUILD)/cts.stamp $(BUILD)/place.done
+	rm -f $(RESULTS)/4_* $(BUILD)/clock_report.txt
+	$(ORFS) do-cts
+	$(call stage_summary,cts_checks,4_cts.odb,placement)
+	touch $@
+
+cts: $(BUILD)/cts.done
+
+# insertion delay and skew of each clock on the built tree
+CLOCK_REPORT_ENV = CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \
+	CLOCK_SLOW_LIBS="$(SLOW_LIBS)" CLOCK_FAST_LIBS="$(FAST_LIBS)" CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl
+
+$(BUILD)/clock_report.txt: $(BUILD)/cts.done
+	rm -f $@
+	CLOCK_REPORT=$(abspath $@) $(CLOCK_REPORT_ENV) $(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl \
+		> $(BUILD)/clock_report.log 2>&1 || { tail -20 $(BUILD)/clock_report.log; exit 1; }
+	@test -s $@ || { echo "no clock report was written"; exit 1; }
+	grep -A10 "at the" $@ | grep "corner\|latency$$\|skew$$"
+
+clock-report: $(BUILD)/clock_report.txt
+
+# global route, which stops on any overflow
+$(BUILD)/grt.stamp: FORCE
+	$(call stamp,cat flow/global_route_pre.tcl flow/check_congestion.py flow/route.mk)
+
+$(BUILD)/grt.done: $(BUILD)/grt.stamp $(BUILD)/cts.done
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(REPORTS)/congestion*.rpt
+	$(ORFS) do-grt
+	$(PYTHON) flow/check_congestion.py --routed $(RESULTS)/5_1_grt.odb $(REPORTS)/congestion_post_recover_power.rpt
+	$(call stage_summary,grt_checks,5_1_grt.odb,global_routing)
+	touch $@
+
+grt: $(BUILD)/grt.done
+
+# detailed route and fill cells
+$(BUILD)/route.stamp: FORCE
+	$(call stamp,cat flow/route.mk)
+
+$(BUILD)/route.done: $(BUILD)/route.stamp $(BUILD)/grt.done
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_summary,route_checks,5_route.odb,extraction)
+	touch $@
+
+route: $(BUILD)/route.done
+
+# final database, its DEF and netlist
+$(BUILD)/final.stamp: FORCE
+	$(call stamp,cat flow/final_report_pre.tcl flow/route.mk)
+
+$(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/route.done
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.v $(FINAL_NETLIST)
+	touch $@
+
+final: $(BUILD)/final.done
+
+# GDS merge
+$(BUILD)/gds.done: $(BUILD)/final.done
+	rm -f $(RESULTS)/6_final.gds $(RESULTS)/6_1_merged.gds
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	touch $@
+
+gds: $(BUILD)/gds.done
+
 # picture of the placed layout
 image: $(BUILD)/place.done
 	mkdir -p runs/images
 	rm -f runs/images/svu_placed.png
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(PROJECT_ROOT)/runs/images/svu_placed.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(PLACED_DEF)) LAYOUT_VIEW=render_view.tcl \
+	IMAGE=$(PROJECT_ROOT)/runs/images/svu_placed.png \
 	LEFS="$(TECH_LEFS)" $(VIEWER_EXE) -no_splash -exit flow/render.tcl > $(BUILD)/image.log 2>&1
 	@test -s runs/images/svu_placed.png || { tail -20 $(BUILD)/image.log; echo "no picture was written"; exit 1; }
+
+# picture of the routed layout
+image-route: $(BUILD)/final.done
+	mkdir -p runs/images
+	rm -f runs/images/svu_routed.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_VIEW=render_route_view.tcl \
+	IMAGE=$(PROJECT_ROOT)/runs/images/svu_routed.png \
+	LEFS="$(TECH_LEFS)" $(VIEWER_EXE) -no_splash -exit flow/render.tcl > $(BUILD)/image_route.log 2>&1
+	@test -s runs/images/svu_routed.png || { tail -20 $(BUILD)/image_route.log; echo "no picture was written"; exit 1; }
 
 # the project's floorplan check on the placed design
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(TECH_LEFS)
@@ -144,6 +248,16 @@ test-ci-flow:
 # early sign-off on the placed design
 early: $(BUILD)/place.done
 	signoff run signoff/svu.toml --early $(PLACED_DEF) --out build/signoff/svu.early
+
+# SLVT share of the placed design, and the same check failing on a DEF over the limit
+check-vt-share: $(BUILD)/place.done
+	$(PYTHON) scripts/check_vt_share.py --def $(PLACED_DEF)
+
+test-check-vt-share:
+	@if $(PYTHON) scripts/check_vt_share.py --def tests/cases/vt_share_over.def; then \
+		echo "the SLVT check passed a design over the limit"; exit 1; \
+	fi
+	@echo "the SLVT check failed on the design over the limit, as it must"
 
 # what CI runs: function, flow through global placement, equivalence, early sign-off, floorplan check
 ci:

@@ -42,6 +42,8 @@ step early make early
 # floorplan and scan targets
 step floorplan make check-floorplan
 step floorplan-check-fails make test-check-floorplan
+step vt-share make check-vt-share
+step vt-share-check-fails make test-check-vt-share
 
 echo
 for name in "${failures[@]}"; do
