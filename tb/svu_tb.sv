@@ -1641,6 +1641,7 @@ module svu_tb;
     drain();
 
     side_writes();
+    two_write_rows();
 
     dump_registers(0);
     check_counters();
@@ -1672,6 +1673,39 @@ module svu_tb;
     push_op(0, encode(CLASS_ST, 0, 0, 20, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h20));
     ld_hold = 4'b0;
     ld_quota[1] = -1;
+    drain();
+  endtask
+
+  // every register of every context written by the second side channel in a two-write cycle:
+  // four loads of one context whose beats visit the banks in turn, four multiply-adds of the
+  // next context whose results follow them, swept over eight offsets, each offset stored
+  task automatic two_write_rows();
+    int mark = 1000;
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int quad = 0; quad < 8; quad++) begin
+        int low = quad % 4 + 16 * (quad / 4);
+        for (int d = 0; d < 8; d++) begin
+          ld_hold[c] = 1'b1;
+          for (int k = 0; k < 4; k++)
+            push_op(c, encode(CLASS_LD, 0, low + 4 * k));
+          wait_dispatched();
+          wait_cycles(24);
+          // sources off the written banks, so that no read refuses the second write
+          for (int k = 0; k < 4; k++)
+            push_op((c + 1) % CONTEXTS, encode(CLASS_MAC, k, low + 4 * k, quad % 4 + 1,
+                                               quad % 4 + 2, quad % 4 + 3), (k == 0) ? mark : 0);
+          wait_port(mark, 0);
+          wait_cycles(d);
+          ld_hold[c] = 1'b0;
+          while (ld_pending[c].size() != 0)
+            @(posedge core_clk);
+          for (int k = 0; k < 4; k++)
+            push_op(c, encode(CLASS_ST, 0, 0, low + 4 * k, 0, 0, 0, 0, 0, 0, 0, 0, 0, d),
+                    (k == 3) ? mark + 1 : 0);
+          wait_port(mark + 1, 3);
+          mark += 2;
+        end
+      end
     drain();
   endtask
 
