@@ -66,25 +66,7 @@ module svu_vrf_bank (
       end
     end
 
-  end
-
-  // write data does not depend on the read: copy 0 takes the first write, and copy 1 the
-  // second, or the first when there is no second, since a single write goes to either copy
-  logic       single_write;
-  logic [1:0] data_pipe;
-  logic [1:0] data_side0;
-  logic [1:0] data_side1;
-
-  assign single_write = !second_side0 && !second_side1;
-  assign data_pipe[0] = first_pipe;
-  assign data_pipe[1] = first_pipe && single_write;
-  assign data_side0[0] = first_side0;
-  assign data_side0[1] = (first_side0 && single_write) || second_side0;
-  assign data_side1[0] = first_side1;
-  assign data_side1[1] = (first_side1 && single_write) || second_side1;
-
-  for (genvar c = 0; c < 2; c++) begin : copy_data
-    assign copy_write_data[c] = ({256{data_pipe[c]}} & pipe_data) | ({256{data_side0[c]}} & side0_data) | ({256{data_side1[c]}} & side1_data);
+    assign copy_write_data[c] = ({256{take_pipe[c]}} & pipe_data) | ({256{take_side0[c]}} & side0_data) | ({256{take_side1[c]}} & side1_data);
   end
 
   svu_sram_64x256 u_copy0 (
