@@ -19,3 +19,5 @@ placement-rtl-14,rtl,placement,-83.8,-49767.0,19.5,5001,,13013.7,43.71,87405
 placement-rtl-15,rtl,placement,-4.3,-4.3,18.3,15399,,13572.3,44.34,92017
 placement-rtl-16,rtl,placement,-0.1,-0.1,18.7,11836,,13565.2,44.33,91959
 placement-rtl-17,rtl,placement,1.3,0.0,18.7,11792,,13565.2,44.33,91959
+placement-rtl-18,rtl,placement,-176.4,-168850.0,17.6,11587,,13376.6,44.12,88746
+placement-rtl-19,rtl,placement,-13.5,-13.5,20.2,8152,,13591.4,44.36,91605
