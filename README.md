@@ -6,33 +6,33 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 The picture is the placed base revision of run placement-rtl-17: the register banks in the north and south bank blocks, the predicate pair under the north block at the centre, the logic in the middle band, and the port registers along the west and east edges (the L2 stages in green at the north ends).
 
-**The design is not signed off.** It has been placed, not routed. The figures below come from commit `cde2e65` (RTL of commit `a589910`), each from the run named.
+**The design is not signed off.** It has been placed, not routed. The placement figures below come from commit `e008c00` (run placement-rtl-19), the testbench figures from the sign-off command's bench check on the same RTL, and the picture from the earlier run placement-rtl-17.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off (>= -45 ps at placement) | +1.3 ps after placement, estimated wires, ideal clocks | placement-rtl-17 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +18.7 ps at SS before hold repair; FF not yet timed | placement-rtl-17 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off (>= -45 ps at placement) | -13.5 ps after placement (one endpoint), estimated wires, ideal clocks | placement-rtl-19 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +20.2 ps at SS before hold repair; FF not yet timed | placement-rtl-19 |
 | sustained throughput, sources in different banks | >= 1,000 beats per 1,000 cycles | 1,000 | sign-off bench, `test=workload` |
 | op accepted to first beat at the array pins | <= 8 cycles | 5 | sign-off bench, `test=latency` |
-| utilization (cells and macros over core) | 44% at RTL freeze | 44.3% | placement-rtl-17 |
-| outline | rectangle, 1.4:1, east and west long | die 253.10 x 354.24 um, core 250.94 x 352.08 um | placement-rtl-17 |
-| SLVT share | <= 28% of cells | 19.1% | placement-rtl-17 |
-| placed cells | about 50,000 planned | 91,959 placed, 71,308 synthesized | placement-rtl-17 |
-| scan | 16 full-scan chains | 16 chains of 915 or 916 flops | placement-rtl-17 |
+| utilization (cells and macros over core) | 44% at RTL freeze | 44.4% | placement-rtl-19 |
+| outline | rectangle, 1.4:1, east and west long | die 253.10 x 354.24 um, core 250.94 x 352.08 um | placement-rtl-19 |
+| SLVT share | <= 28% of cells | 17.1% | placement-rtl-19 |
+| placed cells | about 50,000 planned | 91,605 placed, about 71,000 synthesized | placement-rtl-19 |
+| scan | 16 full-scan chains | 16 chains, balanced within one flop | placement-rtl-19 |
 | signal layers | M1 to M7 | routing limited to M7; not yet routed | |
 | static IR drop per rail | <= 2.5% | not yet measured | |
-| global-route overflow before detailed routing | 0 | 11,792 tracks, mostly M6 | placement-rtl-17 |
+| global-route overflow before detailed routing | 0 | 8,152 tracks, mostly M6 | placement-rtl-19 |
 | DRC, LVS, antennas | clean | not yet run | |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents; the plan review table; the RTL of every unit at full size; the reference model and the self-checking testbench, whose eleven runs pass in Verilator and in the four-state simulator; the mutant check (bars met, survivors listed in the sign-off report); the four-state start check; constraints for the func and shift modes; the floorplan, power grid, scan insertion and placement flow; equivalence of the placed netlist with the RTL; placed timing within the period at SS.
+Closed: the specification, interface, integration notes and plan review table; the RTL of every unit at full size; the reference model and the self-checking testbench, whose eleven runs pass in Verilator and in the four-state simulator; the mutant check (28 of 30 and 18 of 20 caught on commit `1cb6f47`; three survivors are argued in tb/README.rst to change nothing at the pins, and the fourth, in a bank's live-value update, is caught by the wider two-write case of `test=macwb` added since, not yet confirmed by a sign-off run); the four-state start check; constraints for the func and shift modes; the floorplan, power grid, scan insertion and placement flow; equivalence of the placed netlist with the RTL; placed timing within 45 ps of the period at SS; the SLVT share check; the choice of three collector slots (runs/collector-slots.rst).
 
 Open: global-route overflow; the clock tree, routing, GDS and the whole sign-off run; hold at FF; IR drop; coverage; RTL freeze and the frozen outline; the final drop (`svu_fp8`); the hand-off views. The placed cell count is almost twice the planned 50,000: synthesis keeps every register (14,644 flops against about 12,000 planned) and timing repair adds about 17,000 buffers. Run records in runs/ give the causes and what was tried.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off command on the function checks (lock, design, bench, mutants), the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, and the floorplan and scan check. It takes about half an hour on 15 cores.
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off command on the function checks (lock, design, bench, mutants), the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the floorplan and scan check, and the SLVT share check. It prints `ci: N passed, N failed` and takes about half an hour on 15 cores.
 
 | target | what it does |
 |---|---|
@@ -43,6 +43,8 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command o
 | `make equiv`, `test-equiv` | equivalence of the placed netlist with the RTL, and a one-gate change that must fail |
 | `make early` | the sign-off command's early checks on the placed design |
 | `make sim-bench`, `xstart`, `test-xstart` | the testbench in the four-state simulator, the four-state start check and its failing case |
+| `make check-vt-share`, `test-check-vt-share` | the SLVT share of the placed design, and the same check failing on a design over the limit |
+| `make unit-counts COLLECTOR_SLOTS=N` | synthesis with the modules kept, for cells per unit |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Verilator and OpenROAD, and the synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst, which also says which tool runs each step. The sign-off configuration is signoff/svu.toml, which includes the specification's limits in signoff/svu.limits.toml.
 
