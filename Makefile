@@ -69,7 +69,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route final gds clock-report image image-route ci ci-flow check-floorplan test-check-floorplan test-ci-flow early clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds clock-report test-check-congestion image image-route ci ci-flow check-floorplan test-check-floorplan test-ci-flow early clean FORCE
 all: place
 
 # synthesis
@@ -152,9 +152,22 @@ $(BUILD)/clock_report.txt: $(BUILD)/cts.done
 
 clock-report: $(BUILD)/clock_report.txt
 
+# the congestion check must fail on a report that lists an overflowing gcell edge
+test-check-congestion:
+	@mkdir -p $(BUILD)/bad_congestion
+	@touch $(BUILD)/bad_congestion/routed.odb
+	@printf 'violation type: Vertical congestion\n\tsrcs: net:a net:b\n\tcomment: capacity:20 usage:21 congestion:1\n\tbbox = (67.83, 258.78) - (68.40, 259.35) on Layer -\n' \
+		> $(BUILD)/bad_congestion/congestion.rpt
+	@if $(PYTHON) flow/check_congestion.py --routed $(BUILD)/bad_congestion/routed.odb $(BUILD)/bad_congestion/congestion.rpt \
+		> $(BUILD)/bad_congestion.log 2>&1; then \
+		echo "the congestion check passed an overflowing gcell edge"; exit 1; \
+	fi
+	@grep -q "1 tracks over capacity on 1 gcell edges" $(BUILD)/bad_congestion.log || { cat $(BUILD)/bad_congestion.log; exit 1; }
+	@echo "the congestion check failed on the overflowing report, as it must"
+
 # global route, which stops on any overflow
 $(BUILD)/grt.stamp: FORCE
-	$(call stamp,cat flow/global_route_pre.tcl flow/check_congestion.py flow/route.mk)
+	$(call stamp,cat flow/global_route_pre.tcl flow/route.mk)
 
 $(BUILD)/grt.done: $(BUILD)/grt.stamp $(BUILD)/cts.done
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(REPORTS)/congestion*.rpt
@@ -224,7 +237,7 @@ check-floorplan: $(BUILD)/place.done
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --outline $(FLOORPLAN_DIR)/outline.mk $(FLOORPLAN_TARGET)
 
 test-check-floorplan:
-	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan_wrong_pin_side.def --only pins layers > $(BUILD)/bad_floorplan.log 2>&1; then \
+	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan_wrong_pin_side.def.txt --only pins layers > $(BUILD)/bad_floorplan.log 2>&1; then \
 		echo "the floorplan check passed a pin on the wrong edge"; exit 1; \
 	fi
 	@grep -q "mac_op_valid is not on the east edge" $(BUILD)/bad_floorplan.log || { cat $(BUILD)/bad_floorplan.log; exit 1; }
@@ -254,7 +267,7 @@ check-vt-share: $(BUILD)/place.done
 	$(PYTHON) scripts/check_vt_share.py --def $(PLACED_DEF)
 
 test-check-vt-share:
-	@if $(PYTHON) scripts/check_vt_share.py --def tests/cases/vt_share_over.def; then \
+	@if $(PYTHON) scripts/check_vt_share.py --def tests/cases/vt_share_over.def.txt; then \
 		echo "the SLVT check passed a design over the limit"; exit 1; \
 	fi
 	@echo "the SLVT check failed on the design over the limit, as it must"

@@ -8,6 +8,10 @@ export SVU_BUILD ?= $(abspath $(FLOW_DIR)/../build/svu)
 # LVT is named first, so the flow's own buffers, ties and taps come from it.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+# Repair and reports after the placement see the slow and the fast corner, each with the SRAM views.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
@@ -46,3 +50,6 @@ export SCAN_ASYNC_INPUTS = core_rst_n cfg_rst_n
 
 # reports
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and the final layout
+include $(FLOW_DIR)/route.mk

@@ -21,3 +21,10 @@ placement-rtl-16,rtl,placement,-0.1,-0.1,18.7,11836,,13565.2,44.33,91959
 placement-rtl-17,rtl,placement,1.3,0.0,18.7,11792,,13565.2,44.33,91959
 placement-rtl-18,rtl,placement,-176.4,-168850.0,17.6,11587,,13376.6,44.12,88746
 placement-rtl-19,rtl,placement,-13.5,-13.5,20.2,8152,,13591.4,44.36,91605
+route-1,rtl,global route (overflow),-36.3,-4402.1,-2.3,127,,15027.5,45.98,106088
+route-2,rtl,placement (failed),-546.7,-779994.7,19.2,336290,,13566.2,44.33,91021
+route-3,rtl,clock tree (stopped),-65.6,-22230.2,-75.5,,,15482.5,46.50,112271
+route-4,rtl,global route (overflow),-106.2,-72400.6,2.4,2,,14508.2,45.40,101423
+route-5,rtl,global route (overflow),-38.8,-1853.8,14.8,22,,15213.0,46.19,109001
+route-6,rtl,global route (overflow),2.9,0.0,8.9,37,,15350.6,46.35,111521
+route-7,rtl,detailed placement (failed),,,,,,,,

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/svu/synth/svu_top.v"
-def = "build/svu/svu_placed.def"
+def = "build/svu/svu_final.def"
+gds = "build/svu/svu_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,17 @@
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# layer reserves
+# Each layer keeps a share of its tracks for the detailed router, the most on M2 and M3 for pin access.
+# With the platform's quarter on every layer the route overflowed by about 10,000 tracks, and with a
+# tenth above M3 the ends of the north bank channels, where the bank buses leave, and the middle band
+# above the south channel mouths still overflowed by one track on 30 to 170 gcell edges (route-4,
+# route-5). Each step below cleared some of them. A reserve is counted in whole tracks a gcell, so on M6,
+# with nine, a twentieth changed nothing and a tenth costs a whole track. The reserves are set here and
+# not in the platform's routing settings, which the placer also reads and would then spread the cells for.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.0

@@ -1,0 +1,22 @@
+# clock tree
+# The tree is bounded in skew, since the builder otherwise spends skew on data paths, and the port
+# registers must lie within 30 ps of the mean arrival. Repair after the tree runs in the hook, once the
+# constraints have been read again with the tree's arrivals.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
+export CTS_ARGS = -max_skew 25 -max_slew 45 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
+export SVU_FLOW_SDC = $(abspath $(FLOW_DIR)/../constraints/svu_flow.sdc)
+# Repair keeps 15 ps of hold in hand at the fast corner. With 10, the L2 input registers ended 2 ps short
+# once the wires were estimated from the global route (route-1).
+export HOLD_SLACK_MARGIN = 15
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
