@@ -4,31 +4,32 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 ![Placed base revision](runs/images/svu_placed.png)
 
-The picture is the placed base revision of run placement-rtl-17: the register banks in the north and south bank blocks, the predicate pair under the north block at the centre, the logic in the middle band, and the port registers along the west and east edges (the L2 stages in green at the north ends).
+The picture is the placed base revision of run route-5: the register banks in the north and south bank blocks, the predicate pair under the north block at the centre, the logic in the middle band, and the port registers along the west and east edges (the L2 stages in green at the north ends).
 
-**The design is not signed off.** It has been placed, not routed. The placement figures below come from commit `e008c00` (run placement-rtl-19), the testbench figures from the sign-off command's bench check on the same RTL, and the picture from the earlier run placement-rtl-17.
+**The design is not signed off.** It has a clock tree and global routes, but global routing still overflows on 22 gcell edges, so detailed routing, the GDS and the whole sign-off run have not been made. Layout figures come from run route-5 (RTL of commit `e008c00`; its flow was committed in `fa1a5a4` with later edits to comments and to settings of the clock-tree stage, which the next run will confirm). Testbench and mutant figures come from the sign-off command's function checks on commit `fa1a5a4`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off (>= -45 ps at placement) | -13.5 ps after placement (one endpoint), estimated wires, ideal clocks | placement-rtl-19 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +20.2 ps at SS before hold repair; FF not yet timed | placement-rtl-19 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +20.3 ps placed (ideal clocks), +1.8 ps after the clock tree, -38.8 ps after global routing (estimated parasitics) | route-5 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +32.6 ps at SS and +14.8 ps at FF after global routing | route-5 |
 | sustained throughput, sources in different banks | >= 1,000 beats per 1,000 cycles | 1,000 | sign-off bench, `test=workload` |
 | op accepted to first beat at the array pins | <= 8 cycles | 5 | sign-off bench, `test=latency` |
-| utilization (cells and macros over core) | 44% at RTL freeze | 44.4% | placement-rtl-19 |
-| outline | rectangle, 1.4:1, east and west long | die 253.10 x 354.24 um, core 250.94 x 352.08 um | placement-rtl-19 |
-| SLVT share | <= 28% of cells | 17.1% | placement-rtl-19 |
-| placed cells | about 50,000 planned | 91,605 placed, about 71,000 synthesized | placement-rtl-19 |
-| scan | 16 full-scan chains | 16 chains, balanced within one flop | placement-rtl-19 |
-| signal layers | M1 to M7 | routing limited to M7; not yet routed | |
+| utilization (cells and macros over core) | 44% at RTL freeze | 44.5% placed, 46.2% after the tree and its hold buffers | route-5 |
+| outline | rectangle, 1.4:1, east and west long | die 253.10 x 354.24 um, core 250.94 x 352.08 um (not yet frozen) | route-5 |
+| SLVT share | <= 28% of cells | 17.1% placed | placement-rtl-19 |
+| placed cells | about 50,000 planned | 92,806 placed, 109,001 after the tree and global routing, 72,106 synthesized | route-5 |
+| scan | 16 full-scan chains | 16 chains, balanced within one flop | route-5 |
+| clock skew | bounded | core_clk 128 ps at SS and 93 ps at FF, cfg_clk 55 and 32 ps | route-5 |
+| signal layers | M1 to M7 | global routes on M2 to M7 | route-5 |
+| global-route overflow before detailed routing | 0 | 22 gcell edges, one track each | route-5 |
 | static IR drop per rail | <= 2.5% | not yet measured | |
-| global-route overflow before detailed routing | 0 | 8,152 tracks, mostly M6 | placement-rtl-19 |
 | DRC, LVS, antennas | clean | not yet run | |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and plan review table; the RTL of every unit at full size; the reference model and the self-checking testbench, whose eleven runs pass in Verilator and in the four-state simulator; the mutant check (28 of 30 and 18 of 20 caught on commit `1cb6f47`; three survivors are argued in tb/README.rst to change nothing at the pins, and the fourth, in a bank's live-value update, is caught by the wider two-write case of `test=macwb` added since, not yet confirmed by a sign-off run); the four-state start check; constraints for the func and shift modes; the floorplan, power grid, scan insertion and placement flow; equivalence of the placed netlist with the RTL; placed timing within 45 ps of the period at SS; the SLVT share check; the choice of three collector slots (runs/collector-slots.rst).
+Closed: the specification, interface, integration notes and plan review table; the RTL of every unit at full size; the reference model and the self-checking testbench, whose eleven runs pass in Verilator and in the four-state simulator; the mutant check (28 of 30 and 19 of 20 caught; the three survivors are argued in tb/README.rst to change nothing at the pins); the four-state start check; constraints for the func and shift modes; the floorplan, power grid, scan insertion and placement flow; equivalence of the placed netlist with the RTL; placed timing within the period at SS; the SLVT share check; the choice of three collector slots (runs/collector-slots.rst); the clock tree and its report.
 
-Open: global-route overflow; the clock tree, routing, GDS and the whole sign-off run; hold at FF; IR drop; coverage; RTL freeze and the frozen outline; the final drop (`svu_fp8`); the hand-off views. The placed cell count is almost twice the planned 50,000: synthesis keeps every register (14,644 flops against about 12,000 planned) and timing repair adds about 17,000 buffers. Run records in runs/ give the causes and what was tried.
+Open, in the order of the work: the last 22 edges of global-route overflow (north bank channel ends and the middle band above the south bank block) and the 9,804 hold buffers of the clock tree stage, about half of them on scan links; then detailed routing, fill, the GDS, the whole sign-off run with its misses in signoff/pending, IR drop, coverage, RTL freeze with the frozen outline, the final drop (`svu_fp8`) and the hand-off views. The placed cell count is almost twice the planned 50,000: synthesis keeps every register (15,080 flops against about 12,000 planned) and timing repair adds about 17,000 buffers (runs/collector-slots.rst). The block is flat, so its timing is flat timing and no separate flat check is needed. The run records in runs/ give causes and what was tried.
 
 ## Building and testing
 
