@@ -16,7 +16,7 @@ The picture is the placed base revision of run route-5: the register banks in th
 | op accepted to first beat at the array pins | <= 8 cycles | 5 | sign-off bench, `test=latency` |
 | utilization (cells and macros over core) | 44% at RTL freeze | 44.5% placed, 46.2% after the tree and its hold buffers | route-5 |
 | outline | rectangle, 1.4:1, east and west long | die 253.10 x 354.24 um, core 250.94 x 352.08 um (not yet frozen) | route-5 |
-| SLVT share | <= 28% of cells | 17.1% placed | placement-rtl-19 |
+| SLVT share | <= 28% of cells | 18.2% placed | route-5 placement, reproduced by CI on `fa1a5a4` |
 | placed cells | about 50,000 planned | 92,806 placed, 109,001 after the tree and global routing, 72,106 synthesized | route-5 |
 | scan | 16 full-scan chains | 16 chains, balanced within one flop | route-5 |
 | clock skew | bounded | core_clk 128 ps at SS and 93 ps at FF, cfg_clk 55 and 32 ps | route-5 |
