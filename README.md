@@ -29,7 +29,7 @@ The picture is the placed base revision of run route-5: the register banks in th
 
 Closed: the specification, interface, integration notes and plan review table; the RTL of every unit at full size; the reference model and the self-checking testbench, whose eleven runs pass in Verilator and in the four-state simulator; the mutant check (28 of 30 and 19 of 20 caught; the three survivors are argued in tb/README.rst to change nothing at the pins); the four-state start check; constraints for the func and shift modes; the floorplan, power grid, scan insertion and placement flow; equivalence of the placed netlist with the RTL; placed timing within the period at SS; the SLVT share check; the choice of three collector slots (runs/collector-slots.rst); the clock tree and its report.
 
-Open, in the order of the work: the last 22 edges of global-route overflow (north bank channel ends and the middle band above the south bank block) and the 9,804 hold buffers of the clock tree stage, about half of them on scan links; then detailed routing, fill, the GDS, the whole sign-off run with its misses in signoff/pending, IR drop, coverage, RTL freeze with the frozen outline, the final drop (`svu_fp8`) and the hand-off views. The placed cell count is almost twice the planned 50,000: synthesis keeps every register (15,080 flops against about 12,000 planned) and timing repair adds about 17,000 buffers (runs/collector-slots.rst). The block is flat, so its timing is flat timing and no separate flat check is needed. The run records in runs/ give causes and what was tried.
+Open, in the order of the work: the last 22 edges of global-route overflow (north bank channel ends and the middle band above the south bank block) and the 9,804 hold buffers of the clock tree stage, about half of them on scan links; then detailed routing, fill, the GDS, the whole sign-off run with its misses in signoff/pending, IR drop, coverage, RTL freeze with the frozen outline, the final drop (`svu_fp8`) and the hand-off views. The placed cell count is almost twice the planned 50,000: synthesis keeps every register (15,080 flops against about 12,000 planned) and timing repair adds about 17,000 buffers (runs/collector-slots.rst). The block is flat, so its timing is flat timing and no separate flat check is needed. The sign-off command's lines from the last CI run are in runs/signoff-ci.rst. The run records in runs/ give causes and what was tried.
 
 ## Building and testing
 
