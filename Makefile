@@ -117,7 +117,7 @@ place: $(BUILD)/place.done
 
 # clock tree, with timing repair against the built tree
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,cat flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/route.mk constraints/*.sdc)
+	$(call stamp,cat flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/scan_restitch.tcl flow/route.mk constraints/*.sdc)
 
 # timing of a saved stage at both corners, with the cells and their area
 STAGE_TIMING = STAGE_SLOW_LIBS="$(SLOW_LIBS)" STAGE_FAST_LIBS="$(FAST_LIBS)" STAGE_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \

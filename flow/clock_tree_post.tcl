@@ -76,12 +76,24 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # timing repair against the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only once the tree does,
 # so the constraints are read again before repair.
 set ::clock_tree_built 1
 source $::env(SVU_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+repair_timing_helper -setup
+
+# The platform bars every cell with a fractional drive, the kit's delay cells among them. Hold repair
+# may use those: the inputs from ports need about 30 ps at the fast corner, which one delay cell gives
+# where it took two or three buffers (route-8: 4,094 hold buffers for 2,028 endpoints). Setup repair
+# must not: given them it buffered long nets with delay cells and ended 24 ps short (route-9).
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -47,7 +47,7 @@ if {![llength $flops]} {
 }
 set cfg_domain {}
 foreach cell [all_registers -clock cfg_clk -cells] {
-  dict set cfg_domain [get_full_name $cell] 1
+  dict set cfg_domain [[sta::sta_to_db_inst $cell] getName] 1
 }
 if {![dict size $cfg_domain]} {
   error "scan: no register on cfg_clk"
