@@ -142,13 +142,28 @@ module svu_collector
   end
 
   // source reads
+  // The banks read in RA are registered as such at IS, because the write arbitration and the banks'
+  // write data select follow them in the same cycle; decoded in RA, they were the start of the worst
+  // path at placement (route-12).
+  logic [BANKS-1:0] ra_bank_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ra_bank_read <= '0;
+    end
+    else begin
+      for (int j = 0; j < BANKS; j++) begin
+        ra_bank_read[j] <= is_valid && ((is_read[0] && is_bank[0][j]) || (is_read[1] && is_bank[1][j]) || (is_read[2] && is_bank[2][j]));
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < BANKS; j++) begin
-      bank_read[j] = 1'b0;
+      bank_read[j] = ra_bank_read[j];
       bank_read_row[j] = '0;
       for (int x = 0; x < 3; x++) begin
         if (ra_read[x] && ra_bank[x][j]) begin
-          bank_read[j] = ra_valid;
           bank_read_row[j] = bank_read_row[j] | ra_row[x];
         end
       end
