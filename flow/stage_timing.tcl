@@ -6,8 +6,6 @@ foreach lib $::env(STAGE_SLOW_LIBS) {
 foreach lib $::env(STAGE_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
 source $::env(STAGE_RC)
 set_wire_rc -clock -layer M5
 
@@ -25,6 +23,11 @@ switch $::env(STAGE_PARASITICS) {
     error "stage timing: unknown parasitics $::env(STAGE_PARASITICS)"
   }
 }
+
+# The port budgets refer to a register whose clock arrival lies at the mean, and the constraints pick it
+# when they are read, so they are read once the wires are estimated or extracted.
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
 
 set summary [open $::env(STAGE_SUMMARY) w]
 foreach corner {slow fast} {
