@@ -65,19 +65,9 @@ module svu_vrf_bank (
         copy_address[c] = read_row;
       end
     end
+
+    assign copy_write_data[c] = ({256{take_pipe[c]}} & pipe_data) | ({256{take_side0[c]}} & side0_data) | ({256{take_side1[c]}} & side1_data);
   end
-
-  // write data
-  // Copy 0 only ever takes the first write of the cycle, and copy 1 takes the second one when there are
-  // two, which happens only without a read. The data therefore need not wait for the live-value lookup,
-  // which stays on the enables and addresses alone.
-  logic [255:0] first_data;
-  logic [255:0] second_data;
-
-  assign first_data = ({256{first_pipe}} & pipe_data) | ({256{first_side0}} & side0_data) | ({256{first_side1}} & side1_data);
-  assign second_data = ({256{second_side0}} & side0_data) | ({256{second_side1 && !second_side0}} & side1_data);
-  assign copy_write_data[0] = first_data;
-  assign copy_write_data[1] = (second_side0 || second_side1) ? second_data : first_data;
 
   svu_sram_64x256 u_copy0 (
     .clk        (clk),
