@@ -102,7 +102,6 @@ module svu_collector
   logic [SLOTS-1:0] ra_slot;
   logic [2:0]       ra_read;
   logic [2:0][7:0]  ra_bank;
-  logic [2:0][5:0]  ra_row;
   logic             ra_pred_read;
   logic [7:0]       ra_pred_row;
   logic [1:0]       ra_ctx;
@@ -128,7 +127,6 @@ module svu_collector
     ra_slot <= is_slot;
     ra_read <= is_read;
     ra_bank <= is_bank;
-    ra_row <= is_row;
     ra_pred_read <= is_pred_read;
     ra_pred_row <= is_pred_row;
     ra_ctx <= is_ctx;
@@ -142,10 +140,11 @@ module svu_collector
   end
 
   // source reads
-  // The banks read in RA are registered as such at IS, because the write arbitration and the banks'
-  // write data select follow them in the same cycle; decoded in RA, they were the start of the worst
-  // path at placement (route-12).
-  logic [BANKS-1:0] ra_bank_read;
+  // The banks read in RA and their rows are registered as such at IS. The live-value lookup, the write
+  // arbitration and the banks' write data select follow them in the same cycle, and decoded in RA from
+  // the three read ports they began the worst path at placement (route-12).
+  logic [BANKS-1:0]      ra_bank_read;
+  logic [BANKS-1:0][5:0] ra_bank_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,17 +157,14 @@ module svu_collector
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int j = 0; j < BANKS; j++) begin
-      bank_read[j] = ra_bank_read[j];
-      bank_read_row[j] = '0;
-      for (int x = 0; x < 3; x++) begin
-        if (ra_read[x] && ra_bank[x][j]) begin
-          bank_read_row[j] = bank_read_row[j] | ra_row[x];
-        end
-      end
+      ra_bank_row[j] <= ({6{is_read[0] && is_bank[0][j]}} & is_row[0]) | ({6{is_read[1] && is_bank[1][j]}} & is_row[1]) | ({6{is_read[2] && is_bank[2][j]}} & is_row[2]);
     end
   end
+
+  assign bank_read = ra_bank_read;
+  assign bank_read_row = ra_bank_row;
 
   assign pred_read = ra_valid && ra_pred_read;
   assign pred_read_row = ra_pred_row;
