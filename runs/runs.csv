@@ -28,3 +28,8 @@ route-4,rtl,global route (overflow),-106.2,-72400.6,2.4,2,,14508.2,45.40,101423
 route-5,rtl,global route (overflow),-38.8,-1853.8,14.8,22,,15213.0,46.19,109001
 route-6,rtl,global route (overflow),2.9,0.0,8.9,37,,15350.6,46.35,111521
 route-7,rtl,detailed placement (failed),,,,,,,,
+route-8,rtl,global route (overflow),,,,1,,,,
+route-9,rtl,clock tree (stopped),-24.0,,,,,,,
+route-10,rtl,global route (overflow),,,,22,,,,
+route-11,rtl,global route (overflow),-54.5,-1672.1,14.0,15,,14430.0,,100422
+route-12,rtl,global route (overflow),-40.0,-2032.7,-11.5,1,,14436.8,,100421
