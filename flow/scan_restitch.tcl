@@ -34,7 +34,7 @@ proc restitch_source {iterm} {
     if {[restitch_is_scan_flop $inst]} {
       return [list inst [$inst getName]]
     }
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^DLL} $master]} {
       set net [[$inst findITerm D] getNet]
@@ -108,7 +108,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKBUF|CKINV)} [[$driver getMaster] getName]]} {
       error "scan restitch: scan_out\[$k\] is not driven through buffers from its chain"
     }
     set input [$driver findITerm A]
@@ -306,7 +306,7 @@ while {$again} {
   set again 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB|DLL)} $master]} continue
+    if {![regexp {^(BUF|INV|HB|CKBUF|CKINV|DLL)} $master]} continue
     if {[$inst isDoNotTouch]} continue
     set output [expr {[regexp {^DLL} $master] ? [$inst findITerm Q] : [$inst findITerm Y]}]
     set net [$output getNet]
