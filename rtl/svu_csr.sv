@@ -3,8 +3,9 @@ module svu_csr (
   input  logic        cfg_clk,
   input  logic        core_rst,
   input  logic        core_rst_request,
+  input  logic        cfg_rst_ready,
+  input  logic        cfg_rst_valid,
   input  logic        cfg_rst,
-  input  logic        cfg_rst_early,
   input  logic        test_enable,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -74,7 +75,7 @@ module svu_csr (
   assign write_take = write_ready_q && axi_awvalid && axi_wvalid;
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst_early) begin
+    if (cfg_rst_ready || cfg_rst_valid) begin
       write_ready_q <= 1'b0;
     end
     else begin
@@ -83,7 +84,7 @@ module svu_csr (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+    if (cfg_rst_valid) begin
       bvalid_q <= 1'b0;
       bresp_q <= RESP_OKAY;
     end
@@ -257,7 +258,7 @@ module svu_csr (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst_early) begin
+    if (cfg_rst_ready || cfg_rst_valid) begin
       read_ready_q <= 1'b0;
     end
     else begin
@@ -266,7 +267,7 @@ module svu_csr (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+    if (cfg_rst_valid) begin
       rvalid_q <= 1'b0;
       rresp_q <= RESP_OKAY;
     end

@@ -95,33 +95,52 @@ module svu_top
     .rst         (cfg_rst)
   );
 
-  // cfg_clk divider; a cfg reset holds the gate open so the cfg registers see every edge
+  // cfg_clk divider
+  // The toggle runs through a cfg reset and is forced closed for one cycle when the synchronized
+  // request falls. That gives it a known phase after power-up and can only widen a cfg_clk gap.
   logic cfg_clk;
   logic cfg_toggle;
   logic cfg_clken_q;
   logic cfg_toggle_next;
+  logic cfg_rst_exit;
 
-  assign cfg_toggle_next = cfg_rst || cfg_rst_early || !cfg_toggle;
+  assign cfg_rst_exit = cfg_rst_early && !cfg_rst_request;
+  assign cfg_toggle_next = !cfg_toggle && !cfg_rst_exit;
 
   always_ff @(posedge core_clk) begin
     cfg_toggle <= cfg_toggle_next;
     cfg_clken_q <= cfg_toggle_next;
   end
 
-  // The reset's early flag opens the gate one edge before the toggle can, so the AXI readies
-  // fall at the third edge after the pin in either divider phase.
-  logic cfg_gate_enable;
-
-  assign cfg_gate_enable = cfg_toggle || cfg_rst_early;
-
   svu_clock_gate u_cfg_clock_gate (
     .clk         (core_clk),
-    .enable      (cfg_gate_enable),
+    .enable      (cfg_toggle),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
   );
 
-  assign cfg_clken = cfg_clken_q || cfg_rst_early;
+  assign cfg_clken = cfg_clken_q;
+
+  // never two cfg_clk edges in a row
+  assert property (@(posedge core_clk) cfg_clken |=> !cfg_clken);
+
+  // cfg reset on cfg_clk edges
+  // Three steps, one cfg_clk edge apart: the AXI readies are cleared, then the valids, then the
+  // cfg logic enters reset. A request taken as the readies fall still shows its response for one
+  // edge. The first step lasts to the fifth edge after the pin rises, the first edge after the
+  // forced gap, so every step acts at a known edge after power-up.
+  logic cfg_rst_ready;
+  logic cfg_rst_valid;
+  logic cfg_rst_logic;
+
+  always_ff @(posedge core_clk) begin
+    cfg_rst_ready <= cfg_rst_early || cfg_rst;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_rst_valid <= cfg_rst_ready;
+    cfg_rst_logic <= cfg_rst_valid;
+  end
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
@@ -628,8 +647,9 @@ module svu_top
     .cfg_clk            (cfg_clk),
     .core_rst           (core_rst),
     .core_rst_request   (core_rst_request),
-    .cfg_rst            (cfg_rst),
-    .cfg_rst_early      (cfg_rst_early),
+    .cfg_rst_ready      (cfg_rst_ready),
+    .cfg_rst_valid      (cfg_rst_valid),
+    .cfg_rst            (cfg_rst_logic),
     .test_enable        (scan_en),
     .axi_awvalid        (axi_awvalid),
     .axi_awready        (axi_awready),
