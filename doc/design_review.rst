@@ -35,8 +35,8 @@ The plan was reviewed before any design work, against the requirements and the p
    * - 5
      - The cfg_clk divider has no workable reset. Without one, a four-state simulation stays unknown on cfg_clk and the AXI4-Lite outputs. On a core reset cfg_clk stops, and on a cfg reset with the gate closed the cfg registers never see an edge.
      - medium
-     - The cfg reset, synchronized on core_clk, holds the toggle at the value that opens the gate, so cfg_clk runs at the core_clk rate during a cfg reset. The core reset leaves the divider alone. cfg_clken is high throughout a cfg reset.
-     - four-state reset simulation of the sign-off scripts, `test=cfg_reset`, `test=core_reset` with AXI4-Lite traffic running
+     - The toggle keeps dividing during a cfg reset and is loaded closed for one cycle when the synchronized request falls, which gives it a known phase from R4 on. The cfg logic is reset on cfg_clk edges, over known edges up to R9. The core reset leaves the divider alone. This replaces the first fix, which held the toggle open during a cfg reset (finding 15).
+     - the four-state start check (tests/xstart) and its failing case, a divider without the forced gap; `test=cfg_reset` and `test=core_reset` with AXI4-Lite traffic running, which fail until the testbench follows the new reset edges (finding 15)
    * - 6
      - Transfers are accepted into logic in reset. An AXI4-Lite write to a core-domain counter during a core reset gets OKAY and is lost. disp_ready and ld_ready, registered on the same reset as the logic behind them, accept a transfer at the reset edge.
      - medium
@@ -82,3 +82,8 @@ The plan was reviewed before any design work, against the requirements and the p
      - medium
      - The live-value tables are not reset. A core reset keeps every register's value (Interface, section Resets), and a register is undefined after power-up until written.
      - the four-state start check (tests/xstart), which shows that no control output depends on the unreset tables after reset; register contents after a core reset are not yet compared by `test=core_reset`
+   * - 15
+     - Found in the RTL after the plan review, in the first fix of finding 5. With the toggle held open, cfg_clk runs at the core_clk rate during a cfg reset and cfg_clken is high in every cycle, while every AXI4-Lite path is timed at the cfg_clk period of 1,818 ps (900 ps outside the block, 918 ps inside). On entry the first reset edge clears rvalid and the master samples it 909 ps later. On exit the toggle is still open in the first cycle, so an awvalid launched at the last reset edge has 909 ps for 1,818 ps of path. Either side can capture a wrong or metastable control value. Timing analysis sees only the divided clock, and zero-delay simulation passes.
+     - high
+     - cfg_clken is never high in two consecutive cycles, in any state, and a cfg_clk edge is skipped at most once, at R4 of a cfg reset (finding 5). The cfg reset acts on cfg_clk edges in three steps: the AXI4-Lite readies are cleared at the first cfg_clk edge from F4 on, the valids at the next, and the cfg logic is reset from the edge after that to R9. A held access is taken at R11 (Interface, section Resets; Specification, section Clocks, resets and modes).
+     - the RTL assertion that cfg_clken high is followed by cfg_clken low, in every simulation; the four-state start check (tests/xstart), which drives cfg resets of 1 to 12 edges in both divider phases against the edges of Interface, section Resets, and fails on the RTL before this fix; `test=cfg_reset` and the testbench's reset windows, which still expect cfg_clken high during a cfg reset and the AXI4-Lite edges of the first fix, so every run fails at the opening reset until the testbench follows the new Interface text

@@ -78,6 +78,8 @@ l2_out_bus         out    576     L2 array load bus, two cycles after l2_in_bus
 
 Every port is registered inside the block. An output changes only on a core_clk rising edge, and the AXI4-Lite outputs only on a cfg_clk rising edge. The AXI4-Lite inputs are sampled on cfg_clk rising edges.
 
+cfg_clk is core_clk divided by two inside the block. Its rising edges are exactly the core_clk rising edges that end a cycle in which cfg_clken is high. cfg_clken is never high in two consecutive cycles, in any state, and it alternates in every cycle except for one gap during a cfg reset (see `Resets`_). The outside AXI4-Lite master runs on core_clk with cfg_clken as its enable: it changes its AXI4-Lite outputs only at cfg_clk edges and samples the slave's outputs only at cfg_clk edges. Every AXI4-Lite path is therefore timed at the cfg_clk period of 1,818 ps, of which 900 ps are outside the block and 918 ps inside.
+
 Dispatch
 --------
 
@@ -261,10 +263,38 @@ reset                                                   then completes normally
 Resets
 ------
 
-Both resets are asserted asynchronously and leave synchronously. Each pin passes a two-stage synchronizer on core_clk and two further register stages. Counting core_clk rising edges from the pin change (the first edge is the one at which the synchronizer takes the new level), the logic of the domain is reset at the fifth and later edges after the pin falls, and for the last time at the fourth edge after the pin rises. The domain's ready outputs fall at the third edge after the pin falls, so no transfer is taken from the fourth edge on, and rise at the fourth edge after the pin rises, so the fifth edge, the first at which the logic runs, can take a transfer.
+Both resets are asserted asynchronously and leave synchronously. Each pin passes a two-stage synchronizer on core_clk. Edges are counted from the pin change: F\ *n* is the *n*-th core_clk rising edge after the pin falls and R\ *n* the *n*-th after it rises, F1 and R1 being the edges at which the synchronizer takes the new level. A pin that changes close to an edge can be taken one edge later, which moves every edge below by one. The rules hold for a low pulse of any length that spans at least one edge.
 
-A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. disp_ready and ld_ready fall one cycle before the core logic enters reset and rise in the first cycle after it leaves, so that no op or load beat is accepted into logic in reset. st_valid, mac_op_valid and chain_valid are low while the core reset is asserted. The vector registers and predicates keep their values. The configuration registers and the AXI4-Lite slave are not affected, cfg_clk keeps running, and an access to a core-domain register waits as the table above says.
+Core reset
+~~~~~~~~~~
 
-A cfg reset returns CTRL and SCRATCH to their reset values and drops axi_awready, axi_wready, axi_bvalid, axi_arready and axi_rvalid. While it is asserted, cfg_clk runs at the core_clk rate and cfg_clken is high in every cycle. The core logic is not affected, but context enables take CTRL's reset value, so all four contexts are enabled.
+The core logic is reset at F5 and every later edge up to R4. disp_ready and ld_ready fall at F3, so no op or load beat is taken from F4 on, and rise at R4, so R5, the first edge at which the core logic runs, can take a transfer (ld_ready once a load has issued). st_valid, mac_op_valid and chain_valid are low while the core reset is asserted.
 
-In the first cycle after either reset ends, the ports of that domain accept a transfer: disp_ready and ld_ready (with a load issued) after a core reset, and axi_awready or axi_arready at the first cfg_clk edge after a cfg reset.
+A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. The vector registers and predicates keep their values. The configuration registers, the AXI4-Lite slave and the cfg_clk divider are not affected, and an access to a core-domain register waits as the table in `Where requests meet`_ says.
+
+Cfg reset
+~~~~~~~~~
+
+A cfg reset returns CTRL and SCRATCH to their reset values and drops axi_awready, axi_wready, axi_bvalid, axi_arready and axi_rvalid. cfg_clk keeps running at half the core_clk rate through the reset, and the reset acts on its edges in three steps, one cfg_clk edge apart. C1 is the first cfg_clk edge from F4 on, and C2 and C3 are the two cfg_clk edges after it.
+
+================================================  ==============================================================
+signal or register                                edges
+================================================  ==============================================================
+cfg_clken                                         alternates as before up to the cycle ending at R3, is low in
+                                                  the cycle ending at R4, then high in the cycles ending at R5,
+                                                  R7, R9 and every second edge after
+axi_awready, axi_wready, axi_arready              cleared at C1, low in every cycle after C1 up to the one
+                                                  ending at R9, raised at R9 at the earliest
+axi_bvalid, axi_rvalid (and bresp, rresp)         cleared at C2, low in every cycle after C2 up to the one
+                                                  ending at R11
+CTRL and SCRATCH                                  reset at every cfg_clk edge from C3 to R9
+first cfg_clk edge at which the cfg logic runs    R11
+================================================  ==============================================================
+
+C1 is F4 or F5, whichever is a cfg_clk edge. Only when the pin is low at one edge alone, so that F5 is R4, can C1 be F6, which is then R5. C2 and C3 come two core_clk cycles apart, or three across the gap at R4, and C3 is never later than R9. When cfg_clken is low in the cycle ending at R3 as well as in the one ending at R4, cfg_clk has no edge at R4 and two of its edges are three core_clk cycles apart (R2 and R5). Nowhere else is an edge skipped, and two cfg_clk edges are never closer than two core_clk cycles.
+
+A request that the slave takes at C1, because its ready was raised at the cfg_clk edge before, is carried out in full: a write changes its register, and a read returns the value from before the reset. Its response is shown in the cycles after C1 and is taken at C2 if axi_bready or axi_rready is high there. A response that is still waiting at C2, from that request or an earlier one, is lost. No request is taken after C1 until R11. A read or write that is offered at R9, because the master raised its valid at R7 or earlier or held it through the reset, is taken at R11, and CTRL and SCRATCH read their reset values from then on.
+
+The core logic is not affected, but the context enables take CTRL's reset value at C3, so all four contexts are enabled from then on.
+
+Both pins must be low at power-up. Up to R3 of the first cfg reset the phase of cfg_clk is not defined, so a four-state simulation from an unknown start shows cfg_clken unknown up to the cycle ending at R3. Each step of the reset then acts at least once at a known cfg_clk edge: cfg_clken is known from the cycle ending at R4, the AXI4-Lite ready outputs from the cycle after R5, the valid outputs from the cycle after R7, and CTRL and SCRATCH from the cycle after R9.

@@ -266,9 +266,36 @@ Clocks, resets and modes
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode.
 
-cfg_clk is made by a toggle register that drives the enable of a clock-gate wrapper (`svu_clock_gate`) on core_clk. The generated clock is declared on the gate's output. cfg_clk is synchronous to core_clk, so paths between the two domains are timed, not synchronized. cfg_clken is high in the core_clk cycle that ends with a cfg_clk rising edge, and the outside AXI4-Lite master uses it as its enable on core_clk.
+cfg_clk is made by a toggle register that drives the enable of a clock-gate wrapper (`svu_clock_gate`) on core_clk. The generated clock is declared on the gate's output. cfg_clk is synchronous to core_clk, so paths between the two domains are timed, not synchronized, at one core_clk period. cfg_clken is a copy of the toggle register, high in the core_clk cycle that ends with a cfg_clk rising edge, and the outside AXI4-Lite master uses it as its enable on core_clk.
 
-core_rst_n and cfg_rst_n each pass a two-stage synchronizer wrapper (`svu_reset_sync`) on core_clk and become synchronous resets, because ASAP7 scan flops have no asynchronous reset. The wrapper also gives an early reset, one cycle ahead of the one it gives the logic, which clears the disp_ready and ld_ready registers. So no transfer is accepted into logic in reset. The behaviour of each reset, including the cfg_clk divider during a cfg reset, is given in Interface, section Resets.
+Timing analysis sees cfg_clk only as core_clk divided by two, and the AXI4-Lite ports are budgeted at its period (1,818 ps, 900 ps of it outside the block). Two cfg_clk edges one core_clk cycle apart would halve every AXI4-Lite path, which neither timing analysis nor a zero-delay simulation shows. The divider is therefore built so that cfg_clken is never high in two consecutive cycles, in any state:
+
+* The toggle keeps dividing through a cfg reset, and the core reset does not touch it.
+* In the cycle in which the synchronized cfg reset request has fallen and the next stage is still high (the cycle ending at R3 in the edge count of Interface, section Resets), the toggle is loaded closed. This can only lengthen a gap, to three core_clk cycles when the edge at R4 is skipped. It also fixes the phase after every cfg reset (edges at R5, R7 and so on), which makes cfg_clk known in a four-state simulation that starts unknown.
+* An assertion in `svu_top` checks at every core_clk edge that cfg_clken high is followed by cfg_clken low, in every simulation of the RTL.
+
+core_rst_n and cfg_rst_n each pass a two-stage synchronizer wrapper (`svu_reset_sync`) on core_clk and become synchronous resets, because ASAP7 scan flops have no asynchronous reset. The wrapper also gives an early reset, one cycle ahead of the one it gives the logic. In the core domain the early reset clears the disp_ready and ld_ready registers, so no transfer is accepted into logic in reset.
+
+The cfg domain is reset on cfg_clk edges, in three steps one cfg_clk edge apart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - step
+     - register
+     - clears or resets
+   * - 1
+     - core_clk register loaded with the early reset or the reset, so high from F4 to R5
+     - the AXI4-Lite ready registers, while step 1 or step 2 is high
+   * - 2
+     - cfg_clk register, step 1 one cfg_clk edge later
+     - the valid and response registers
+   * - 3
+     - cfg_clk register, step 2 one cfg_clk edge later
+     - CTRL, SCRATCH and the counter clear
+
+The order keeps every handshake output low at each edge at which the logic behind it is in reset, and a request taken at the edge at which the readies are cleared still shows its response at the next edge. Steps 2 and 3 are counted in cfg_clk edges, so the gap at R4 cannot bring two steps onto one edge, as a chain of core_clk stages would for a short pulse. Step 1 lasts to R5, the first cfg_clk edge after the forced gap, so after power-up every step acts at a known edge, and the cfg logic is reset for the last time at R9. The edges that follow are given in Interface, section Resets.
 
 The modes are `func` and `shift`. In shift, scan_en is 1 and every clock gate's test enable is open, so cfg_clk runs at the core_clk rate.
 
