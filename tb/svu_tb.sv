@@ -1032,6 +1032,25 @@ module svu_tb;
     handshake = write_handshake[id];
   endtask
 
+  // a read and a write offered at one cfg_clk edge. The bench has no fork...join, because the
+  // simulator's coverage build drops the join's state when it splits a long process.
+  task automatic axi_read_write(input bit [11:0] addr, input bit [31:0] write_data,
+                                output bit [31:0] data, output bit [1:0] resp,
+                                output int read_cycle, output int write_cycle);
+    int read_id;
+    int write_id;
+    @(negedge core_clk);
+    read_id = reads_issued++;
+    write_id = writes_issued++;
+    read_requests.push_back('{addr: addr, data: 32'h0, strb: 4'h0, ready_delay: 0});
+    write_requests.push_back('{addr: addr, data: write_data, strb: 4'hF, ready_delay: 0});
+    wait (reads_done > read_id && writes_done > write_id);
+    data = read_data[read_id];
+    resp = read_resp[read_id];
+    read_cycle = read_handshake[read_id];
+    write_cycle = write_handshake[write_id];
+  endtask
+
   task automatic read_expect(bit [11:0] addr, bit [31:0] expected, string name,
                              bit [1:0] expected_resp = RESP_OKAY);
     bit [31:0] data;
@@ -1849,6 +1868,31 @@ module svu_tb;
     drain();
   endtask
 
+  // AXI accesses beside a core reset
+  bit reset_access_done = 1'b0;
+
+  task automatic reset_access(int n);
+    bit [1:0] resp;
+    int write_cycle;
+    if (n == 0) begin
+      // a cfg-domain register is written while the core reset is asserted
+      wait_cycles(6);
+      axi_write(ADDR_SCRATCH, 32'hC0DE_0000, 4'hF, resp, write_cycle);
+      if (resp !== RESP_OKAY || low_run[0] == 0)
+        fail("SCRATCH write did not complete while the core reset was asserted");
+    end else if (n == 2) begin
+      // a counter write offered inside the core reset waits for its end
+      wait_cycles(4);
+      axi_write(ADDR_OPS_ACCEPTED, 32'h0, 4'hF, resp, write_cycle);
+      if (resp !== RESP_OKAY)
+        fail("OPS_ACCEPTED write offered during the core reset did not complete normally");
+      if (write_cycle != core_hold_edge)
+        fail($sformatf("OPS_ACCEPTED write held over the core reset taken at cycle %0d, expected %0d",
+                       write_cycle, core_hold_edge));
+    end
+    reset_access_done = 1'b1;
+  endtask
+
   task automatic run_core_reset();
     int lengths[3] = '{20, 2, 8};
     init_registers();
@@ -1857,8 +1901,6 @@ module svu_tb;
     st_ready_pct = 70;
 
     for (int n = 0; n < 3; n++) begin
-      int write_cycle = -1;
-      bit [1:0] resp;
       reset_traffic(60);
       axi_reading = 1'b1;
       fork
@@ -1876,25 +1918,12 @@ module svu_tb;
         late_drops = 0;
       end
 
+      reset_access_done = 1'b0;
       fork
-        pulse_reset(0, lengths[n]);
-        if (n == 0) begin
-          // a cfg-domain register is written while the core reset is asserted
-          wait_cycles(6);
-          axi_write(ADDR_SCRATCH, 32'hC0DE_0000, 4'hF, resp, write_cycle);
-          if (resp !== RESP_OKAY || low_run[0] == 0)
-            fail("SCRATCH write did not complete while the core reset was asserted");
-        end else if (n == 2) begin
-          // a counter write offered inside the core reset waits for its end
-          wait_cycles(4);
-          axi_write(ADDR_OPS_ACCEPTED, 32'h0, 4'hF, resp, write_cycle);
-          if (resp !== RESP_OKAY)
-            fail("OPS_ACCEPTED write offered during the core reset did not complete normally");
-          if (write_cycle != core_hold_edge)
-            fail($sformatf("OPS_ACCEPTED write held over the core reset taken at cycle %0d, expected %0d",
-                           write_cycle, core_hold_edge));
-        end
-      join
+        reset_access(n);
+      join_none
+      pulse_reset(0, lengths[n]);
+      wait (reset_access_done);
       forget_volatile();
       wait_cycles(100);
       if (n == 1 && late_drops == 0)
@@ -2046,13 +2075,7 @@ module svu_tb;
 
     // a read and a write of one register in one cfg cycle
     write_expect(ADDR_SCRATCH, 32'h0BAD_F00D, 4'hF, "SCRATCH");
-    fork
-      axi_read(ADDR_SCRATCH, data, resp, read_cycle);
-      begin
-        bit [1:0] write_resp;
-        axi_write(ADDR_SCRATCH, 32'h600D_CAFE, 4'hF, write_resp, write_cycle);
-      end
-    join
+    axi_read_write(ADDR_SCRATCH, 32'h600D_CAFE, data, resp, read_cycle, write_cycle);
     $display("csr: SCRATCH read taken at cycle %0d, write at cycle %0d, read %h", read_cycle, write_cycle, data);
     if (read_cycle == write_cycle && data !== 32'h0BAD_F00D)
       fail($sformatf("SCRATCH read in the cycle of a write returned %h, expected the old value", data));
@@ -2086,13 +2109,7 @@ module svu_tb;
     read_counter(ADDR_MAC_DROPPED, "MAC_DROPPED after a write while counting");
     for (int i = 0; i < 4; i++) begin
       bit [11:0] addr = (i % 2 == 0) ? ADDR_OPS_ACCEPTED : ADDR_ST_STALLS;
-      fork
-        axi_read(addr, data, resp, read_cycle);
-        begin
-          bit [1:0] write_resp;
-          axi_write(addr, 32'h1, 4'hF, write_resp, write_cycle);
-        end
-      join
+      axi_read_write(addr, 32'h1, data, resp, read_cycle, write_cycle);
       if (read_cycle != write_cycle)
         fail("the counter read and write were not taken at one cfg_clk edge");
       check_counter_read(addr, data, resp, read_cycle, "counter read in the cycle of its write");
