@@ -82,3 +82,8 @@ The plan was reviewed before any design work, against the requirements and the p
      - medium
      - The live-value tables are not reset. A core reset keeps every register's value (Interface, section Resets), and a register is undefined after power-up until written.
      - the four-state start check (tests/xstart), which shows that no control output depends on the unreset tables after reset; register contents after a core reset are not yet compared by `test=core_reset`
+   * - 17
+     - Found after the plan review. Context 0 has an issued load that has taken two of its four beats when core_rst_n is asserted alone. The ld\_ port carries only the context and the data, and the pin list is fixed, so the block cannot tell the two beats still held outside from beats of a load issued after the reset, and a new load of context 0 would take them.
+     - medium
+     - Interface, sections Load port and Resets: the load unit outside discards every load beat that it holds for the block whenever core_rst_n is asserted, and beats offered from the first cycle after the reset belong to loads issued after it. The register of the lost load is undefined until it is written again.
+     - `test=core_reset` (the bench's load port model drops its beats at the reset; context 0 then loads the same register and ops read it, every result checked against the model)

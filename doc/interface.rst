@@ -194,6 +194,8 @@ After a load op issues, its context takes four beats on the ld port, in beat ord
 
 A load's beats are written after every older op of its context has read its sources. An op that reads vd waits until the beats that it reads are written. Load beats take the bank write ports that pipe writes and multiply-add writes leave free.
 
+A beat carries only its context and data, so the block cannot tell a beat of a load issued before a core reset from a beat of a load issued after it. The load unit outside the block therefore discards every load beat that it holds for the block whenever core_rst_n is asserted, and every beat that it offers from the first cycle after the core reset belongs to a load issued after the reset.
+
 Store port
 ----------
 
@@ -263,7 +265,7 @@ Resets
 
 Both resets are asserted asynchronously and leave synchronously. Each pin passes a two-stage synchronizer on core_clk and two further register stages. Counting core_clk rising edges from the pin change (the first edge is the one at which the synchronizer takes the new level), the logic of the domain is reset at the fifth and later edges after the pin falls, and for the last time at the fourth edge after the pin rises. The domain's ready outputs fall at the third edge after the pin falls, so no transfer is taken from the fourth edge on, and rise at the fourth edge after the pin rises, so the fifth edge, the first at which the logic runs, can take a transfer.
 
-A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. disp_ready and ld_ready fall one cycle before the core logic enters reset and rise in the first cycle after it leaves, so that no op or load beat is accepted into logic in reset. st_valid, mac_op_valid and chain_valid are low while the core reset is asserted. The vector registers and predicates keep their values. The configuration registers and the AXI4-Lite slave are not affected, cfg_clk keeps running, and an access to a core-domain register waits as the table above says.
+A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. Every op that the block has accepted and not finished is lost, and so is every issued load with the beats it has taken. disp_ready and ld_ready fall one cycle before the core logic enters reset and rise in the first cycle after it leaves, so that no op or load beat is accepted into logic in reset. st_valid, mac_op_valid and chain_valid are low while the core reset is asserted. The load unit outside the block discards the load beats that it holds (section `Load port`_). The vector registers and predicates keep their values. A register or predicate that a lost op had not finished writing, the destination of a lost load included, holds an undefined value until it is written again. The configuration registers and the AXI4-Lite slave are not affected, cfg_clk keeps running, and an access to a core-domain register waits as the table above says.
 
 A cfg reset returns CTRL and SCRATCH to their reset values and drops axi_awready, axi_wready, axi_bvalid, axi_arready and axi_rvalid. While it is asserted, cfg_clk runs at the core_clk rate and cfg_clken is high in every cycle. The core logic is not affected, but context enables take CTRL's reset value, so all four contexts are enabled.
 

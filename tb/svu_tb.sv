@@ -21,6 +21,7 @@ module svu_tb;
 
   localparam int HISTORY = 200000;
   localparam int WATCHDOG_CYCLES = 150000;
+  localparam int STALL_CYCLES = 2000;
 
   typedef struct {
     bit [63:0] word;
@@ -182,12 +183,16 @@ module svu_tb;
   // bench state shared by the port models and the tests
   svu_model model = new();
   pending_op_t pending[CONTEXTS][$];
+
+  // load beats the block is owed, and those the load port model still holds to offer
   beat_t ld_pending[CONTEXTS][$];
+  beat_t ld_offer[CONTEXTS][$];
 
   bit checking = 1'b0;
   bit running = 1'b0;
   bit trace = 1'b0;
   int next_op_id = 0;
+  int last_progress = 0;
   int accept_cycle[int];
   int op_class[int];
   int mark_to_id[int];
@@ -214,6 +219,7 @@ module svu_tb;
   bit disp_sticky = 1'b0;
   int ld_gap_pct = 0;
   bit ld_offer_idle = 1'b0;
+  bit ld_flush = 1'b0;
   bit [3:0] ld_hold = 4'b0;
   int ld_quota[CONTEXTS] = '{-1, -1, -1, -1};
   int st_mode = 0;
@@ -337,8 +343,10 @@ module svu_tb;
                executed ? "" : " dropped");
     accepted_total++;
     if (executed && op.cls == CLASS_LD)
-      for (int b = 0; b < BEATS; b++)
+      for (int b = 0; b < BEATS; b++) begin
         ld_pending[c].push_back(data[b]);
+        ld_offer[c].push_back(data[b]);
+      end
     if (executed && (op.cls == CLASS_MAC || op.cls == CLASS_CHAIN || op.cls == CLASS_ST))
       visible_ops_total++;
   endfunction
@@ -346,8 +354,11 @@ module svu_tb;
   // the core logic is reset at this edge: ops, beats and results in flight are lost
   function automatic void core_reset_acted();
     model.core_reset();
-    for (int c = 0; c < CONTEXTS; c++)
+    for (int c = 0; c < CONTEXTS; c++) begin
       ld_pending[c].delete();
+      ld_offer[c].delete();
+    end
+    ld_flush = 1'b0;
   endfunction
 
   // a result at the pins in the cycle ending at edge at, of an op at the pins at edge sent,
@@ -416,11 +427,13 @@ module svu_tb;
     int pick;
     int cc;
     bit idle_offer;
+    bit ld_taken;
     mac_expect_t mac_seen;
     chain_expect_t chain_seen;
     store_expect_t store_seen;
 
     s_cycle = cycle;
+    ld_taken = 1'b0;
     s_cfg_clken = cfg_clken;
     s_arready = axi_arready;
     s_rvalid = axi_rvalid;
@@ -433,6 +446,11 @@ module svu_tb;
 
     if (cycle >= WATCHDOG_CYCLES)
       fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+    if (!bench_busy() || !checking)
+      last_progress = cycle;
+    else if (cycle - last_progress > STALL_CYCLES)
+      fail($sformatf("watchdog: no op accepted, no beat at a port and no load beat taken in %0d cycles with work outstanding:%s",
+                     STALL_CYCLES, drain_report()));
 
     // reset windows
     for (int d = 0; d < 2; d++) begin
@@ -498,16 +516,20 @@ module svu_tb;
       for (int k = 0; k < CONTEXTS; k++)
         if (ld_ready[k] === 1'b1 && ld_pending[k].size() == 0)
           fail($sformatf("ld_ready[%0d] high with no issued load awaiting beats", k));
-      if (ld_valid === 1'b1 && ld_ready[ld_ctx] === 1'b1) begin
+      ld_taken = ld_valid === 1'b1 && ld_ready[ld_ctx] === 1'b1;
+      if (ld_taken) begin
         c = ld_ctx;
         if (ld_pending[c].size() == 0)
           fail($sformatf("load beat accepted for context %0d with no issued load", c));
         else if (ld_pending[c][0] != ld_data)
-          fail("load driver out of step");
+          fail($sformatf("load beat taken for context %0d is not the next beat of its oldest issued load", c));
         else
           void'(ld_pending[c].pop_front());
+        if (ld_offer[c].size() != 0)
+          void'(ld_offer[c].pop_front());
         if (ld_quota[c] > 0)
           ld_quota[c]--;
+        last_progress = cycle;
       end
 
       // dispatch port
@@ -522,6 +544,7 @@ module svu_tb;
         accept_op(c, pending[c].pop_front());
         accepted = 1;
         last_accept_cycle = cycle;
+        last_progress = cycle;
       end
       if (first_run_edge(0)) begin
         if (cycle - ctrl_change_cycle > 4 && disp_ready !== ctrl_shadow)
@@ -535,6 +558,7 @@ module svu_tb;
       if (mac_op_valid === 1'b1) begin
         c = mac_op_tag[8:7];
         port_beats_total++;
+        last_progress = cycle;
         if (model.mac_expect[c].size() == 0) begin
           fail($sformatf("unexpected mac_op beat, tag %h", mac_op_tag));
         end else begin
@@ -557,6 +581,7 @@ module svu_tb;
       if (chain_valid === 1'b1) begin
         c = chain_tag[8:7];
         port_beats_total++;
+        last_progress = cycle;
         if (model.chain_expect[c].size() == 0) begin
           fail($sformatf("unexpected chain beat, tag %h", chain_tag));
         end else begin
@@ -582,6 +607,7 @@ module svu_tb;
         if (st_ready === 1'b1) begin
           c = st_ctx;
           port_beats_total++;
+          last_progress = cycle;
           if (model.store_expect[c].size() == 0) begin
             fail($sformatf("unexpected store beat, context %0d tag %h", st_ctx, st_tag));
           end else begin
@@ -775,24 +801,31 @@ module svu_tb;
     end
 
     // drive the load port
+    // The load unit drops every beat it holds while core_rst_n is low, and offers no beat of an
+    // accepted load until the reset has acted, because the port cannot tell old beats from new.
+    if (low_run[0] == 1)
+      ld_flush = 1'b1;
+    if (ld_flush || low_run[0] > 0)
+      for (int k = 0; k < CONTEXTS; k++)
+        ld_offer[k].delete();
     if (checking) begin
       pick = -1;
       idle_offer = 1'b0;
       if ($urandom_range(99) >= ld_gap_pct) begin
         for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
           cc = (ld_rotate_start + k) % CONTEXTS;
-          if (ld_pending[cc].size() > 0 && !ld_held(cc) && ld_ready[cc] === 1'b1)
+          if (ld_offer[cc].size() > 0 && !ld_held(cc) && ld_ready[cc] === 1'b1)
             pick = cc;
         end
         for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
           cc = (ld_rotate_start + k) % CONTEXTS;
-          if (ld_pending[cc].size() > 0 && !ld_held(cc))
+          if (ld_offer[cc].size() > 0 && !ld_held(cc))
             pick = cc;
         end
         if (pick < 0 && ld_offer_idle) begin
           for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
             cc = (ld_rotate_start + k) % CONTEXTS;
-            if (ld_pending[cc].size() == 0)
+            if (ld_pending[cc].size() == 0 && ld_offer[cc].size() == 0)
               pick = cc;
           end
           idle_offer = pick >= 0;
@@ -801,7 +834,7 @@ module svu_tb;
       if (pick >= 0) begin
         ld_valid <= 1'b1;
         ld_ctx <= 2'(pick);
-        ld_data <= idle_offer ? random_beat() : ld_pending[pick][0];
+        ld_data <= idle_offer ? random_beat() : ld_offer[pick][0];
         ld_rotate_start = pick + 1;
       end else begin
         ld_valid <= 1'b0;
@@ -870,12 +903,13 @@ module svu_tb;
   endfunction
 
   function automatic string drain_report();
-    string text = "drain timed out:";
+    string text = "";
     for (int c = 0; c < CONTEXTS; c++)
       text = {text, $sformatf(" ctx%0d pending %0d loads %0d mac %0d chain %0d store %0d;", c,
               pending[c].size(), ld_pending[c].size(), model.mac_expect[c].size(),
               model.chain_expect[c].size(), model.store_expect[c].size())};
-    return text;
+    return {text, $sformatf(" ld_valid %b ld_ctx %0d ld_ready %b disp_ready %b", ld_valid, ld_ctx,
+                            ld_ready, disp_ready)};
   endfunction
 
   int idle_run = 0;
@@ -887,7 +921,7 @@ module svu_tb;
     int since = cycle;
     wait ((idle_run >= 24 && cycle >= since + 24) || cycle > since + limit);
     if (idle_run < 24)
-      fail(drain_report());
+      fail({"drain timed out:", drain_report()});
   endtask
 
   task automatic wait_accept();
@@ -1940,9 +1974,44 @@ module svu_tb;
       check_idle_status();
       reload_volatile();
     end
+    reset_mid_load();
     ld_offer_idle = 1'b0;
     st_mode = 0;
     dump_registers(1);
+  endtask
+
+  // Context 0 has taken two of its load's four beats when the core reset comes. The load port
+  // model drops the other two, and beats offered for context 0 afterwards must not be taken.
+  task automatic reset_mid_load();
+    beat_t data[BEATS];
+    int start = cycle;
+    ld_quota[0] = 2;
+    push_op(0, encode(CLASS_LD, 0, 5));
+    while (ld_quota[0] != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 1000)
+        fail("context 0 did not take two beats of its load before the core reset");
+    end
+    wait_cycles(8);
+    pulse_reset(0, 6);
+    model.forget_vreg(0, 5);
+    ld_quota[0] = -1;
+    wait_cycles(40);
+
+    // a new load of the same register and its readers
+    for (int b = 0; b < BEATS; b++)
+      data[b] = random_beat();
+    push_load(0, 5, data);
+    push_op(0, encode(CLASS_ST, 0, 0, 5, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h55));
+    push_op(0, encode(CLASS_CHAIN, 0, 5, 5));
+    push_op(0, encode(CLASS_INT, 0, 6, 5, 1));
+    push_op(0, encode(CLASS_MAC, 0, 7, 5, 2, 5));
+    push_op(0, encode(CLASS_ST, 0, 0, 6, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h56));
+    push_op(0, encode(CLASS_ST, 0, 0, 7, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h57));
+    drain();
+    wait_cycles(20);
+    check_counters();
+    check_idle_status();
   endtask
 
   task automatic dump_partial();
