@@ -87,3 +87,8 @@ The plan was reviewed before any design work, against the requirements and the p
      - medium
      - Interface, sections Load port and Resets: the load unit outside discards every load beat that it holds for the block whenever core_rst_n is asserted, and beats offered from the first cycle after the reset belong to loads issued after it. The register of the lost load is undefined until it is written again.
      - `test=core_reset` (the bench's load port model drops its beats at the reset; context 0 then loads the same register and ops read it, every result checked against the model)
+   * - 18
+     - Found after the plan review, following finding 14. Registers and predicates keep their values through a core reset only while each live-value table still points at the copy that holds the row. `test=core_reset` compared z0 to z15 after its resets, rows written by loads, but no predicate and no register last written while another row of its bank was read, which sends the write to the copy that is not read.
+     - medium
+     - None in the RTL (finding 14). The test writes every register and predicate under read traffic, asserts the core reset alone and reads all of them back.
+     - `test=core_reset` (every register stored and every predicate read through COMPACT after the reset, against the model)

@@ -1978,6 +1978,7 @@ module svu_tb;
     ld_offer_idle = 1'b0;
     st_mode = 0;
     dump_registers(1);
+    reset_keeps_registers();
   endtask
 
   // Context 0 has taken two of its load's four beats when the core reset comes. The load port
@@ -2010,6 +2011,27 @@ module svu_tb;
     push_op(0, encode(CLASS_ST, 0, 0, 7, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h57));
     drain();
     wait_cycles(20);
+    check_counters();
+    check_idle_status();
+  endtask
+
+  // Every register and predicate is written under traffic that reads other rows of the written
+  // banks, so that many writes go to a bank's second copy. A core reset alone follows, with
+  // the block idle, and every register and predicate is then read out.
+  task automatic reset_keeps_registers();
+    for (int i = 0; i < VREGS; i++)
+      for (int c = 0; c < CONTEXTS; c++) begin
+        push_op(c, encode((i % 3 == 2) ? CLASS_MINMAX : CLASS_INT, $urandom_range(5), i,
+                          (i + 7) % VREGS, (i + 14) % VREGS, 0, $urandom_range(15), $urandom_range(2)));
+        if (i % 2 == 1)
+          push_op(c, encode(CLASS_CMP, $urandom_range(5), 0, (i + 9) % VREGS, (i + 20) % VREGS, 0,
+                            $urandom_range(15), 1 + $urandom_range(1), i / 2));
+      end
+    drain();
+    wait_block_idle();
+    pulse_reset(0, 8);
+    wait_cycles(20);
+    dump_registers(1);
     check_counters();
     check_idle_status();
   endtask
