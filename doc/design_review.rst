@@ -82,6 +82,11 @@ The plan was reviewed before any design work, against the requirements and the p
      - medium
      - The live-value tables are not reset. A core reset keeps every register's value (Interface, section Resets), and a register is undefined after power-up until written.
      - the four-state start check (tests/xstart), which shows that no control output depends on the unreset tables after reset; register contents after a core reset are not yet compared by `test=core_reset`
+   * - 16
+     - Found after the plan review, on the RTL. A newer pipe op writes a register whose older pipe write is still in the pipe: A z1 = z2 + z3, B z5 = z1 + z4 and C z1 = z6 + z7 back to back in one context, with C's first beat issuing before B's last. If the scoreboard entry stayed with A, or A's write cleared it, B could take C's value or a reader behind C could take A's. The accumulating form (B z1 = z1 + z4) and the same sequences with a compare writing p1 carry the same hazard.
+     - high
+     - As Specification, section Scoreboard and bypass: the entry passes to the newer writer, and the older writer's writes do not clear it.
+     - `test=dependent` (each sequence alone in the pipe, with A and C of each pipe class and as compares, readers of B's and C's results checked against the model)
    * - 17
      - Found after the plan review. Context 0 has an issued load that has taken two of its four beats when core_rst_n is asserted alone. The ld\_ port carries only the context and the data, and the pin list is fixed, so the block cannot tell the two beats still held outside from beats of a load issued after the reset, and a new load of context 0 would take them.
      - medium

@@ -1646,8 +1646,56 @@ module svu_tb;
                      beat_delay(mark + 1, 0, mark), base + 4 * 33 + 2));
     drain();
 
+    newer_writers();
+
     dump_registers(1);
     check_counters();
+  endtask
+
+  // A newer pipe op takes over the scoreboard entry of a register whose older pipe write is
+  // still in the pipe: A writes z1, B reads it, C writes z1 again and issues its first beat
+  // before B's last, then readers of B's and C's results follow. Each case runs alone.
+  task automatic newer_writers();
+    int classes[3] = '{CLASS_INT, CLASS_MINMAX, CLASS_PERM};
+    foreach (classes[i]) begin
+      push_op(0, encode(classes[i], 1, 1, 2, 3));
+      push_op(0, encode(CLASS_INT, 0, 5, 1, 4));
+      push_op(0, encode(classes[i], 1, 1, 6, 7));
+      push_op(0, encode(CLASS_CHAIN, 0, 5, 5));
+      push_op(0, encode(CLASS_CHAIN, 0, 1, 1));
+      drain();
+
+      // the two writers back to back
+      push_op(0, encode(classes[i], 2, 1, 2, 3));
+      push_op(0, encode(classes[i], 3, 1, 6, 7));
+      push_op(0, encode(CLASS_CHAIN, 0, 1, 1));
+      drain();
+
+      // accumulating form
+      push_op(0, encode(classes[i], 0, 1, 2, 3));
+      push_op(0, encode(CLASS_INT, 0, 1, 1, 4));
+      push_op(0, encode(classes[i], 0, 1, 6, 7));
+      push_op(0, encode(CLASS_CHAIN, 0, 1, 1));
+      push_op(0, encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h31));
+      drain();
+    end
+
+    // a compare writing p1, a zeroing add governed by it, a second compare writing p1
+    push_op(0, encode(CLASS_CMP, 2, 0, 2, 3, 0, 0, 0, 1));
+    push_op(0, encode(CLASS_INT, 0, 5, 1, 4, 0, 1, 2));
+    push_op(0, encode(CLASS_CMP, 4, 0, 6, 7, 0, 0, 0, 1));
+    push_op(0, encode(CLASS_CHAIN, 0, 5, 5));
+    push_op(0, encode(CLASS_INT, 6, 8, 9, 0, 0, 1, 2));
+    push_op(0, encode(CLASS_CHAIN, 0, 8, 8));
+    drain();
+
+    // accumulating compares
+    push_op(0, encode(CLASS_CMP, 2, 0, 2, 3, 0, 0, 0, 1));
+    push_op(0, encode(CLASS_CMP, 5, 0, 1, 4, 0, 1, 2, 1));
+    push_op(0, encode(CLASS_CMP, 4, 0, 6, 7, 0, 0, 0, 1));
+    push_op(0, encode(CLASS_INT, 6, 8, 9, 0, 0, 1, 2));
+    push_op(0, encode(CLASS_CHAIN, 0, 8, 8));
+    drain();
   endtask
 
   task automatic run_macwb();
