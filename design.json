@@ -66,7 +66,8 @@
       "+test=cfg_reset",
       "+test=csr",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=progress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,6 +82,11 @@ The plan was reviewed before any design work, against the requirements and the p
      - medium
      - The live-value tables are not reset. A core reset keeps every register's value (Interface, section Resets), and a register is undefined after power-up until written.
      - the four-state start check (tests/xstart), which shows that no control output depends on the unreset tables after reset; register contents after a core reset are not yet compared by `test=core_reset`
+   * - 15
+     - Found after the plan review, on the RTL. Both issue places can be held by ops that wait for load data. Contexts 0 and 1 each dispatch LD z1 followed by ADD z2 = z1 + z3, and context 2 dispatches LD z1. The two adds take both places while they wait, so context 2's load never issues and ld_ready[2] stays low. A load unit that offers context 2's beat first and keeps it on the pins until it is taken, as valid/ready allows, never sends the beats that the adds wait for, and the block stops. In the same way, one context whose load data comes late holds both places with its waiting ops and stops the other three contexts.
+     - high
+     - Open. Ops that wait for load data must not keep the ops of other contexts, or a load of another context, from issuing, so that the contexts stay independent (Interface, section Dispatch) and the others keep the throughput of Specification, section Performance.
+     - `test=progress` (the held-beat case above, which must end with every result checked, and FIGURE held_load_beats_per_kcycle at least 990 while one context's load data is held for 400 cycles); fails on the current RTL
    * - 16
      - Found after the plan review, on the RTL. A newer pipe op writes a register whose older pipe write is still in the pipe: A z1 = z2 + z3, B z5 = z1 + z4 and C z1 = z6 + z7 back to back in one context, with C's first beat issuing before B's last. If the scoreboard entry stayed with A, or A's write cleared it, B could take C's value or a reader behind C could take A's. The accumulating form (B z1 = z1 + z4) and the same sequences with a compare writing p1 carry the same hazard.
      - high

@@ -199,6 +199,7 @@ module svu_tb;
   int port_cycle[int];
 
   longint accepted_total = 0;
+  longint accepted_ctx[CONTEXTS] = '{0, 0, 0, 0};
   int last_accept_cycle = 0;
   longint visible_ops_total = 0;
   longint port_beats_total = 0;
@@ -219,6 +220,7 @@ module svu_tb;
   bit disp_sticky = 1'b0;
   int ld_gap_pct = 0;
   bit ld_offer_idle = 1'b0;
+  bit ld_strict = 1'b0;
   bit ld_flush = 1'b0;
   bit [3:0] ld_hold = 4'b0;
   int ld_quota[CONTEXTS] = '{-1, -1, -1, -1};
@@ -342,6 +344,7 @@ module svu_tb;
                cycle, id, c, po.word, op.cls, op.func, op.vd, op.vs1, op.vs2, op.vs3, op.pmode,
                executed ? "" : " dropped");
     accepted_total++;
+    accepted_ctx[c]++;
     if (executed && op.cls == CLASS_LD)
       for (int b = 0; b < BEATS; b++) begin
         ld_pending[c].push_back(data[b]);
@@ -428,6 +431,7 @@ module svu_tb;
     int cc;
     bit idle_offer;
     bit ld_taken;
+    bit hold_offer;
     mac_expect_t mac_seen;
     chain_expect_t chain_seen;
     store_expect_t store_seen;
@@ -811,33 +815,37 @@ module svu_tb;
     if (checking) begin
       pick = -1;
       idle_offer = 1'b0;
-      if ($urandom_range(99) >= ld_gap_pct) begin
-        for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
-          cc = (ld_rotate_start + k) % CONTEXTS;
-          if (ld_offer[cc].size() > 0 && !ld_held(cc) && ld_ready[cc] === 1'b1)
-            pick = cc;
-        end
-        for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
-          cc = (ld_rotate_start + k) % CONTEXTS;
-          if (ld_offer[cc].size() > 0 && !ld_held(cc))
-            pick = cc;
-        end
-        if (pick < 0 && ld_offer_idle) begin
+      // a strict sender keeps its beat on the pins until it is taken
+      hold_offer = ld_strict && !ld_flush && low_run[0] == 0 && ld_valid === 1'b1 && !ld_taken;
+      if (!hold_offer) begin
+        if ($urandom_range(99) >= ld_gap_pct) begin
           for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
             cc = (ld_rotate_start + k) % CONTEXTS;
-            if (ld_pending[cc].size() == 0 && ld_offer[cc].size() == 0)
+            if (ld_offer[cc].size() > 0 && !ld_held(cc) && (ld_strict || ld_ready[cc] === 1'b1))
               pick = cc;
           end
-          idle_offer = pick >= 0;
+          for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
+            cc = (ld_rotate_start + k) % CONTEXTS;
+            if (ld_offer[cc].size() > 0 && !ld_held(cc))
+              pick = cc;
+          end
+          if (pick < 0 && ld_offer_idle && !ld_strict) begin
+            for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
+              cc = (ld_rotate_start + k) % CONTEXTS;
+              if (ld_pending[cc].size() == 0 && ld_offer[cc].size() == 0)
+                pick = cc;
+            end
+            idle_offer = pick >= 0;
+          end
         end
-      end
-      if (pick >= 0) begin
-        ld_valid <= 1'b1;
-        ld_ctx <= 2'(pick);
-        ld_data <= idle_offer ? random_beat() : ld_offer[pick][0];
-        ld_rotate_start = pick + 1;
-      end else begin
-        ld_valid <= 1'b0;
+        if (pick >= 0) begin
+          ld_valid <= 1'b1;
+          ld_ctx <= 2'(pick);
+          ld_data <= idle_offer ? random_beat() : ld_offer[pick][0];
+          ld_rotate_start = pick + 1;
+        end else begin
+          ld_valid <= 1'b0;
+        end
       end
 
       case (st_mode)
@@ -1306,6 +1314,7 @@ module svu_tb;
   // keeps every core's op queue topped up
   bit feeding = 1'b0;
   int feed_kind = 0;
+  bit [3:0] feed_mask = 4'hF;
 
   function automatic bit [63:0] undefined_op();
     int cls = $urandom_range(7);
@@ -1317,7 +1326,7 @@ module svu_tb;
   task automatic feed();
     while (feeding) begin
       for (int c = 0; c < CONTEXTS; c++)
-        while (pending[c].size() < 4)
+        while (feed_mask[c] && pending[c].size() < 4)
           if (feed_kind == 2 && $urandom_range(5) == 0)
             push_op(c, undefined_op());
           else
@@ -2328,6 +2337,84 @@ module svu_tb;
     check_idle_status();
   endtask
 
+  // Issue places held by ops that wait for load data must not stop other contexts. Contexts 0
+  // and 1 each load z1 and add from it, with their load data held back; context 2 then loads
+  // z1, and a strict sender offers context 2's beats first and only then those of 0 and 1.
+  localparam int HELD_WINDOW = 400;
+
+  task automatic run_progress();
+    int start;
+    longint ops_start;
+    longint ops;
+    longint figure;
+    longint bound;
+
+    init_registers();
+    ld_strict = 1'b1;
+    ld_hold = 4'b0011;
+    for (int c = 0; c < 2; c++) begin
+      push_op(c, encode(CLASS_LD, 0, 1));
+      push_op(c, encode(CLASS_INT, 0, 2, 1, 3));
+    end
+    wait_dispatched();
+    wait_cycles(20);
+    push_op(2, encode(CLASS_LD, 0, 1));
+    wait_dispatched();
+    start = cycle;
+    while (ld_pending[2].size() != 0)
+      @(posedge core_clk);
+    $display("progress: context 2 took its load beats %0d cycles after its load was accepted", cycle - start);
+    ld_hold = 4'b0;
+    for (int c = 0; c < 3; c++) begin
+      push_op(c, encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h10 + c));
+      if (c < 2)
+        push_op(c, encode(CLASS_ST, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h20 + c));
+    end
+    drain();
+    ld_strict = 1'b0;
+
+    // Context 0's load data is held while the other three contexts stream independent ops with
+    // sources in different banks. At one beat per cycle they issue HELD_WINDOW / 4 ops in the
+    // window, and counting ops at acceptance can miss one at its ends.
+    st_mode = 0;
+    feed_kind = 0;
+    feed_mask = 4'b1110;
+    feeding = 1'b1;
+    fork
+      feed();
+    join_none
+    wait_cycles(200);
+    ld_hold[0] = 1'b1;
+    push_op(0, encode(CLASS_LD, 0, 20));
+    push_op(0, encode(CLASS_INT, 0, 21, 20, 3));
+    push_op(0, encode(CLASS_CHAIN, 0, 21, 21));
+    push_op(0, encode(CLASS_ST, 0, 0, 20, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h40));
+    push_op(0, encode(CLASS_MAC, 1, 22, 20, 21, 4));
+    push_op(0, encode(CLASS_ST, 0, 0, 22, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h41));
+    while (pending[0].size() != 0)
+      @(posedge core_clk);
+    wait_cycles(40);
+    ops_start = accepted_ctx[1] + accepted_ctx[2] + accepted_ctx[3];
+    wait_cycles(HELD_WINDOW);
+    ops = accepted_ctx[1] + accepted_ctx[2] + accepted_ctx[3] - ops_start;
+    figure = 4 * ops * 1000 / HELD_WINDOW;
+    bound = 1000 - 4 * 1000 / HELD_WINDOW;
+    $display("FIGURE held_load_beats_per_kcycle %0d", figure);
+    $display("progress: %0d ops of contexts 1 to 3 accepted in %0d cycles while context 0 waits for load data",
+             ops, HELD_WINDOW);
+    if (figure < bound)
+      fail($sformatf("contexts 1 to 3 issued %0d beats per 1,000 cycles while context 0 waited for load data, expected at least %0d",
+                     figure, bound));
+    ld_hold[0] = 1'b0;
+    feeding = 1'b0;
+    feed_mask = 4'hF;
+    drain();
+
+    dump_registers(1);
+    check_counters();
+    check_idle_status();
+  endtask
+
   int run_index = -1;
   int seed = 1;
 
@@ -2343,8 +2430,8 @@ module svu_tb;
   endtask
 
   initial begin
-    string names[10] = '{"workload", "latency", "conflicts", "dependent", "macwb", "backpressure",
-                         "core_reset", "cfg_reset", "csr", "random"};
+    string names[11] = '{"workload", "latency", "conflicts", "dependent", "macwb", "backpressure",
+                         "core_reset", "cfg_reset", "csr", "random", "progress"};
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
@@ -2368,5 +2455,6 @@ module svu_tb;
   initial begin wait (running && run_index == 7); run_cfg_reset(); finish_run(); end
   initial begin wait (running && run_index == 8); run_csr(); finish_run(); end
   initial begin wait (running && run_index == 9); run_random(seed); finish_run(); end
+  initial begin wait (running && run_index == 10); run_progress(); finish_run(); end
 
 endmodule
