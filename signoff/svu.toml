@@ -101,3 +101,8 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer stages are links of their scan chain, with the first stage followed by its second"
+
+[[coverage.exclude]]
+module = "svu_store"
+text = ["return (pointer >= 4'(DEPTH)) ? pointer - 4'(DEPTH) : pointer;"]
+reason = "head and tail are reset to 0 and wrap to 0 after DEPTH - 1, and the RTL asserts that both stay below DEPTH, so the subtracting arm of the index wrap is reached by no input"
