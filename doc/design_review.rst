@@ -81,9 +81,29 @@ The plan was reviewed before any design work, against the requirements and the p
      - Found while the RTL was written, after the plan review. Live-value tables that reset to copy 0 make every register read its copy 0 after a core reset, whatever copy held its last value, so a core reset corrupts register state that the interface keeps.
      - medium
      - The live-value tables are not reset. A core reset keeps every register's value (Interface, section Resets), and a register is undefined after power-up until written.
-     - the four-state start check (tests/xstart), which shows that no control output depends on the unreset tables after reset; register contents after a core reset are not yet compared by `test=core_reset`
+     - the four-state start check (tests/xstart), which shows that no control output depends on the unreset tables after reset; `test=core_reset`, which compares every register and predicate after the reset (finding 19)
    * - 15
      - Found in the RTL after the plan review, in the first fix of finding 5. With the toggle held open, cfg_clk runs at the core_clk rate during a cfg reset and cfg_clken is high in every cycle, while every AXI4-Lite path is timed at the cfg_clk period of 1,818 ps (900 ps outside the block, 918 ps inside). On entry the first reset edge clears rvalid and the master samples it 909 ps later. On exit the toggle is still open in the first cycle, so an awvalid launched at the last reset edge has 909 ps for 1,818 ps of path. Either side can capture a wrong or metastable control value. Timing analysis sees only the divided clock, and zero-delay simulation passes.
      - high
      - cfg_clken is never high in two consecutive cycles, in any state, and a cfg_clk edge is skipped at most once, at R4 of a cfg reset (finding 5). The cfg reset acts on cfg_clk edges in three steps: the AXI4-Lite readies are cleared at the first cfg_clk edge from F4 on, the valids at the next, and the cfg logic is reset from the edge after that to R9. A held access is taken at R11 (Interface, section Resets; Specification, section Clocks, resets and modes).
      - the RTL assertion that cfg_clken high is followed by cfg_clken low, in every simulation; the four-state start check (tests/xstart), which drives cfg resets of 1 to 12 edges in both divider phases against the edges of Interface, section Resets, and fails on the RTL before this fix; `test=cfg_reset` and the testbench's reset windows, which still expect cfg_clken high during a cfg reset and the AXI4-Lite edges of the first fix, so every run fails at the opening reset until the testbench follows the new Interface text
+   * - 16
+     - Found after the plan review, on the RTL. Both issue places can be held by ops that wait for load data. Contexts 0 and 1 each dispatch LD z1 followed by ADD z2 = z1 + z3, and context 2 dispatches LD z1. The two adds take both places while they wait, so context 2's load never issues and ld_ready[2] stays low. A load unit that offers context 2's beat first and keeps it on the pins until it is taken, as valid/ready allows, never sends the beats that the adds wait for, and the block stops. In the same way, one context whose load data comes late holds both places with its waiting ops and stops the other three contexts.
+     - high
+     - Open. Ops that wait for load data must not keep the ops of other contexts, or a load of another context, from issuing, so that the contexts stay independent (Interface, section Dispatch) and the others keep the throughput of Specification, section Performance.
+     - `test=progress` (the held-beat case above, which must end with every result checked, and FIGURE held_load_beats_per_kcycle at least 990 while one context's load data is held for 400 cycles); fails on the current RTL
+   * - 17
+     - Found after the plan review, on the RTL. A newer pipe op writes a register whose older pipe write is still in the pipe: A z1 = z2 + z3, B z5 = z1 + z4 and C z1 = z6 + z7 back to back in one context, with C's first beat issuing before B's last. If the scoreboard entry stayed with A, or A's write cleared it, B could take C's value or a reader behind C could take A's. The accumulating form (B z1 = z1 + z4) and the same sequences with a compare writing p1 carry the same hazard.
+     - high
+     - As Specification, section Scoreboard and bypass: the entry passes to the newer writer, and the older writer's writes do not clear it.
+     - `test=dependent` (each sequence alone in the pipe, with A and C of each pipe class and as compares, readers of B's and C's results checked against the model)
+   * - 18
+     - Found after the plan review. Context 0 has an issued load that has taken two of its four beats when core_rst_n is asserted alone. The ld\_ port carries only the context and the data, and the pin list is fixed, so the block cannot tell the two beats still held outside from beats of a load issued after the reset, and a new load of context 0 would take them.
+     - medium
+     - Interface, sections Load port and Resets: the load unit outside discards every load beat that it holds for the block whenever core_rst_n is asserted, and beats offered from the first cycle after the reset belong to loads issued after it. The register of the lost load is undefined until it is written again.
+     - `test=core_reset` (the bench's load port model drops its beats at the reset; context 0 then loads the same register and ops read it, every result checked against the model)
+   * - 19
+     - Found after the plan review, following finding 14. Registers and predicates keep their values through a core reset only while each live-value table still points at the copy that holds the row. `test=core_reset` compared z0 to z15 after its resets, rows written by loads, but no predicate and no register last written while another row of its bank was read, which sends the write to the copy that is not read.
+     - medium
+     - None in the RTL (finding 14). The test writes every register and predicate under read traffic, asserts the core reset alone and reads all of them back.
+     - `test=core_reset` (every register stored and every predicate read through COMPACT after the reset, against the model)

@@ -196,6 +196,8 @@ After a load op issues, its context takes four beats on the ld port, in beat ord
 
 A load's beats are written after every older op of its context has read its sources. An op that reads vd waits until the beats that it reads are written. Load beats take the bank write ports that pipe writes and multiply-add writes leave free.
 
+A beat carries only its context and data, so the block cannot tell a beat of a load issued before a core reset from a beat of a load issued after it. The load unit outside the block therefore discards every load beat that it holds for the block whenever core_rst_n is asserted, and every beat that it offers from the first cycle after the core reset belongs to a load issued after the reset.
+
 Store port
 ----------
 
@@ -270,7 +272,7 @@ Core reset
 
 The core logic is reset at F5 and every later edge up to R4. disp_ready and ld_ready fall at F3, so no op or load beat is taken from F4 on, and rise at R4, so R5, the first edge at which the core logic runs, can take a transfer (ld_ready once a load has issued). st_valid, mac_op_valid and chain_valid are low while the core reset is asserted.
 
-A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. The vector registers and predicates keep their values. The configuration registers, the AXI4-Lite slave and the cfg_clk divider are not affected, and an access to a core-domain register waits as the table in `Where requests meet`_ says.
+A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. Every op that the block has accepted and not finished is lost, and so is every issued load with the beats it has taken. The load unit outside the block discards the load beats that it holds (section `Load port`_). The vector registers and predicates keep their values. A register or predicate that a lost op had not finished writing, the destination of a lost load included, holds an undefined value until it is written again. The configuration registers, the AXI4-Lite slave and the cfg_clk divider are not affected, and an access to a core-domain register waits as the table in `Where requests meet`_ says.
 
 Cfg reset
 ~~~~~~~~~

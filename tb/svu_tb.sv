@@ -21,6 +21,7 @@ module svu_tb;
 
   localparam int HISTORY = 200000;
   localparam int WATCHDOG_CYCLES = 150000;
+  localparam int STALL_CYCLES = 2000;
 
   typedef struct {
     bit [63:0] word;
@@ -182,18 +183,23 @@ module svu_tb;
   // bench state shared by the port models and the tests
   svu_model model = new();
   pending_op_t pending[CONTEXTS][$];
+
+  // load beats the block is owed, and those the load port model still holds to offer
   beat_t ld_pending[CONTEXTS][$];
+  beat_t ld_offer[CONTEXTS][$];
 
   bit checking = 1'b0;
   bit running = 1'b0;
   bit trace = 1'b0;
   int next_op_id = 0;
+  int last_progress = 0;
   int accept_cycle[int];
   int op_class[int];
   int mark_to_id[int];
   int port_cycle[int];
 
   longint accepted_total = 0;
+  longint accepted_ctx[CONTEXTS] = '{0, 0, 0, 0};
   int last_accept_cycle = 0;
   longint visible_ops_total = 0;
   longint port_beats_total = 0;
@@ -214,6 +220,8 @@ module svu_tb;
   bit disp_sticky = 1'b0;
   int ld_gap_pct = 0;
   bit ld_offer_idle = 1'b0;
+  bit ld_strict = 1'b0;
+  bit ld_flush = 1'b0;
   bit [3:0] ld_hold = 4'b0;
   int ld_quota[CONTEXTS] = '{-1, -1, -1, -1};
   int st_mode = 0;
@@ -336,9 +344,12 @@ module svu_tb;
                cycle, id, c, po.word, op.cls, op.func, op.vd, op.vs1, op.vs2, op.vs3, op.pmode,
                executed ? "" : " dropped");
     accepted_total++;
+    accepted_ctx[c]++;
     if (executed && op.cls == CLASS_LD)
-      for (int b = 0; b < BEATS; b++)
+      for (int b = 0; b < BEATS; b++) begin
         ld_pending[c].push_back(data[b]);
+        ld_offer[c].push_back(data[b]);
+      end
     if (executed && (op.cls == CLASS_MAC || op.cls == CLASS_CHAIN || op.cls == CLASS_ST))
       visible_ops_total++;
   endfunction
@@ -346,8 +357,11 @@ module svu_tb;
   // the core logic is reset at this edge: ops, beats and results in flight are lost
   function automatic void core_reset_acted();
     model.core_reset();
-    for (int c = 0; c < CONTEXTS; c++)
+    for (int c = 0; c < CONTEXTS; c++) begin
       ld_pending[c].delete();
+      ld_offer[c].delete();
+    end
+    ld_flush = 1'b0;
   endfunction
 
   // a result at the pins in the cycle ending at edge at, of an op at the pins at edge sent,
@@ -416,11 +430,14 @@ module svu_tb;
     int pick;
     int cc;
     bit idle_offer;
+    bit ld_taken;
+    bit hold_offer;
     mac_expect_t mac_seen;
     chain_expect_t chain_seen;
     store_expect_t store_seen;
 
     s_cycle = cycle;
+    ld_taken = 1'b0;
     s_cfg_clken = cfg_clken;
     s_arready = axi_arready;
     s_rvalid = axi_rvalid;
@@ -433,6 +450,11 @@ module svu_tb;
 
     if (cycle >= WATCHDOG_CYCLES)
       fail($sformatf("watchdog: run still going after %0d cycles", cycle));
+    if (!bench_busy() || !checking)
+      last_progress = cycle;
+    else if (cycle - last_progress > STALL_CYCLES)
+      fail($sformatf("watchdog: no op accepted, no beat at a port and no load beat taken in %0d cycles with work outstanding:%s",
+                     STALL_CYCLES, drain_report()));
 
     // reset windows
     for (int d = 0; d < 2; d++) begin
@@ -498,16 +520,20 @@ module svu_tb;
       for (int k = 0; k < CONTEXTS; k++)
         if (ld_ready[k] === 1'b1 && ld_pending[k].size() == 0)
           fail($sformatf("ld_ready[%0d] high with no issued load awaiting beats", k));
-      if (ld_valid === 1'b1 && ld_ready[ld_ctx] === 1'b1) begin
+      ld_taken = ld_valid === 1'b1 && ld_ready[ld_ctx] === 1'b1;
+      if (ld_taken) begin
         c = ld_ctx;
         if (ld_pending[c].size() == 0)
           fail($sformatf("load beat accepted for context %0d with no issued load", c));
         else if (ld_pending[c][0] != ld_data)
-          fail("load driver out of step");
+          fail($sformatf("load beat taken for context %0d is not the next beat of its oldest issued load", c));
         else
           void'(ld_pending[c].pop_front());
+        if (ld_offer[c].size() != 0)
+          void'(ld_offer[c].pop_front());
         if (ld_quota[c] > 0)
           ld_quota[c]--;
+        last_progress = cycle;
       end
 
       // dispatch port
@@ -522,6 +548,7 @@ module svu_tb;
         accept_op(c, pending[c].pop_front());
         accepted = 1;
         last_accept_cycle = cycle;
+        last_progress = cycle;
       end
       if (first_run_edge(0)) begin
         if (cycle - ctrl_change_cycle > 4 && disp_ready !== ctrl_shadow)
@@ -535,6 +562,7 @@ module svu_tb;
       if (mac_op_valid === 1'b1) begin
         c = mac_op_tag[8:7];
         port_beats_total++;
+        last_progress = cycle;
         if (model.mac_expect[c].size() == 0) begin
           fail($sformatf("unexpected mac_op beat, tag %h", mac_op_tag));
         end else begin
@@ -557,6 +585,7 @@ module svu_tb;
       if (chain_valid === 1'b1) begin
         c = chain_tag[8:7];
         port_beats_total++;
+        last_progress = cycle;
         if (model.chain_expect[c].size() == 0) begin
           fail($sformatf("unexpected chain beat, tag %h", chain_tag));
         end else begin
@@ -582,6 +611,7 @@ module svu_tb;
         if (st_ready === 1'b1) begin
           c = st_ctx;
           port_beats_total++;
+          last_progress = cycle;
           if (model.store_expect[c].size() == 0) begin
             fail($sformatf("unexpected store beat, context %0d tag %h", st_ctx, st_tag));
           end else begin
@@ -775,36 +805,47 @@ module svu_tb;
     end
 
     // drive the load port
+    // The load unit drops every beat it holds while core_rst_n is low, and offers no beat of an
+    // accepted load until the reset has acted, because the port cannot tell old beats from new.
+    if (low_run[0] == 1)
+      ld_flush = 1'b1;
+    if (ld_flush || low_run[0] > 0)
+      for (int k = 0; k < CONTEXTS; k++)
+        ld_offer[k].delete();
     if (checking) begin
       pick = -1;
       idle_offer = 1'b0;
-      if ($urandom_range(99) >= ld_gap_pct) begin
-        for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
-          cc = (ld_rotate_start + k) % CONTEXTS;
-          if (ld_pending[cc].size() > 0 && !ld_held(cc) && ld_ready[cc] === 1'b1)
-            pick = cc;
-        end
-        for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
-          cc = (ld_rotate_start + k) % CONTEXTS;
-          if (ld_pending[cc].size() > 0 && !ld_held(cc))
-            pick = cc;
-        end
-        if (pick < 0 && ld_offer_idle) begin
+      // a strict sender keeps its beat on the pins until it is taken
+      hold_offer = ld_strict && !ld_flush && low_run[0] == 0 && ld_valid === 1'b1 && !ld_taken;
+      if (!hold_offer) begin
+        if ($urandom_range(99) >= ld_gap_pct) begin
           for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
             cc = (ld_rotate_start + k) % CONTEXTS;
-            if (ld_pending[cc].size() == 0)
+            if (ld_offer[cc].size() > 0 && !ld_held(cc) && (ld_strict || ld_ready[cc] === 1'b1))
               pick = cc;
           end
-          idle_offer = pick >= 0;
+          for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
+            cc = (ld_rotate_start + k) % CONTEXTS;
+            if (ld_offer[cc].size() > 0 && !ld_held(cc))
+              pick = cc;
+          end
+          if (pick < 0 && ld_offer_idle && !ld_strict) begin
+            for (int k = 0; k < CONTEXTS && pick < 0; k++) begin
+              cc = (ld_rotate_start + k) % CONTEXTS;
+              if (ld_pending[cc].size() == 0 && ld_offer[cc].size() == 0)
+                pick = cc;
+            end
+            idle_offer = pick >= 0;
+          end
         end
-      end
-      if (pick >= 0) begin
-        ld_valid <= 1'b1;
-        ld_ctx <= 2'(pick);
-        ld_data <= idle_offer ? random_beat() : ld_pending[pick][0];
-        ld_rotate_start = pick + 1;
-      end else begin
-        ld_valid <= 1'b0;
+        if (pick >= 0) begin
+          ld_valid <= 1'b1;
+          ld_ctx <= 2'(pick);
+          ld_data <= idle_offer ? random_beat() : ld_offer[pick][0];
+          ld_rotate_start = pick + 1;
+        end else begin
+          ld_valid <= 1'b0;
+        end
       end
 
       case (st_mode)
@@ -870,12 +911,13 @@ module svu_tb;
   endfunction
 
   function automatic string drain_report();
-    string text = "drain timed out:";
+    string text = "";
     for (int c = 0; c < CONTEXTS; c++)
       text = {text, $sformatf(" ctx%0d pending %0d loads %0d mac %0d chain %0d store %0d;", c,
               pending[c].size(), ld_pending[c].size(), model.mac_expect[c].size(),
               model.chain_expect[c].size(), model.store_expect[c].size())};
-    return text;
+    return {text, $sformatf(" ld_valid %b ld_ctx %0d ld_ready %b disp_ready %b", ld_valid, ld_ctx,
+                            ld_ready, disp_ready)};
   endfunction
 
   int idle_run = 0;
@@ -887,7 +929,7 @@ module svu_tb;
     int since = cycle;
     wait ((idle_run >= 24 && cycle >= since + 24) || cycle > since + limit);
     if (idle_run < 24)
-      fail(drain_report());
+      fail({"drain timed out:", drain_report()});
   endtask
 
   task automatic wait_accept();
@@ -1030,6 +1072,25 @@ module svu_tb;
     wait (writes_done > id);
     resp = write_resp[id];
     handshake = write_handshake[id];
+  endtask
+
+  // a read and a write offered at one cfg_clk edge. The bench has no fork...join, because the
+  // simulator's coverage build drops the join's state when it splits a long process.
+  task automatic axi_read_write(input bit [11:0] addr, input bit [31:0] write_data,
+                                output bit [31:0] data, output bit [1:0] resp,
+                                output int read_cycle, output int write_cycle);
+    int read_id;
+    int write_id;
+    @(negedge core_clk);
+    read_id = reads_issued++;
+    write_id = writes_issued++;
+    read_requests.push_back('{addr: addr, data: 32'h0, strb: 4'h0, ready_delay: 0});
+    write_requests.push_back('{addr: addr, data: write_data, strb: 4'hF, ready_delay: 0});
+    wait (reads_done > read_id && writes_done > write_id);
+    data = read_data[read_id];
+    resp = read_resp[read_id];
+    read_cycle = read_handshake[read_id];
+    write_cycle = write_handshake[write_id];
   endtask
 
   task automatic read_expect(bit [11:0] addr, bit [31:0] expected, string name,
@@ -1253,6 +1314,7 @@ module svu_tb;
   // keeps every core's op queue topped up
   bit feeding = 1'b0;
   int feed_kind = 0;
+  bit [3:0] feed_mask = 4'hF;
 
   function automatic bit [63:0] undefined_op();
     int cls = $urandom_range(7);
@@ -1264,7 +1326,7 @@ module svu_tb;
   task automatic feed();
     while (feeding) begin
       for (int c = 0; c < CONTEXTS; c++)
-        while (pending[c].size() < 4)
+        while (feed_mask[c] && pending[c].size() < 4)
           if (feed_kind == 2 && $urandom_range(5) == 0)
             push_op(c, undefined_op());
           else
@@ -1593,8 +1655,56 @@ module svu_tb;
                      beat_delay(mark + 1, 0, mark), base + 4 * 33 + 2));
     drain();
 
+    newer_writers();
+
     dump_registers(1);
     check_counters();
+  endtask
+
+  // A newer pipe op takes over the scoreboard entry of a register whose older pipe write is
+  // still in the pipe: A writes z1, B reads it, C writes z1 again and issues its first beat
+  // before B's last, then readers of B's and C's results follow. Each case runs alone.
+  task automatic newer_writers();
+    int classes[3] = '{CLASS_INT, CLASS_MINMAX, CLASS_PERM};
+    foreach (classes[i]) begin
+      push_op(0, encode(classes[i], 1, 1, 2, 3));
+      push_op(0, encode(CLASS_INT, 0, 5, 1, 4));
+      push_op(0, encode(classes[i], 1, 1, 6, 7));
+      push_op(0, encode(CLASS_CHAIN, 0, 5, 5));
+      push_op(0, encode(CLASS_CHAIN, 0, 1, 1));
+      drain();
+
+      // the two writers back to back
+      push_op(0, encode(classes[i], 2, 1, 2, 3));
+      push_op(0, encode(classes[i], 3, 1, 6, 7));
+      push_op(0, encode(CLASS_CHAIN, 0, 1, 1));
+      drain();
+
+      // accumulating form
+      push_op(0, encode(classes[i], 0, 1, 2, 3));
+      push_op(0, encode(CLASS_INT, 0, 1, 1, 4));
+      push_op(0, encode(classes[i], 0, 1, 6, 7));
+      push_op(0, encode(CLASS_CHAIN, 0, 1, 1));
+      push_op(0, encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h31));
+      drain();
+    end
+
+    // a compare writing p1, a zeroing add governed by it, a second compare writing p1
+    push_op(0, encode(CLASS_CMP, 2, 0, 2, 3, 0, 0, 0, 1));
+    push_op(0, encode(CLASS_INT, 0, 5, 1, 4, 0, 1, 2));
+    push_op(0, encode(CLASS_CMP, 4, 0, 6, 7, 0, 0, 0, 1));
+    push_op(0, encode(CLASS_CHAIN, 0, 5, 5));
+    push_op(0, encode(CLASS_INT, 6, 8, 9, 0, 0, 1, 2));
+    push_op(0, encode(CLASS_CHAIN, 0, 8, 8));
+    drain();
+
+    // accumulating compares
+    push_op(0, encode(CLASS_CMP, 2, 0, 2, 3, 0, 0, 0, 1));
+    push_op(0, encode(CLASS_CMP, 5, 0, 1, 4, 0, 1, 2, 1));
+    push_op(0, encode(CLASS_CMP, 4, 0, 6, 7, 0, 0, 0, 1));
+    push_op(0, encode(CLASS_INT, 6, 8, 9, 0, 0, 1, 2));
+    push_op(0, encode(CLASS_CHAIN, 0, 8, 8));
+    drain();
   endtask
 
   task automatic run_macwb();
@@ -1849,6 +1959,31 @@ module svu_tb;
     drain();
   endtask
 
+  // AXI accesses beside a core reset
+  bit reset_access_done = 1'b0;
+
+  task automatic reset_access(int n);
+    bit [1:0] resp;
+    int write_cycle;
+    if (n == 0) begin
+      // a cfg-domain register is written while the core reset is asserted
+      wait_cycles(6);
+      axi_write(ADDR_SCRATCH, 32'hC0DE_0000, 4'hF, resp, write_cycle);
+      if (resp !== RESP_OKAY || low_run[0] == 0)
+        fail("SCRATCH write did not complete while the core reset was asserted");
+    end else if (n == 2) begin
+      // a counter write offered inside the core reset waits for its end
+      wait_cycles(4);
+      axi_write(ADDR_OPS_ACCEPTED, 32'h0, 4'hF, resp, write_cycle);
+      if (resp !== RESP_OKAY)
+        fail("OPS_ACCEPTED write offered during the core reset did not complete normally");
+      if (write_cycle != core_hold_edge)
+        fail($sformatf("OPS_ACCEPTED write held over the core reset taken at cycle %0d, expected %0d",
+                       write_cycle, core_hold_edge));
+    end
+    reset_access_done = 1'b1;
+  endtask
+
   task automatic run_core_reset();
     int lengths[3] = '{20, 2, 8};
     init_registers();
@@ -1857,8 +1992,6 @@ module svu_tb;
     st_ready_pct = 70;
 
     for (int n = 0; n < 3; n++) begin
-      int write_cycle = -1;
-      bit [1:0] resp;
       reset_traffic(60);
       axi_reading = 1'b1;
       fork
@@ -1876,25 +2009,12 @@ module svu_tb;
         late_drops = 0;
       end
 
+      reset_access_done = 1'b0;
       fork
-        pulse_reset(0, lengths[n]);
-        if (n == 0) begin
-          // a cfg-domain register is written while the core reset is asserted
-          wait_cycles(6);
-          axi_write(ADDR_SCRATCH, 32'hC0DE_0000, 4'hF, resp, write_cycle);
-          if (resp !== RESP_OKAY || low_run[0] == 0)
-            fail("SCRATCH write did not complete while the core reset was asserted");
-        end else if (n == 2) begin
-          // a counter write offered inside the core reset waits for its end
-          wait_cycles(4);
-          axi_write(ADDR_OPS_ACCEPTED, 32'h0, 4'hF, resp, write_cycle);
-          if (resp !== RESP_OKAY)
-            fail("OPS_ACCEPTED write offered during the core reset did not complete normally");
-          if (write_cycle != core_hold_edge)
-            fail($sformatf("OPS_ACCEPTED write held over the core reset taken at cycle %0d, expected %0d",
-                           write_cycle, core_hold_edge));
-        end
-      join
+        reset_access(n);
+      join_none
+      pulse_reset(0, lengths[n]);
+      wait (reset_access_done);
       forget_volatile();
       wait_cycles(100);
       if (n == 1 && late_drops == 0)
@@ -1911,9 +2031,66 @@ module svu_tb;
       check_idle_status();
       reload_volatile();
     end
+    reset_mid_load();
     ld_offer_idle = 1'b0;
     st_mode = 0;
     dump_registers(1);
+    reset_keeps_registers();
+  endtask
+
+  // Context 0 has taken two of its load's four beats when the core reset comes. The load port
+  // model drops the other two, and beats offered for context 0 afterwards must not be taken.
+  task automatic reset_mid_load();
+    beat_t data[BEATS];
+    int start = cycle;
+    ld_quota[0] = 2;
+    push_op(0, encode(CLASS_LD, 0, 5));
+    while (ld_quota[0] != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 1000)
+        fail("context 0 did not take two beats of its load before the core reset");
+    end
+    wait_cycles(8);
+    pulse_reset(0, 6);
+    model.forget_vreg(0, 5);
+    ld_quota[0] = -1;
+    wait_cycles(40);
+
+    // a new load of the same register and its readers
+    for (int b = 0; b < BEATS; b++)
+      data[b] = random_beat();
+    push_load(0, 5, data);
+    push_op(0, encode(CLASS_ST, 0, 0, 5, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h55));
+    push_op(0, encode(CLASS_CHAIN, 0, 5, 5));
+    push_op(0, encode(CLASS_INT, 0, 6, 5, 1));
+    push_op(0, encode(CLASS_MAC, 0, 7, 5, 2, 5));
+    push_op(0, encode(CLASS_ST, 0, 0, 6, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h56));
+    push_op(0, encode(CLASS_ST, 0, 0, 7, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h57));
+    drain();
+    wait_cycles(20);
+    check_counters();
+    check_idle_status();
+  endtask
+
+  // Every register and predicate is written under traffic that reads other rows of the written
+  // banks, so that many writes go to a bank's second copy. A core reset alone follows, with
+  // the block idle, and every register and predicate is then read out.
+  task automatic reset_keeps_registers();
+    for (int i = 0; i < VREGS; i++)
+      for (int c = 0; c < CONTEXTS; c++) begin
+        push_op(c, encode((i % 3 == 2) ? CLASS_MINMAX : CLASS_INT, $urandom_range(5), i,
+                          (i + 7) % VREGS, (i + 14) % VREGS, 0, $urandom_range(15), $urandom_range(2)));
+        if (i % 2 == 1)
+          push_op(c, encode(CLASS_CMP, $urandom_range(5), 0, (i + 9) % VREGS, (i + 20) % VREGS, 0,
+                            $urandom_range(15), 1 + $urandom_range(1), i / 2));
+      end
+    drain();
+    wait_block_idle();
+    pulse_reset(0, 8);
+    wait_cycles(20);
+    dump_registers(1);
+    check_counters();
+    check_idle_status();
   endtask
 
   task automatic dump_partial();
@@ -2046,13 +2223,7 @@ module svu_tb;
 
     // a read and a write of one register in one cfg cycle
     write_expect(ADDR_SCRATCH, 32'h0BAD_F00D, 4'hF, "SCRATCH");
-    fork
-      axi_read(ADDR_SCRATCH, data, resp, read_cycle);
-      begin
-        bit [1:0] write_resp;
-        axi_write(ADDR_SCRATCH, 32'h600D_CAFE, 4'hF, write_resp, write_cycle);
-      end
-    join
+    axi_read_write(ADDR_SCRATCH, 32'h600D_CAFE, data, resp, read_cycle, write_cycle);
     $display("csr: SCRATCH read taken at cycle %0d, write at cycle %0d, read %h", read_cycle, write_cycle, data);
     if (read_cycle == write_cycle && data !== 32'h0BAD_F00D)
       fail($sformatf("SCRATCH read in the cycle of a write returned %h, expected the old value", data));
@@ -2086,13 +2257,7 @@ module svu_tb;
     read_counter(ADDR_MAC_DROPPED, "MAC_DROPPED after a write while counting");
     for (int i = 0; i < 4; i++) begin
       bit [11:0] addr = (i % 2 == 0) ? ADDR_OPS_ACCEPTED : ADDR_ST_STALLS;
-      fork
-        axi_read(addr, data, resp, read_cycle);
-        begin
-          bit [1:0] write_resp;
-          axi_write(addr, 32'h1, 4'hF, write_resp, write_cycle);
-        end
-      join
+      axi_read_write(addr, 32'h1, data, resp, read_cycle, write_cycle);
       if (read_cycle != write_cycle)
         fail("the counter read and write were not taken at one cfg_clk edge");
       check_counter_read(addr, data, resp, read_cycle, "counter read in the cycle of its write");
@@ -2172,6 +2337,84 @@ module svu_tb;
     check_idle_status();
   endtask
 
+  // Issue places held by ops that wait for load data must not stop other contexts. Contexts 0
+  // and 1 each load z1 and add from it, with their load data held back; context 2 then loads
+  // z1, and a strict sender offers context 2's beats first and only then those of 0 and 1.
+  localparam int HELD_WINDOW = 400;
+
+  task automatic run_progress();
+    int start;
+    longint ops_start;
+    longint ops;
+    longint figure;
+    longint bound;
+
+    init_registers();
+    ld_strict = 1'b1;
+    ld_hold = 4'b0011;
+    for (int c = 0; c < 2; c++) begin
+      push_op(c, encode(CLASS_LD, 0, 1));
+      push_op(c, encode(CLASS_INT, 0, 2, 1, 3));
+    end
+    wait_dispatched();
+    wait_cycles(20);
+    push_op(2, encode(CLASS_LD, 0, 1));
+    wait_dispatched();
+    start = cycle;
+    while (ld_pending[2].size() != 0)
+      @(posedge core_clk);
+    $display("progress: context 2 took its load beats %0d cycles after its load was accepted", cycle - start);
+    ld_hold = 4'b0;
+    for (int c = 0; c < 3; c++) begin
+      push_op(c, encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h10 + c));
+      if (c < 2)
+        push_op(c, encode(CLASS_ST, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h20 + c));
+    end
+    drain();
+    ld_strict = 1'b0;
+
+    // Context 0's load data is held while the other three contexts stream independent ops with
+    // sources in different banks. At one beat per cycle they issue HELD_WINDOW / 4 ops in the
+    // window, and counting ops at acceptance can miss one at its ends.
+    st_mode = 0;
+    feed_kind = 0;
+    feed_mask = 4'b1110;
+    feeding = 1'b1;
+    fork
+      feed();
+    join_none
+    wait_cycles(200);
+    ld_hold[0] = 1'b1;
+    push_op(0, encode(CLASS_LD, 0, 20));
+    push_op(0, encode(CLASS_INT, 0, 21, 20, 3));
+    push_op(0, encode(CLASS_CHAIN, 0, 21, 21));
+    push_op(0, encode(CLASS_ST, 0, 0, 20, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h40));
+    push_op(0, encode(CLASS_MAC, 1, 22, 20, 21, 4));
+    push_op(0, encode(CLASS_ST, 0, 0, 22, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h41));
+    while (pending[0].size() != 0)
+      @(posedge core_clk);
+    wait_cycles(40);
+    ops_start = accepted_ctx[1] + accepted_ctx[2] + accepted_ctx[3];
+    wait_cycles(HELD_WINDOW);
+    ops = accepted_ctx[1] + accepted_ctx[2] + accepted_ctx[3] - ops_start;
+    figure = 4 * ops * 1000 / HELD_WINDOW;
+    bound = 1000 - 4 * 1000 / HELD_WINDOW;
+    $display("FIGURE held_load_beats_per_kcycle %0d", figure);
+    $display("progress: %0d ops of contexts 1 to 3 accepted in %0d cycles while context 0 waits for load data",
+             ops, HELD_WINDOW);
+    if (figure < bound)
+      fail($sformatf("contexts 1 to 3 issued %0d beats per 1,000 cycles while context 0 waited for load data, expected at least %0d",
+                     figure, bound));
+    ld_hold[0] = 1'b0;
+    feeding = 1'b0;
+    feed_mask = 4'hF;
+    drain();
+
+    dump_registers(1);
+    check_counters();
+    check_idle_status();
+  endtask
+
   int run_index = -1;
   int seed = 1;
 
@@ -2187,8 +2430,8 @@ module svu_tb;
   endtask
 
   initial begin
-    string names[10] = '{"workload", "latency", "conflicts", "dependent", "macwb", "backpressure",
-                         "core_reset", "cfg_reset", "csr", "random"};
+    string names[11] = '{"workload", "latency", "conflicts", "dependent", "macwb", "backpressure",
+                         "core_reset", "cfg_reset", "csr", "random", "progress"};
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
@@ -2212,5 +2455,6 @@ module svu_tb;
   initial begin wait (running && run_index == 7); run_cfg_reset(); finish_run(); end
   initial begin wait (running && run_index == 8); run_csr(); finish_run(); end
   initial begin wait (running && run_index == 9); run_random(seed); finish_run(); end
+  initial begin wait (running && run_index == 10); run_progress(); finish_run(); end
 
 endmodule
