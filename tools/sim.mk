@@ -5,7 +5,7 @@ SIM_DIR := build/sim
 SIM_MACRO_MODELS := sim/fakeram7_64x256.v sim/fakeram7_256x32.v
 SIM_CELL_MODELS := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_FLAGS := --timescale 1ns/1ps --threads 2 --cache $(SIM_DIR)/cache
-BENCH_RUNS := workload latency conflicts dependent macwb backpressure core_reset cfg_reset csr random+seed=1 random+seed=2
+BENCH_RUNS := workload latency conflicts dependent macwb backpressure core_reset cfg_reset csr progress random+seed=1 random+seed=2
 
 .PHONY: sim-bench xstart test-xstart
 
