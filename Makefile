@@ -69,7 +69,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route final gds clock-report test-check-congestion image image-route ci ci-flow check-floorplan test-check-floorplan test-ci-flow early clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds clock-report test-check-congestion image image-route ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early check-vt-share check-vt-share-final signoff clean FORCE
 all: place
 
 # synthesis
@@ -236,6 +236,9 @@ CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --config flow/config.mk 
 check-floorplan: $(BUILD)/place.done
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --outline $(FLOORPLAN_DIR)/outline.mk $(FLOORPLAN_TARGET)
 
+check-floorplan-final: $(BUILD)/final.done
+	$(CHECK_FLOORPLAN) --def $(FINAL_DEF) --outline $(FLOORPLAN_DIR)/outline.mk $(FLOORPLAN_TARGET)
+
 test-check-floorplan:
 	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan_wrong_pin_side.def.txt --only pins layers > $(BUILD)/bad_floorplan.log 2>&1; then \
 		echo "the floorplan check passed a pin on the wrong edge"; exit 1; \
@@ -266,11 +269,19 @@ early: $(BUILD)/place.done
 check-vt-share: $(BUILD)/place.done
 	$(PYTHON) scripts/check_vt_share.py --def $(PLACED_DEF)
 
+check-vt-share-final: $(BUILD)/final.done
+	$(PYTHON) scripts/check_vt_share.py --def $(FINAL_DEF)
+
 test-check-vt-share:
 	@if $(PYTHON) scripts/check_vt_share.py --def tests/cases/vt_share_over.def.txt; then \
 		echo "the SLVT check passed a design over the limit"; exit 1; \
 	fi
 	@echo "the SLVT check failed on the design over the limit, as it must"
+
+# sign-off: the layout from the sources to GDS, the sign-off command and the project's own checks;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+signoff:
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
 # what CI runs: function, flow through global placement, equivalence, early sign-off, floorplan check
 ci:

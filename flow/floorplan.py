@@ -55,14 +55,19 @@ L2_SPAN_OF_BANK_BLOCK = 1.0
 
 # Port registers stand in strips along their pins. Each group is found by the names of its registers and
 # clock gates, and is given as its region, its edge, and the stretch of the edge that it takes (beside the
-# north bank block or below it).
+# north bank block, below it, or beside the middle band alone).
+# The west port registers stand beside the middle band. The load beat buffer among them is read by the
+# write-back select, which picks a beat for a bank in the cycle of its write; spread down the whole
+# west edge, the select ran to the south-west corner and back to the north banks (-82 ps, route-13), and
+# left to placement, the buffer filled the middle band above the south bank channels (48 gcell edges of
+# overflow, route-14).
 PORT_REGIONS = [
     ("l2_west", ["u_l2_stage1/*"], "west", "north"),
     ("l2_east", ["u_l2_stage2/*"], "east", "north"),
     ("ports_west", ["u_dispatch/a_*", "u_dispatch/ready_q*", "u_dispatch/u_*", "u_load/port*", "u_load/ready_q*",
                     "u_store/port*", "u_store/u_port*", "cfg_clken_q*", "u_csr/rdata_q*", "u_csr/rresp_q*",
                     "u_csr/rvalid_q*", "u_csr/bresp_q*", "u_csr/bvalid_q*", "u_csr/read_ready_q*",
-                    "u_csr/write_ready_q*"], "west", "below"),
+                    "u_csr/write_ready_q*"], "west", "middle"),
     ("ports_east", ["u_mac_port/mac_op_*", "u_mac_port/op_valid_q*", "u_mac_port/res_*", "u_mac_port/u_*",
                     "u_chain/*"], "east", "below"),
 ]
@@ -308,8 +313,8 @@ def write_pins(path, die, core):
 
 def write_regions(path, core):
     x0, y0, x1, y1 = core
-    north_bottom, _ = bank_block_edges(core)
-    stretches = {"north": (north_bottom, y1), "below": (y0, north_bottom)}
+    north_bottom, south_top = bank_block_edges(core)
+    stretches = {"north": (north_bottom, y1), "below": (y0, north_bottom), "middle": (south_top, north_bottom)}
     lines = [
         "# Global placement keeps all other cells out of a region, so a region is only as wide as its cells",
         "# need, from its edge inwards.",

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# every step runs even after an earlier one fails; the summary line counts them
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff-steps
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/   | /'
+    fi
+}
+
+# layout from the sources to GDS, and its picture
+step layout make gds image-route
+
+# the sign-off command, every check; SIGNOFF OPEN, with every miss listed as pending, exits 0 as well,
+# so the verdict line decides
+step signoff signoff run signoff/svu.toml --out build/signoff/svu ${SIGNOFF_ARGS:-}
+grep -h "^SIGNOFF" "$out/signoff.log" | tail -n 1
+
+# the project's own checks on the final layout and netlist
+step floorplan make check-floorplan-final
+step vt-share make check-vt-share-final
+step scan-shift make scan-shift SCAN_NETLIST=build/svu/svu_final.v
+step four-state-start make xstart
+step clock-report make clock-report
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+grep -q "^SIGNOFF PASS" "$out/signoff.log" || echo "signoff: the design is not signed off"
+[ "$failed" -eq 0 ] && grep -q "^SIGNOFF PASS" "$out/signoff.log"
