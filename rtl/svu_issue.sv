@@ -19,17 +19,26 @@ module svu_issue
   input  logic [1:0][2:0]      bypass_b,
   input  logic [1:0][2:0]      bypass_c,
   input  logic [1:0][2:0]      bypass_pred,
+  input  logic [1:0]           pending_wait,
   output logic                 pending_set,
   output beat_tag_t            pending_tag,
+  output logic [1:0]           writer_valid,
+  output logic [1:0][1:0]      writer_ctx,
+  output logic [1:0][4:0]      writer_vd,
 
   // resources
   input  logic [SLOTS-1:0]     slot_free,
   input  logic                 store_credit,
   output logic                 store_take,
   input  logic [3:0]           load_room,
+  input  logic [3:0][2:0]      free_loads,
   output logic                 load_issue,
   output logic [1:0]           load_ctx,
   output logic [4:0]           load_vd,
+
+  // admission of store and load ops from the queues
+  output logic                 store_open,
+  output logic [3:0]           load_open,
 
   // the beat or read group passing IS
   output logic                 is_valid,
@@ -71,6 +80,8 @@ module svu_issue
   logic [1:0][2:0][4:0]   source;
   logic [1:0]             pred_now;
   logic [1:0]             port_beats;
+  logic [1:0]             credit_due;
+  logic [1:0]             first_load_due;
 
   for (genvar e = 0; e < 2; e++) begin : in_flight
     queued_op_t op;
@@ -124,6 +135,32 @@ module svu_issue
     assign load_ok = (op.op_class != CLASS_LD) || (entry_beat[e] != 2'd0) || load_room[entry_ctx[e]];
 
     assign ready[e] = entry_valid[e] && order_ok && slot_ok && store_ok && load_ok && sources_ready[e];
+
+    assign writer_valid[e] = entry_valid[e] && writes_pending(op.op_class);
+    assign writer_ctx[e] = entry_ctx[e];
+    assign writer_vd[e] = op.vd;
+    assign credit_due[e] = entry_valid[e] && (op.op_class == CLASS_ST) && (entry_beat[e] == 2'd0);
+    assign first_load_due[e] = entry_valid[e] && (op.op_class == CLASS_LD) && (entry_beat[e] == 2'd0);
+
+    // admission leaves only pipe writers, bank conflicts, slots and op order to wait for
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(entry_valid[e] && pending_wait[e]));
+        assert (!(entry_valid[e] && !store_ok));
+        assert (!(entry_valid[e] && !load_ok));
+      end
+    end
+  end
+
+  // store and load admission, counting the loads in issue whose first beat has not yet issued
+  assign store_open = store_credit && (credit_due == 2'b00);
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic [2:0] opening;
+      opening = 3'(first_load_due[0] && (entry_ctx[0] == 2'(c))) + 3'(first_load_due[1] && (entry_ctx[1] == 2'(c)));
+      load_open[c] = free_loads[c] > opening;
+    end
   end
 
   // pick: a beat in the middle of its read groups first, else alternate

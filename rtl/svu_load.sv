@@ -1,31 +1,32 @@
 module svu_load
   import svu_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         rst_early,
-  input  logic         test_enable,
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            rst_early,
+  input  logic            test_enable,
 
-  input  logic         ld_valid,
-  output logic [3:0]   ld_ready,
-  input  logic [1:0]   ld_ctx,
-  input  logic [255:0] ld_data,
+  input  logic            ld_valid,
+  output logic [3:0]      ld_ready,
+  input  logic [1:0]      ld_ctx,
+  input  logic [255:0]    ld_data,
 
   // a load op's first beat at issue
-  input  logic         issue_valid,
-  input  logic [1:0]   issue_ctx,
-  input  logic [4:0]   issue_vd,
-  output logic [3:0]   room,
+  input  logic            issue_valid,
+  input  logic [1:0]      issue_ctx,
+  input  logic [4:0]      issue_vd,
+  output logic [3:0]      room,
+  output logic [3:0][2:0] free_loads,
 
   // a load op's beat in EX1: the older ops of its context have read that beat
-  input  logic         release_valid,
-  input  logic [1:0]   release_ctx,
+  input  logic            release_valid,
+  input  logic [1:0]      release_ctx,
 
-  output logic         write_valid,
-  output beat_tag_t    write_tag,
-  output logic [7:0]   write_bank,
-  output logic [255:0] write_data,
-  input  logic         write_grant
+  output logic            write_valid,
+  output beat_tag_t       write_tag,
+  output logic [7:0]      write_bank,
+  output logic [255:0]    write_data,
+  input  logic            write_grant
 );
 
   localparam int LOADS = 4;
@@ -103,6 +104,7 @@ module svu_load
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       room[c] = load_count[c] != 3'(LOADS);
+      free_loads[c] = 3'(LOADS) - load_count[c];
     end
   end
 

@@ -1,23 +1,28 @@
 module svu_opq
   import svu_pkg::*;
 (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            test_enable,
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_enable,
 
   // op in the A register
-  input  logic            op_valid,
-  input  logic [1:0]      op_ctx,
-  input  queued_op_t      op,
+  input  logic             op_valid,
+  input  logic [1:0]       op_ctx,
+  input  queued_op_t       op,
 
-  // next op for issue, round-robin over the queue heads
-  output logic            cand_valid,
-  output logic [1:0]      cand_ctx,
-  output queued_op_t      cand_op,
-  input  logic            cand_take,
+  // what holds an op out of issue
+  input  logic [3:0][31:0] register_held,
+  input  logic             store_open,
+  input  logic [3:0]       load_open,
 
-  output logic [3:0][3:0] queue_count,
-  output logic [3:0]      queue_empty
+  // next op for issue, round-robin over the queue heads that may enter
+  output logic             cand_valid,
+  output logic [1:0]       cand_ctx,
+  output queued_op_t       cand_op,
+  input  logic             cand_take,
+
+  output logic [3:0][3:0]  queue_count,
+  output logic [3:0]       queue_empty
 );
 
   localparam int PTR_BITS = 3;
@@ -29,13 +34,51 @@ module svu_opq
   logic [1:0]                        turn;
 
   // queue heads; an op for an empty queue is offered straight from the A register
-  logic [3:0]             head_valid;
   queued_op_t [3:0]       head_op;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      head_valid[c] = (count[c] != 4'd0) || (op_valid && (op_ctx == 2'(c)));
       head_op[c] = (count[c] != 4'd0) ? entry[c][head[c]] : op;
+    end
+  end
+
+  // An op enters issue only with no multiply-add or load write pending on the registers that it
+  // reads or writes, and with store credit or load room. A merging op reads its old destination,
+  // which the destination check covers.
+  function automatic logic admits(
+    input queued_op_t  candidate,
+    input logic [31:0] held,
+    input logic        store_ok,
+    input logic        load_ok
+  );
+    logic held_a;
+    logic held_b;
+    logic held_c;
+    logic held_dest;
+    held_a = reads_a(candidate.op_class) && held[candidate.vs1];
+    held_b = reads_b(candidate.op_class, candidate.func) && held[candidate.vs2];
+    held_c = (candidate.op_class == CLASS_MAC) && held[candidate.extra[4:0]];
+    held_dest = (writes_vector(candidate.op_class) || writes_pending(candidate.op_class)) && held[candidate.vd];
+    return !(held_a || held_b || held_c || held_dest)
+        && ((candidate.op_class != CLASS_ST) || store_ok)
+        && ((candidate.op_class != CLASS_LD) || load_ok);
+  endfunction
+
+  // The op in the A register is checked once, against its own context, and not through the
+  // head select, which keeps the fan-out of the A register off this path.
+  logic       a_admit;
+  logic [3:0] head_admit;
+
+  assign a_admit = admits(op, register_held[op_ctx], store_open, load_open[op_ctx]);
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (count[c] != 4'd0) begin
+        head_admit[c] = admits(entry[c][head[c]], register_held[c], store_open, load_open[c]);
+      end
+      else begin
+        head_admit[c] = op_valid && (op_ctx == 2'(c)) && a_admit;
+      end
     end
   end
 
@@ -43,7 +86,7 @@ module svu_opq
     cand_valid = 1'b0;
     cand_ctx = turn;
     for (int i = 3; i >= 0; i--) begin
-      if (head_valid[turn + 2'(i)]) begin
+      if (head_admit[turn + 2'(i)]) begin
         cand_valid = 1'b1;
         cand_ctx = turn + 2'(i);
       end

@@ -11,6 +11,7 @@ module svu_scoreboard
   output logic [1:0][2:0]     bypass_b,
   output logic [1:0][2:0]     bypass_c,
   output logic [1:0][2:0]     bypass_pred,
+  output logic [1:0]          pending_wait,
 
   // pipe writers in RA, RD, EX1 and EX2
   input  logic [3:0]          stage_vector,
@@ -23,6 +24,14 @@ module svu_scoreboard
   input  beat_tag_t           set_tag,
   input  logic [1:0]          clear_valid,
   input  beat_tag_t [1:0]     clear_tag,
+
+  // multiply-add and load ops in issue that have not launched every beat
+  input  logic [1:0]          writer_valid,
+  input  logic [1:0][1:0]     writer_ctx,
+  input  logic [1:0][4:0]     writer_vd,
+
+  // registers that an op must not read or write on entering issue
+  output logic [3:0][31:0]    register_held,
 
   output logic [3:0]          pending_ctx
 );
@@ -86,6 +95,10 @@ module svu_scoreboard
     assign wait_dest = check[e].check_dest && pending_row[check[e].dest];
 
     assign ready[e] = !(wait_a || wait_b || wait_c || wait_pred || wait_dest);
+    assign pending_wait[e] = (check[e].read_a && pending_row[check[e].register_a])
+                          || (check[e].read_b && pending_row[check[e].register_b])
+                          || (check[e].read_c && pending_row[check[e].register_c])
+                          || wait_dest;
     assign bypass_a[e] = {3{check[e].read_a}} & result_a[2:0];
     assign bypass_b[e] = {3{check[e].read_b}} & result_b[2:0];
     assign bypass_c[e] = {3{check[e].read_c}} & result_c[2:0];
@@ -134,6 +147,20 @@ module svu_scoreboard
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       pending_ctx[c] = |pending[c];
+    end
+  end
+
+  // held while any beat is pending or a writer in issue still has beats to launch
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int r = 0; r < 32; r++) begin
+        register_held[c][r] = pending[c][0][r] || pending[c][1][r] || pending[c][2][r] || pending[c][3][r];
+        for (int e = 0; e < 2; e++) begin
+          if (writer_valid[e] && (writer_ctx[e] == 2'(c)) && (writer_vd[e] == 5'(r))) begin
+            register_held[c][r] = 1'b1;
+          end
+        end
+      end
     end
   end
 

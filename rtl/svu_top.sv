@@ -154,24 +154,30 @@ module svu_top
     .count_ops_dropped  (count_ops_dropped)
   );
 
-  logic       cand_valid;
-  logic [1:0] cand_ctx;
-  queued_op_t cand_op;
-  logic       cand_take;
+  logic             cand_valid;
+  logic [1:0]       cand_ctx;
+  queued_op_t       cand_op;
+  logic             cand_take;
+  logic [3:0][31:0] register_held;
+  logic             store_open;
+  logic [3:0]       load_open;
 
   svu_opq u_opq (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .test_enable (scan_en),
-    .op_valid    (op_valid),
-    .op_ctx      (op_ctx),
-    .op          (op),
-    .cand_valid  (cand_valid),
-    .cand_ctx    (cand_ctx),
-    .cand_op     (cand_op),
-    .cand_take   (cand_take),
-    .queue_count (queue_count),
-    .queue_empty (queue_empty)
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .test_enable   (scan_en),
+    .op_valid      (op_valid),
+    .op_ctx        (op_ctx),
+    .op            (op),
+    .register_held (register_held),
+    .store_open    (store_open),
+    .load_open     (load_open),
+    .cand_valid    (cand_valid),
+    .cand_ctx      (cand_ctx),
+    .cand_op       (cand_op),
+    .cand_take     (cand_take),
+    .queue_count   (queue_count),
+    .queue_empty   (queue_empty)
   );
 
   // issue and scoreboard
@@ -181,13 +187,18 @@ module svu_top
   logic [1:0][2:0]            bypass_b;
   logic [1:0][2:0]            bypass_c;
   logic [1:0][2:0]            bypass_pred;
+  logic [1:0]                 pending_wait;
   logic                       pending_set;
   beat_tag_t                  pending_tag;
+  logic [1:0]                 writer_valid;
+  logic [1:0][1:0]            writer_ctx;
+  logic [1:0][4:0]            writer_vd;
   logic [3:0]                 pending_ctx;
   logic [COLLECTOR_SLOTS-1:0] slot_free;
   logic                       store_credit;
   logic                       store_take;
   logic [3:0]                 load_room;
+  logic [3:0][2:0]            free_loads;
   logic                       load_issue;
   logic [1:0]                 load_ctx;
   logic [4:0]                 load_vd;
@@ -228,15 +239,22 @@ module svu_top
     .bypass_b       (bypass_b),
     .bypass_c       (bypass_c),
     .bypass_pred    (bypass_pred),
+    .pending_wait   (pending_wait),
     .pending_set    (pending_set),
     .pending_tag    (pending_tag),
+    .writer_valid   (writer_valid),
+    .writer_ctx     (writer_ctx),
+    .writer_vd      (writer_vd),
     .slot_free      (slot_free),
     .store_credit   (store_credit),
     .store_take     (store_take),
     .load_room      (load_room),
+    .free_loads     (free_loads),
     .load_issue     (load_issue),
     .load_ctx       (load_ctx),
     .load_vd        (load_vd),
+    .store_open     (store_open),
+    .load_open      (load_open),
     .is_valid       (is_valid),
     .is_launch      (is_launch),
     .is_alloc       (is_alloc),
@@ -270,23 +288,28 @@ module svu_top
   logic [1:0][255:0] side_data;
 
   svu_scoreboard u_scoreboard (
-    .clk          (core_clk),
-    .rst          (core_rst),
-    .check        (check),
-    .ready        (sources_ready),
-    .bypass_a     (bypass_a),
-    .bypass_b     (bypass_b),
-    .bypass_c     (bypass_c),
-    .bypass_pred  (bypass_pred),
-    .stage_vector (stage_vector),
-    .stage_pred   (stage_pred),
-    .rd_late      (rd_late),
-    .stage_tag    (stage_tag),
-    .set_valid    (pending_set),
-    .set_tag      (pending_tag),
-    .clear_valid  (side_write),
-    .clear_tag    (side_tag),
-    .pending_ctx  (pending_ctx)
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .check         (check),
+    .ready         (sources_ready),
+    .bypass_a      (bypass_a),
+    .bypass_b      (bypass_b),
+    .bypass_c      (bypass_c),
+    .bypass_pred   (bypass_pred),
+    .pending_wait  (pending_wait),
+    .stage_vector  (stage_vector),
+    .stage_pred    (stage_pred),
+    .rd_late       (rd_late),
+    .stage_tag     (stage_tag),
+    .set_valid     (pending_set),
+    .set_tag       (pending_tag),
+    .clear_valid   (side_write),
+    .clear_tag     (side_tag),
+    .writer_valid  (writer_valid),
+    .writer_ctx    (writer_ctx),
+    .writer_vd     (writer_vd),
+    .register_held (register_held),
+    .pending_ctx   (pending_ctx)
   );
 
   // operand collector and execute staging
@@ -552,6 +575,7 @@ module svu_top
     .issue_ctx     (load_ctx),
     .issue_vd      (load_vd),
     .room          (load_room),
+    .free_loads    (free_loads),
     .release_valid (load_release),
     .release_ctx   (ex1_tag.ctx),
     .write_valid   (load_write),
