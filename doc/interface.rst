@@ -190,14 +190,16 @@ chain_valid is high for one cycle for each beat of a CHAIN op, with the beat of 
 Load port
 ---------
 
-After a load op issues, its context takes four beats on the ld port, in beat order, which are written to vd. ld_ready[c] is high only when context c has an issued load that still awaits beats and the block has room for a beat. A beat offered for a context with no issued load is not accepted. A context can have more than one issued load, and beats go to the oldest one. ld_ready[c] may fall at any edge.
+After a load op issues, its context takes four beats on the ld port, in beat order, which are written to vd. ld_ready[c] is high only when context c has an issued load that still awaits beats and the block has room for a beat. A beat offered for a context with no issued load is not accepted. A context can have up to four issued loads awaiting beats, and beats go to the oldest one. A further load op of that context waits in its queue until the oldest load has taken its four beats. ld_ready[c] may fall at any edge.
 
-A load's beats are written after every older op of its context has read its sources. An op that reads vd waits until the beats that it reads are written. Load beats take the bank write ports that pipe writes and multiply-add writes leave free.
+A beat for context c may be offered and held at the pins while ld_ready[c] is low, once a load op of context c has been accepted. Holding it does not stop the load ops of other contexts from issuing, because an op that waits for load data, store credit or load room waits in its own context's queue and never in issue. The load of context c therefore issues in its turn, ld_ready[c] rises, and the held beat is taken. Beats of other contexts follow it, since the port carries one beat at a time.
+
+A load's beats are written after every older op of its context has read its sources. An op that reads vd, or writes it again, waits in its context's queue until all four beats are written, and ops of other contexts go on meanwhile. Load beats take the bank write ports that pipe writes and multiply-add writes leave free.
 
 Store port
 ----------
 
-st_valid, st_ctx, st_tag, st_beat and st_data hold their values while st_valid is high and st_ready is low. The four beats of a store op leave in beat order, and the stores of one context in order. st_ready may be low for any number of cycles. Back-pressure on st_ready does not stall ops that are not stores, until the store buffer is full.
+st_valid, st_ctx, st_tag, st_beat and st_data hold their values while st_valid is high and st_ready is low. The four beats of a store op leave in beat order, and the stores of one context in order. st_ready may be low for any number of cycles. Back-pressure on st_ready stalls only store ops and the ops behind them in their own contexts. A store op enters issue only when the store buffer has room for its four beats, and until then it waits in its context's queue while the ops of other contexts go on.
 
 L2 array load bus
 -----------------
@@ -246,7 +248,12 @@ a load beat against pipe and multiply-add writes        pipe writes first, then 
 two ops of one context writing one register             the younger op's value remains
 dispatch for a context whose queue is full              not accepted (disp_ready low)
 load data for a context with no issued load             not accepted (ld_ready low)
-a store op while st_ready is low                        the op issues while the store buffer has room for its four beats
+a store op while st_ready is low                        the op enters issue only when the store buffer has room for its four beats;
+                                                        until then it waits in its queue and ops of other contexts issue
+an op that reads or writes a register with a            the op waits in its queue until every beat of that register is written;
+multiply-add or load write pending                      ops of other contexts issue
+a load op for a context with four loads awaiting beats  the op waits in its queue until the oldest load has taken its beats; ops
+                                                        of other contexts issue
 a multiply-add result around a core reset               results that arrive while the core reset is asserted are dropped and not
                                                         counted; results of ops issued before the reset that arrive after it ends
                                                         are dropped and counted in MAC_DROPPED

@@ -52,9 +52,9 @@ Every stage is one core_clk cycle. Issue sends one beat per cycle.
    * - A
      - The dispatch port register captures an op when disp_valid and disp_ready[disp_ctx] are high.
    * - Q
-     - The op is written into its context's queue (8 entries per context, 32 in all, statically partitioned). The queues hold no operands. An op accepted into an empty queue, with no op waiting at issue, enters issue directly in the next cycle and skips Q.
+     - The op is written into its context's queue (8 entries per context, 32 in all, statically partitioned). The queues hold no operands. An op accepted into an empty queue, with no op waiting at issue, enters issue directly in the next cycle and skips Q if it meets the admission rule.
    * - IS
-     - An op enters issue by round-robin over the four queue heads. Each cycle one beat passes the scoreboard, bank-conflict and store-credit checks and is given a collector slot.
+     - An op enters issue by round-robin over the queue heads that meet the admission rule (section `Issue admission`_). Each cycle one beat passes the scoreboard, bank-conflict and store-credit checks and is given a collector slot.
    * - RA
      - Live-value lookup, copy steering, and row addresses and enables for the source banks and the predicate file, captured by the SRAMs at the end of the cycle.
    * - RD
@@ -117,9 +117,30 @@ Two-op alternation is what lets this happen at full rate. With only one op in fl
      - 4 cycles
    * - multiply-add, load
      - none
-     - after the beat is written to its bank
+     - after all four beats are written to their banks (section `Issue admission`_)
 
 Issue is in order within a context. An op waits for a pending write to its destination only when that write comes from a multiply-add or a load, or when the op is itself a load. Pipe results are written in issue order at WB, so back-to-back pipe ops may write one register, and an accumulating chain (ADD z1, z1, z2 followed by ADD z1, z1, z3) runs at one beat per cycle. When a newer pipe op writes a register with a pending pipe write, the scoreboard entry passes to the newer writer, and the older writer's writes do not clear it. Load data is written only after every older op of its context has read its sources.
+
+The pending multiply-add and load writes are kept as one bit for each beat of each register of each context. For admission the scoreboard also gives, for each register of each context, whether a write is pending on any of its four beats.
+
+Issue admission
+~~~~~~~~~~~~~~~
+
+The two places in issue are shared by the four contexts, so an op must not hold one while it waits for something that only another port can give. An op therefore enters issue only when it can issue without waiting for a multiply-add result, a load beat, store credit or load room. The op at the head of a context's queue enters issue only when:
+
+* no multiply-add or load write is pending on any beat of a register that it reads (vs1, vs2 and vs3 as its class reads them, and the old destination of a merging op), or of its destination when it writes a vector register. A multiply-add or load op of the same context that is in issue and has not yet launched all four beats counts as pending on its destination.
+* for a store op, the store buffer has credit for its four beats and no other store op in issue has yet to take its credits.
+* for a load op, its context has room for one more issued load (each context holds up to four loads awaiting beats), counting the load ops of that context in issue whose first beat has not yet issued.
+
+The round-robin passes over a head that fails the rule, so an op of another context enters instead. The op that fails waits in its own queue, and disp_ready of its context falls only when that queue is full.
+
+An op that entered issue whatever its sources' state would wait there. For example, contexts 0 and 1 each dispatch LD z1 followed by ADD z2, z1, z3, and context 2 dispatches LD z1. Both loads issue, the two adds take both places and wait for their load data, and the load of context 2 cannot issue, so ld_ready[2] stays low. If the memory side offers the beat of context 2 first and holds it, as a valid/ready sender may, no op moves again. Even without a hang, one cache miss would stop the ops of all four contexts, and so would a store op waiting for credit while st_ready is low, or a load op waiting for room.
+
+With the rule an op in issue waits only for pipe writers and bank conflicts, which resolve within a few cycles. The pending, store-credit and load-room checks remain in issue and are always met there. Assertions in the RTL check this in every testbench run.
+
+The cost is latency for the readers of multiply-add and load results. Such a reader enters issue only once all four beats of the result are written, rather than issuing beat k as soon as beat k is written. With the four beats written on consecutive cycles, each beat of the reader leaves four cycles later than a wait per beat would allow. Ops whose registers have no multiply-add or load write pending are not affected.
+
+The rule sits between the queue heads and the issue places. The pending bits are ORed over the four beats of each register, and each register that the head op names takes one 32-to-1 select of its context's 32 bits. The op in the A register, which may skip Q, is checked once against its own context rather than through the four queue heads.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -149,7 +170,7 @@ At most two refused results and two held results wait at once, four beats. The R
 Store buffer
 ~~~~~~~~~~~~
 
-Store ops issue against credits for a store buffer so that back-pressure on st_ready never stalls other ops until the buffer is full. A store op takes credits for all four of its beats when its first beat issues, and each credit returns when its beat leaves the buffer for the st\_ port register. The buffer's head moves into the port register when the port register is empty or st_ready is high at the pin, so st_ready reaches only that enable and the buffer's pop. With st_ready high, the loop of one beat runs as follows (*derived*):
+Store ops issue against credits for a store buffer so that back-pressure on st_ready stalls only store ops. A store op enters issue only when the buffer has credit for its four beats (section `Issue admission`_), so a store op that finds the buffer full waits in its context's queue while the ops of other contexts go on. A store op takes credits for all four of its beats when its first beat issues, and each credit returns when its beat leaves the buffer for the st\_ port register. The buffer's head moves into the port register when the port register is empty or st_ready is high at the pin, so st_ready reaches only that enable and the buffer's pop. With st_ready high, the loop of one beat runs as follows (*derived*):
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +195,7 @@ Store ops issue against credits for a store buffer so that back-pressure on st_r
      - IS
      - the credit can be taken again
 
-A beat's credit is therefore held for five cycles from its issue. Issue alternates between two ops in flight, so when store ops of two contexts run together each op's four beats issue two cycles apart. When the next op's first beat issues in such a stream, seven credits of the two ops ahead of it are still held, and it needs four more: the buffer holds 7 + 4 = 11 beats. Each entry holds 268 bits (data, context, tag and beat number). This meets the minimum of eight beats of Design review, finding 13, with three to spare.
+A beat's credit is therefore held for five cycles from its issue. Issue alternates between two ops in flight, so when store ops of two contexts run together each op's four beats issue two cycles apart. When the next op's first beat issues in such a stream, seven credits of the two ops ahead of it are still held, and it needs four more: the buffer holds 7 + 4 = 11 beats. Admission checks the credit earlier, in the cycle in which the op ahead launches its last beat. In the same stream three credits of that op and four of the other op in issue are then held, seven in all, so four are free and the stream still runs at one beat per cycle. Each entry holds 268 bits (data, context, tag and beat number). This meets the minimum of eight beats of Design review, finding 13, with three to spare.
 
 Performance
 -----------
@@ -572,7 +593,7 @@ The self-checking top-level testbench is written from this specification and the
    * - `test=random` (seeds 1 and 2)
      - random op streams against the reference model.
 
-The RTL carries an assertion that no multiply-add result is pushed into a full write-back buffer, checked in every run.
+The RTL carries an assertion that no multiply-add result is pushed into a full write-back buffer, and assertions that no op in issue waits for a pending multiply-add or load write, for store credit or for load room, checked in every run.
 
 Sign-off is the installed command `signoff`, configured in signoff/ for the levels `svu` and `svu_fp8`, with the targets in signoff/svu.limits.toml and signoff/svu_fp8.limits.toml. It runs the testbench on the RTL and the netlists with coverage and mutants, equivalence, clock-domain crossings, timing in every mode at the slow and fast corners, the physical checks, the power grid and static IR drop, and DRC and LVS. The project's own checks cover the rest:
 
