@@ -256,8 +256,10 @@ module svu_issue
     end
   end
 
+  // A free entry takes the candidate whether or not it is taken, so admission stays off the
+  // enable. entry_valid says whether the entry holds an op.
   always_ff @(posedge clk) begin
-    if (cand_take) begin
+    if (free != 2'b00) begin
       entry_ctx[fill1] <= cand_ctx;
       entry_op[fill1] <= cand_op;
     end

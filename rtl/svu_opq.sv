@@ -10,8 +10,12 @@ module svu_opq
   input  logic [1:0]       op_ctx,
   input  queued_op_t       op,
 
-  // what holds an op out of issue
-  input  logic [3:0][31:0] register_held,
+  // what holds an op out of issue: pending multiply-add and load writes, the multiply-add and
+  // load ops in issue with beats still to launch, store credit and load room
+  input  logic [3:0][31:0] pending_any,
+  input  logic [1:0]       writer_valid,
+  input  logic [1:0][1:0]  writer_ctx,
+  input  logic [1:0][4:0]  writer_vd,
   input  logic             store_open,
   input  logic [3:0]       load_open,
 
@@ -33,35 +37,44 @@ module svu_opq
   logic [3:0][3:0]                   count;
   logic [1:0]                        turn;
 
-  // queue heads; an op for an empty queue is offered straight from the A register
+  // queue heads; an op for an empty queue is offered straight from the A register. The head of
+  // a queue is also held in a register of its own, which keeps the entry select off admission.
+  queued_op_t [3:0]       front;
   queued_op_t [3:0]       head_op;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      head_op[c] = (count[c] != 4'd0) ? entry[c][head[c]] : op;
+      head_op[c] = (count[c] != 4'd0) ? front[c] : op;
     end
   end
 
   // An op enters issue only with no multiply-add or load write pending on the registers that it
   // reads or writes, and with store credit or load room. A merging op reads its old destination,
-  // which the destination check covers.
-  function automatic logic admits(
-    input queued_op_t  candidate,
-    input logic [31:0] held,
-    input logic        store_ok,
-    input logic        load_ok
-  );
+  // which the destination check covers. The writers in issue are compared with the register
+  // numbers beside the 32-to-1 selects of the pending bits rather than folded into them.
+  function automatic logic held(input logic [1:0] ctx, input logic [4:0] register);
+    logic writing;
+    writing = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      if (writer_valid[e] && (writer_ctx[e] == ctx) && (writer_vd[e] == register)) begin
+        writing = 1'b1;
+      end
+    end
+    return pending_any[ctx][register] || writing;
+  endfunction
+
+  function automatic logic admits(input queued_op_t candidate, input logic [1:0] ctx);
     logic held_a;
     logic held_b;
     logic held_c;
     logic held_dest;
-    held_a = reads_a(candidate.op_class) && held[candidate.vs1];
-    held_b = reads_b(candidate.op_class, candidate.func) && held[candidate.vs2];
-    held_c = (candidate.op_class == CLASS_MAC) && held[candidate.extra[4:0]];
-    held_dest = (writes_vector(candidate.op_class) || writes_pending(candidate.op_class)) && held[candidate.vd];
+    held_a = reads_a(candidate.op_class) && held(ctx, candidate.vs1);
+    held_b = reads_b(candidate.op_class, candidate.func) && held(ctx, candidate.vs2);
+    held_c = (candidate.op_class == CLASS_MAC) && held(ctx, candidate.extra[4:0]);
+    held_dest = (writes_vector(candidate.op_class) || writes_pending(candidate.op_class)) && held(ctx, candidate.vd);
     return !(held_a || held_b || held_c || held_dest)
-        && ((candidate.op_class != CLASS_ST) || store_ok)
-        && ((candidate.op_class != CLASS_LD) || load_ok);
+        && ((candidate.op_class != CLASS_ST) || store_open)
+        && ((candidate.op_class != CLASS_LD) || load_open[ctx]);
   endfunction
 
   // The op in the A register is checked once, against its own context, and not through the
@@ -69,12 +82,11 @@ module svu_opq
   logic       a_admit;
   logic [3:0] head_admit;
 
-  assign a_admit = admits(op, register_held[op_ctx], store_open, load_open[op_ctx]);
-
   always_comb begin
+    a_admit = admits(op, op_ctx);
     for (int c = 0; c < CONTEXTS; c++) begin
       if (count[c] != 4'd0) begin
-        head_admit[c] = admits(entry[c][head[c]], register_held[c], store_open, load_open[c]);
+        head_admit[c] = admits(front[c], 2'(c));
       end
       else begin
         head_admit[c] = op_valid && (op_ctx == 2'(c)) && a_admit;
@@ -82,18 +94,32 @@ module svu_opq
     end
   end
 
+  // round-robin from turn over the heads that may enter, as one grant bit per context. Which
+  // contexts come ahead of which depends on turn alone, so a grant is one gate behind admission.
+  logic [3:0] grant;
+
   always_comb begin
-    cand_valid = 1'b0;
-    cand_ctx = turn;
-    for (int i = 3; i >= 0; i--) begin
-      if (head_admit[turn + 2'(i)]) begin
-        cand_valid = 1'b1;
-        cand_ctx = turn + 2'(i);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if ((2'(k - turn) < 2'(c - turn)) && head_admit[k]) begin
+          ahead = 1'b1;
+        end
       end
+      grant[c] = head_admit[c] && !ahead;
     end
   end
 
-  assign cand_op = head_op[cand_ctx];
+  assign cand_valid = head_admit != 4'd0;
+  assign cand_ctx = {grant[2] || grant[3], grant[1] || grant[3]};
+
+  always_comb begin
+    cand_op = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      cand_op = cand_op | ({$bits(queued_op_t){grant[c]}} & head_op[c]);
+    end
+  end
 
   // queue updates
   logic [3:0] push;
@@ -102,7 +128,7 @@ module svu_opq
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic taken;
-      taken = cand_take && (cand_ctx == 2'(c));
+      taken = cand_take && grant[c];
       pop[c] = taken && (count[c] != 4'd0);
       push[c] = op_valid && (op_ctx == 2'(c)) && !(taken && (count[c] == 4'd0));
     end
@@ -123,10 +149,27 @@ module svu_opq
         if (pop[c]) begin
           head[c] <= head[c] + 1'b1;
         end
-        count[c] <= count[c] + 4'(push[c]) - 4'(pop[c]);
+        if (push[c] && !pop[c]) begin
+          count[c] <= count[c] + 4'd1;
+        end
+        else if (pop[c] && !push[c]) begin
+          count[c] <= count[c] - 4'd1;
+        end
       end
       if (cand_take) begin
         turn <= cand_ctx + 2'd1;
+      end
+    end
+  end
+
+  // the next head after a pop is the following entry, or the op pushed into the emptied queue
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (pop[c]) begin
+        front[c] <= (count[c] != 4'd1) ? entry[c][head[c] + 1'b1] : op;
+      end
+      else if (push[c] && (count[c] == 4'd0)) begin
+        front[c] <= op;
       end
     end
   end

@@ -25,13 +25,8 @@ module svu_scoreboard
   input  logic [1:0]          clear_valid,
   input  beat_tag_t [1:0]     clear_tag,
 
-  // multiply-add and load ops in issue that have not launched every beat
-  input  logic [1:0]          writer_valid,
-  input  logic [1:0][1:0]     writer_ctx,
-  input  logic [1:0][4:0]     writer_vd,
-
-  // registers that an op must not read or write on entering issue
-  output logic [3:0][31:0]    register_held,
+  // registers with a write pending on any beat, for admission
+  output logic [3:0][31:0]    pending_any,
 
   output logic [3:0]          pending_ctx
 );
@@ -124,21 +119,39 @@ module svu_scoreboard
     clear_tag_q <= clear_tag;
   end
 
+  logic [3:0][3:0][31:0] pending_next;
+  logic [3:0][3:0][31:0] pending_kept;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int r = 0; r < 32; r++) begin
+          logic set;
+          logic clear;
+          set = set_valid && (set_tag == {2'(c), 5'(r), 2'(b)});
+          clear = (clear_valid_q[0] && (clear_tag_q[0] == {2'(c), 5'(r), 2'(b)}))
+               || (clear_valid_q[1] && (clear_tag_q[1] == {2'(c), 5'(r), 2'(b)}));
+          pending_next[c][b][r] = (pending[c][b][r] || set) && !clear;
+          pending_kept[c][b][r] = pending[c][b][r] && !clear;
+        end
+      end
+    end
+  end
+
+  // The OR over the four beats is registered from the next state of the bits, so it never lags
+  // them and stays off the admission path. The set comes last, as for the bits themselves: a
+  // set and a clear of one beat never meet (asserted below).
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
+      pending_any <= '0;
     end
     else begin
+      pending <= pending_next;
       for (int c = 0; c < CONTEXTS; c++) begin
-        for (int b = 0; b < 4; b++) begin
-          for (int r = 0; r < 32; r++) begin
-            logic set;
-            logic clear;
-            set = set_valid && (set_tag == {2'(c), 5'(r), 2'(b)});
-            clear = (clear_valid_q[0] && (clear_tag_q[0] == {2'(c), 5'(r), 2'(b)}))
-                 || (clear_valid_q[1] && (clear_tag_q[1] == {2'(c), 5'(r), 2'(b)}));
-            pending[c][b][r] <= (pending[c][b][r] || set) && !clear;
-          end
+        for (int r = 0; r < 32; r++) begin
+          pending_any[c][r] <= pending_kept[c][0][r] || pending_kept[c][1][r] || pending_kept[c][2][r] || pending_kept[c][3][r]
+                            || (set_valid && (set_tag.ctx == 2'(c)) && (set_tag.reg_number == 5'(r)));
         end
       end
     end
@@ -150,15 +163,12 @@ module svu_scoreboard
     end
   end
 
-  // held while any beat is pending or a writer in issue still has beats to launch
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      for (int r = 0; r < 32; r++) begin
-        register_held[c][r] = pending[c][0][r] || pending[c][1][r] || pending[c][2][r] || pending[c][3][r];
-        for (int e = 0; e < 2; e++) begin
-          if (writer_valid[e] && (writer_ctx[e] == 2'(c)) && (writer_vd[e] == 5'(r))) begin
-            register_held[c][r] = 1'b1;
-          end
+  // the registered OR agrees with the bits
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int r = 0; r < 32; r++) begin
+          assert (pending_any[c][r] == (pending[c][0][r] || pending[c][1][r] || pending[c][2][r] || pending[c][3][r]));
         end
       end
     end

@@ -158,7 +158,10 @@ module svu_top
   logic [1:0]       cand_ctx;
   queued_op_t       cand_op;
   logic             cand_take;
-  logic [3:0][31:0] register_held;
+  logic [3:0][31:0] pending_any;
+  logic [1:0]       writer_valid;
+  logic [1:0][1:0]  writer_ctx;
+  logic [1:0][4:0]  writer_vd;
   logic             store_open;
   logic [3:0]       load_open;
 
@@ -169,7 +172,10 @@ module svu_top
     .op_valid      (op_valid),
     .op_ctx        (op_ctx),
     .op            (op),
-    .register_held (register_held),
+    .pending_any   (pending_any),
+    .writer_valid  (writer_valid),
+    .writer_ctx    (writer_ctx),
+    .writer_vd     (writer_vd),
     .store_open    (store_open),
     .load_open     (load_open),
     .cand_valid    (cand_valid),
@@ -190,9 +196,6 @@ module svu_top
   logic [1:0]                 pending_wait;
   logic                       pending_set;
   beat_tag_t                  pending_tag;
-  logic [1:0]                 writer_valid;
-  logic [1:0][1:0]            writer_ctx;
-  logic [1:0][4:0]            writer_vd;
   logic [3:0]                 pending_ctx;
   logic [COLLECTOR_SLOTS-1:0] slot_free;
   logic                       store_credit;
@@ -288,28 +291,25 @@ module svu_top
   logic [1:0][255:0] side_data;
 
   svu_scoreboard u_scoreboard (
-    .clk           (core_clk),
-    .rst           (core_rst),
-    .check         (check),
-    .ready         (sources_ready),
-    .bypass_a      (bypass_a),
-    .bypass_b      (bypass_b),
-    .bypass_c      (bypass_c),
-    .bypass_pred   (bypass_pred),
-    .pending_wait  (pending_wait),
-    .stage_vector  (stage_vector),
-    .stage_pred    (stage_pred),
-    .rd_late       (rd_late),
-    .stage_tag     (stage_tag),
-    .set_valid     (pending_set),
-    .set_tag       (pending_tag),
-    .clear_valid   (side_write),
-    .clear_tag     (side_tag),
-    .writer_valid  (writer_valid),
-    .writer_ctx    (writer_ctx),
-    .writer_vd     (writer_vd),
-    .register_held (register_held),
-    .pending_ctx   (pending_ctx)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .check        (check),
+    .ready        (sources_ready),
+    .bypass_a     (bypass_a),
+    .bypass_b     (bypass_b),
+    .bypass_c     (bypass_c),
+    .bypass_pred  (bypass_pred),
+    .pending_wait (pending_wait),
+    .stage_vector (stage_vector),
+    .stage_pred   (stage_pred),
+    .rd_late      (rd_late),
+    .stage_tag    (stage_tag),
+    .set_valid    (pending_set),
+    .set_tag      (pending_tag),
+    .clear_valid  (side_write),
+    .clear_tag    (side_tag),
+    .pending_any  (pending_any),
+    .pending_ctx  (pending_ctx)
   );
 
   // operand collector and execute staging
