@@ -121,7 +121,7 @@ Two-op alternation is what lets this happen at full rate. With only one op in fl
 
 Issue is in order within a context. An op waits for a pending write to its destination only when that write comes from a multiply-add or a load, or when the op is itself a load. Pipe results are written in issue order at WB, so back-to-back pipe ops may write one register, and an accumulating chain (ADD z1, z1, z2 followed by ADD z1, z1, z3) runs at one beat per cycle. When a newer pipe op writes a register with a pending pipe write, the scoreboard entry passes to the newer writer, and the older writer's writes do not clear it. Load data is written only after every older op of its context has read its sources.
 
-The pending multiply-add and load writes are kept as one bit for each beat of each register of each context. For admission the scoreboard also gives, for each register of each context, whether a write is pending on any of its four beats.
+The pending multiply-add and load writes are kept as one bit for each beat of each register of each context. For admission the scoreboard also keeps, for each register of each context, a bit that is set while a write is pending on any of its four beats. That bit is registered from the next state of the four beat bits, so it never lags them.
 
 Issue admission
 ~~~~~~~~~~~~~~~
@@ -140,7 +140,7 @@ With the rule an op in issue waits only for pipe writers and bank conflicts, whi
 
 The cost is latency for the readers of multiply-add and load results. Such a reader enters issue only once all four beats of the result are written, rather than issuing beat k as soon as beat k is written. With the four beats written on consecutive cycles, each beat of the reader leaves four cycles later than a wait per beat would allow. Ops whose registers have no multiply-add or load write pending are not affected.
 
-The rule sits between the queue heads and the issue places. The pending bits are ORed over the four beats of each register, and each register that the head op names takes one 32-to-1 select of its context's 32 bits. The op in the A register, which may skip Q, is checked once against its own context rather than through the four queue heads.
+The rule sits on the path from the queue heads to the issue places and the queue pointers, so it is kept shallow. The head of each queue is held in a register of its own. Each register that the head op names takes one 32-to-1 select of its context's registered pending bits and is compared with the destinations of the multiply-add and load ops in issue. The op in the A register, which may skip Q, is checked once against its own context. The round-robin then gives one grant per context, which selects the op for the free issue place and moves its queue.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
