@@ -11,6 +11,7 @@ module svu_scoreboard
   output logic [1:0][2:0]     bypass_b,
   output logic [1:0][2:0]     bypass_c,
   output logic [1:0][2:0]     bypass_pred,
+  output logic [1:0]          pending_wait,
 
   // pipe writers in RA, RD, EX1 and EX2
   input  logic [3:0]          stage_vector,
@@ -23,6 +24,9 @@ module svu_scoreboard
   input  beat_tag_t           set_tag,
   input  logic [1:0]          clear_valid,
   input  beat_tag_t [1:0]     clear_tag,
+
+  // registers with a write pending on any beat, for admission
+  output logic [3:0][31:0]    pending_any,
 
   output logic [3:0]          pending_ctx
 );
@@ -86,6 +90,10 @@ module svu_scoreboard
     assign wait_dest = check[e].check_dest && pending_row[check[e].dest];
 
     assign ready[e] = !(wait_a || wait_b || wait_c || wait_pred || wait_dest);
+    assign pending_wait[e] = (check[e].read_a && pending_row[check[e].register_a])
+                          || (check[e].read_b && pending_row[check[e].register_b])
+                          || (check[e].read_c && pending_row[check[e].register_c])
+                          || wait_dest;
     assign bypass_a[e] = {3{check[e].read_a}} & result_a[2:0];
     assign bypass_b[e] = {3{check[e].read_b}} & result_b[2:0];
     assign bypass_c[e] = {3{check[e].read_c}} & result_c[2:0];
@@ -111,21 +119,39 @@ module svu_scoreboard
     clear_tag_q <= clear_tag;
   end
 
+  logic [3:0][3:0][31:0] pending_next;
+  logic [3:0][3:0][31:0] pending_kept;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int r = 0; r < 32; r++) begin
+          logic set;
+          logic clear;
+          set = set_valid && (set_tag == {2'(c), 5'(r), 2'(b)});
+          clear = (clear_valid_q[0] && (clear_tag_q[0] == {2'(c), 5'(r), 2'(b)}))
+               || (clear_valid_q[1] && (clear_tag_q[1] == {2'(c), 5'(r), 2'(b)}));
+          pending_next[c][b][r] = (pending[c][b][r] || set) && !clear;
+          pending_kept[c][b][r] = pending[c][b][r] && !clear;
+        end
+      end
+    end
+  end
+
+  // The OR over the four beats is registered from the next state of the bits, so it never lags
+  // them and stays off the admission path. The set comes last, as for the bits themselves: a
+  // set and a clear of one beat never meet (asserted below).
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
+      pending_any <= '0;
     end
     else begin
+      pending <= pending_next;
       for (int c = 0; c < CONTEXTS; c++) begin
-        for (int b = 0; b < 4; b++) begin
-          for (int r = 0; r < 32; r++) begin
-            logic set;
-            logic clear;
-            set = set_valid && (set_tag == {2'(c), 5'(r), 2'(b)});
-            clear = (clear_valid_q[0] && (clear_tag_q[0] == {2'(c), 5'(r), 2'(b)}))
-                 || (clear_valid_q[1] && (clear_tag_q[1] == {2'(c), 5'(r), 2'(b)}));
-            pending[c][b][r] <= (pending[c][b][r] || set) && !clear;
-          end
+        for (int r = 0; r < 32; r++) begin
+          pending_any[c][r] <= pending_kept[c][0][r] || pending_kept[c][1][r] || pending_kept[c][2][r] || pending_kept[c][3][r]
+                            || (set_valid && (set_tag.ctx == 2'(c)) && (set_tag.reg_number == 5'(r)));
         end
       end
     end
@@ -134,6 +160,17 @@ module svu_scoreboard
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       pending_ctx[c] = |pending[c];
+    end
+  end
+
+  // the registered OR agrees with the bits
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int r = 0; r < 32; r++) begin
+          assert (pending_any[c][r] == (pending[c][0][r] || pending[c][1][r] || pending[c][2][r] || pending[c][3][r]));
+        end
+      end
     end
   end
 
