@@ -238,6 +238,12 @@ module svu_tb;
   logic arvalid_prev = 1'b0;
   logic awvalid_prev = 1'b0;
 
+  // cfg reset steps: C1 is the first cfg_clk edge from F4 on, C2 and C3 the two after it;
+  // cfg_step_cycle[k] is the cycle of Ck in the last cfg reset
+  int cfg_step = 0;
+  int cfg_step_cycle[4] = '{0, 0, 0, 0};
+  int cfg_valid_clears = 0;
+
   bit [3:0] ctrl_shadow = 4'hF;
   int ctrl_change_cycle = 0;
 
@@ -281,6 +287,21 @@ module svu_tb;
 
   function automatic bit settled(int d);
     return low_run[d] == 0 && high_run[d] > 6;
+  endfunction
+
+  // AXI readies low in the cycles after C1 up to the one ending at R9
+  function automatic bit cfg_readies_low();
+    return cfg_step >= 1 && cycle > cfg_step_cycle[1] && in_window(1, 4, 9);
+  endfunction
+
+  // AXI valids and responses low in the cycles after C2 up to the one ending at R11
+  function automatic bit cfg_valids_low();
+    return cfg_step >= 2 && cycle > cfg_step_cycle[2] && in_window(1, 4, 11);
+  endfunction
+
+  // at power-up cfg_clken is known from R4, the AXI readies from R6 and the valids from R8
+  function automatic bit cfg_known(int from_rise);
+    return cfg_reset_count > 1 || (low_run[1] == 0 && high_run[1] >= from_rise);
   endfunction
 
   function automatic beat_t random_beat();
@@ -438,8 +459,10 @@ module svu_tb;
     for (int d = 0; d < 2; d++) begin
       pin = (d == 0) ? core_rst_n : cfg_rst_n;
       if (pin !== 1'b1) begin
-        if (low_run[d] == 0 && d == 1)
+        if (low_run[d] == 0 && d == 1) begin
           cfg_reset_count++;
+          cfg_step = 0;
+        end
         if (low_run[d] == 0 && d == 0)
           core_hold_done = 1'b0;
         low_run[d]++;
@@ -449,8 +472,6 @@ module svu_tb;
         low_run[d] = 0;
         high_run[d] = 1;
         release_cycle[d] = cycle;
-        if (d == 1)
-          ctrl_shadow = 4'hF;
       end else if (high_run[d] < 1000000) begin
         high_run[d]++;
       end
@@ -478,21 +499,43 @@ module svu_tb;
         fail($sformatf("disp_ready %b or ld_ready %b high from the fourth edge after core_rst_n fell to the fourth after it rose",
                        disp_ready, ld_ready));
     end
-    if (ready_low_required(1)) begin
-      if ({axi_awready, axi_wready, axi_arready} !== 3'b0)
-        fail("AXI ready outputs high from the fourth edge after cfg_rst_n fell to the fourth after it rose");
-    end
-    if (quiet_required(1)) begin
-      if (cfg_clken !== 1'b1)
-        fail("cfg_clken not high while the cfg logic is in reset");
-      if ({axi_bvalid, axi_rvalid} !== 2'b0)
-        fail("axi_bvalid or axi_rvalid not low while the cfg logic is in reset");
+
+    // cfg_clk edges at least two core_clk cycles apart, and one skipped only at R4 of a cfg reset
+    if (cycle > 0) begin
+      if (cfg_clken === 1'b1 && cfg_clken_prev === 1'b1)
+        fail("cfg_clken high in two consecutive cycles, so two cfg_clk edges one core_clk cycle apart");
+      else if (low_run[1] == 0 && high_run[1] == 4) begin
+        if (cfg_clken !== 1'b0)
+          fail($sformatf("cfg_clken %b in the cycle ending at the fourth edge after cfg_rst_n rose", cfg_clken));
+      end else if (!$isunknown({cfg_clken, cfg_clken_prev}) && cfg_clken === cfg_clken_prev)
+        fail("cfg_clken low in two consecutive cycles away from the fourth edge after cfg_rst_n rose");
     end
 
+    // the cfg reset acts at three cfg_clk edges
+    if (cfg_clken === 1'b1 && cfg_step < 3 && in_window(1, 4, 11)) begin
+      cfg_step++;
+      cfg_step_cycle[cfg_step] = cycle;
+      if (cfg_step == 2)
+        cfg_valid_clears++;
+      if (cfg_step == 3) begin
+        ctrl_shadow = 4'hF;
+        ctrl_change_cycle = cycle;
+      end
+    end
+    if (cfg_readies_low() && {axi_awready, axi_wready, axi_arready} !== 3'b0)
+      fail($sformatf("AXI readies %b after C1 (cycle %0d) and up to the ninth edge after cfg_rst_n rose",
+                     {axi_awready, axi_wready, axi_arready}, cfg_step_cycle[1]));
+    if (cfg_valids_low() && {axi_bvalid, axi_rvalid, axi_bresp, axi_rresp} !== 6'b0)
+      fail($sformatf("AXI valids %b, bresp %b, rresp %b after C2 (cycle %0d) and up to the eleventh edge after cfg_rst_n rose",
+                     {axi_bvalid, axi_rvalid}, axi_bresp, axi_rresp, cfg_step_cycle[2]));
+
     if (checking) begin
-      if ($isunknown({disp_ready, ld_ready, st_valid, mac_op_valid, chain_valid, l2_out_valid,
-                      axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, cfg_clken}))
+      if ($isunknown({disp_ready, ld_ready, st_valid, mac_op_valid, chain_valid, l2_out_valid}))
         fail("a control output is unknown");
+      if ((cfg_known(4) && $isunknown(cfg_clken))
+          || (cfg_known(6) && $isunknown({axi_awready, axi_wready, axi_arready}))
+          || (cfg_known(8) && $isunknown({axi_bvalid, axi_rvalid})))
+        fail("cfg_clken or an AXI handshake output is unknown");
 
       // load port
       for (int k = 0; k < CONTEXTS; k++)
@@ -513,7 +556,7 @@ module svu_tb;
       // dispatch port
       accepted = 0;
       for (int k = 0; k < CONTEXTS; k++)
-        if (settled(1) && !ctrl_shadow[k] && cycle - ctrl_change_cycle > 4 && disp_ready[k] === 1'b1)
+        if (!ctrl_shadow[k] && cycle - ctrl_change_cycle > 4 && disp_ready[k] === 1'b1)
           fail($sformatf("disp_ready[%0d] high while the context is disabled in CTRL", k));
       if (disp_valid === 1'b1 && disp_ready[disp_ctx] === 1'b1) begin
         c = disp_ctx;
@@ -671,17 +714,13 @@ module svu_tb;
                cycle, cfg_clken, axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid,
                axi_bready, axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_rdata);
     cfg_edge_now = cfg_clken === 1'b1;
-    if (checking && settled(1)) begin
-      if (cfg_clken_prev !== 1'b1 && axi_out !== axi_out_prev)
-        fail("an AXI output changed at a core_clk edge that was not a cfg_clk edge");
-      if (cfg_clken === cfg_clken_prev)
-        fail("cfg_clken does not alternate outside a cfg reset");
-    end
-    if (quiet_required(1)) begin
+    if (checking && cfg_clken_prev === 1'b0 && axi_out !== axi_out_prev)
+      fail("an AXI output changed at a core_clk edge that was not a cfg_clk edge");
+    if (cfg_valids_low()) begin
       b_waiting = 1'b0;
       r_waiting = 1'b0;
     end
-    if (checking && cfg_edge_now && !ready_low_required(1)) begin
+    if (checking && cfg_edge_now && !cfg_readies_low()) begin
       if (axi_awready !== axi_wready)
         fail("axi_awready and axi_wready differ");
       if (axi_awready === 1'b1 && !(axi_awvalid === 1'b1 && axi_wvalid === 1'b1))
@@ -692,18 +731,18 @@ module svu_tb;
         fail("axi_awready raised while a write response is waiting");
       if (axi_arready === 1'b1 && axi_rvalid === 1'b1)
         fail("axi_arready raised while a read response is waiting");
-      if (settled(1) && b_waiting && (axi_bvalid !== 1'b1 || axi_bresp !== b_prev_resp))
+      if (!cfg_valids_low() && b_waiting && (axi_bvalid !== 1'b1 || axi_bresp !== b_prev_resp))
         fail("write response not held until taken");
-      if (settled(1) && r_waiting && (axi_rvalid !== 1'b1 || {axi_rdata, axi_rresp} !== r_prev))
+      if (!cfg_valids_low() && r_waiting && (axi_rvalid !== 1'b1 || {axi_rdata, axi_rresp} !== r_prev))
         fail("read response not held until taken");
 
-      // an access held over a reset is taken at the first cfg_clk edge after it, the fifth
-      // edge after the pin rose or, for the core reset, the sixth when the fifth is not one
-      if (first_run_edge(1)) begin
+      // an access offered at R9 of a cfg reset is taken at R11, and one held over a core reset
+      // at the first cfg_clk edge from R5 on
+      if (low_run[1] == 0 && high_run[1] == 11 && low_run[0] == 0 && high_run[0] >= 8) begin
         if (arvalid_prev === 1'b1 && axi_arvalid === 1'b1 && axi_arready !== 1'b1)
-          fail("held AXI read not taken at the fifth edge after cfg_rst_n rose");
+          fail("AXI read offered at the ninth edge after cfg_rst_n rose not taken at the eleventh");
         if (awvalid_prev === 1'b1 && axi_awvalid === 1'b1 && axi_awready !== 1'b1)
-          fail("held AXI write not taken at the fifth edge after cfg_rst_n rose");
+          fail("AXI write offered at the ninth edge after cfg_rst_n rose not taken at the eleventh");
       end
       if (!core_hold_done && low_run[0] == 0 && high_run[0] >= 5) begin
         core_hold_done = 1'b1;
@@ -742,8 +781,10 @@ module svu_tb;
           fail($sformatf("AXI write of core-domain register %h taken during the core reset", axi_awaddr));
       end
     end
-    arvalid_prev = axi_arvalid;
-    awvalid_prev = axi_awvalid && axi_wvalid;
+    if (cfg_edge_now) begin
+      arvalid_prev = axi_arvalid;
+      awvalid_prev = axi_awvalid && axi_wvalid;
+    end
     axi_out_prev = axi_out;
     cfg_clken_prev = cfg_clken;
 
@@ -921,7 +962,8 @@ module svu_tb;
   endfunction
 
   // AXI4-Lite master on cfg_clk, with one engine for each direction so that a read and a
-  // write can be offered at the same cfg_clk edge
+  // write can be offered at the same cfg_clk edge. A response that a cfg reset drops at C2
+  // is recorded with response code 3.
   typedef struct {
     bit [11:0] addr;
     bit [31:0] data;
@@ -960,16 +1002,16 @@ module svu_tb;
           cfg_edge();
         while (s_arready !== 1'b1);
         read_handshake[reads_done] = s_cycle;
-        epoch = cfg_reset_count;
+        epoch = cfg_valid_clears;
         axi_arvalid <= 1'b0;
         repeat (request.ready_delay)
           cfg_edge();
         axi_rready <= 1'b1;
         do
           cfg_edge();
-        while (s_rvalid !== 1'b1 && epoch == cfg_reset_count);
+        while (s_rvalid !== 1'b1 && epoch == cfg_valid_clears);
         read_data[reads_done] = s_rdata;
-        read_resp[reads_done] = (epoch == cfg_reset_count) ? s_rresp : 2'b11;
+        read_resp[reads_done] = (s_rvalid === 1'b1) ? s_rresp : 2'b11;
         axi_rready <= 1'b0;
         reads_done++;
       end
@@ -992,7 +1034,7 @@ module svu_tb;
           cfg_edge();
         while (!(s_awready === 1'b1 && s_wready === 1'b1));
         write_handshake[writes_done] = s_cycle;
-        epoch = cfg_reset_count;
+        epoch = cfg_valid_clears;
         axi_awvalid <= 1'b0;
         axi_wvalid <= 1'b0;
         repeat (request.ready_delay)
@@ -1000,8 +1042,8 @@ module svu_tb;
         axi_bready <= 1'b1;
         do
           cfg_edge();
-        while (s_bvalid !== 1'b1 && epoch == cfg_reset_count);
-        write_resp[writes_done] = (epoch == cfg_reset_count) ? s_bresp : 2'b11;
+        while (s_bvalid !== 1'b1 && epoch == cfg_valid_clears);
+        write_resp[writes_done] = (s_bvalid === 1'b1) ? s_bresp : 2'b11;
         axi_bready <= 1'b0;
         writes_done++;
       end
