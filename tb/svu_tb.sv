@@ -1965,59 +1965,139 @@ module svu_tb;
     drain();
   endtask
 
-  bit scratch_reading = 1'b0;
   bit [31:0] scratch_value = 0;
 
-  task automatic scratch_reader();
-    while (scratch_reading) begin
-      bit [31:0] data;
-      bit [1:0] resp;
-      int handshake;
-      int epoch = cfg_reset_count;
-      axi_read(ADDR_SCRATCH, data, resp, handshake);
-      if (resp == RESP_OKAY && epoch == cfg_reset_count && handshake >= release_cycle[1] + 4
-          && data !== scratch_value)
-        fail($sformatf("SCRATCH read %h, expected %h", data, scratch_value));
+  // requests queued at a falling edge are offered at the next cfg_clk edge by an idle engine
+  function automatic int queue_read(bit [11:0] addr, int ready_delay = 0);
+    read_requests.push_back('{addr: addr, data: 32'h0, strb: 4'h0, ready_delay: ready_delay});
+    return reads_issued++;
+  endfunction
+
+  function automatic int queue_write(bit [11:0] addr, bit [31:0] data, int ready_delay = 0);
+    write_requests.push_back('{addr: addr, data: data, strb: 4'hF, ready_delay: ready_delay});
+    return writes_issued++;
+  endfunction
+
+  // a lost response is recorded with response code 3 and its data is not checked
+  task automatic expect_read(int id, int handshake, bit [31:0] expected, string name, bit lost = 1'b0);
+    wait (reads_done > id);
+    if (read_resp[id] !== (lost ? 2'b11 : RESP_OKAY) || (!lost && read_data[id] !== expected)
+        || read_handshake[id] != handshake)
+      fail($sformatf("%s read %h (response %0d) taken at cycle %0d, expected %h (response %0d) taken at cycle %0d",
+                     name, read_data[id], read_resp[id], read_handshake[id], expected,
+                     lost ? 2'b11 : RESP_OKAY, handshake));
+  endtask
+
+  task automatic expect_write(int id, int handshake, string name, bit lost = 1'b0);
+    wait (writes_done > id);
+    if (write_resp[id] !== (lost ? 2'b11 : RESP_OKAY) || write_handshake[id] != handshake)
+      fail($sformatf("%s write (response %0d) taken at cycle %0d, expected response %0d at cycle %0d",
+                     name, write_resp[id], write_handshake[id], lost ? 2'b11 : RESP_OKAY, handshake));
+  endtask
+
+  // One cfg reset in mid-traffic. The pin falls one cycle after (phase 0) or before (phase 1)
+  // the cfg_clk edge W at which a read and a write are offered, so that C1 takes them. When
+  // held is set they are offered one cfg_clk edge later and wait over the reset for R11. Every
+  // third length the master raises its ready late, so that C2 drops the responses of C1.
+  task automatic cfg_pulse(int n, int length, int phase, bit held);
+    bit [11:0] write_addrs[4] = '{ADDR_OPS_ACCEPTED, ADDR_SCRATCH, ADDR_ST_STALLS, ADDR_CTRL};
+    string write_names[4] = '{"OPS_ACCEPTED", "SCRATCH", "ST_STALLS", "CTRL"};
+    bit [11:0] read_addr = (length % 2 == 0) ? ADDR_CTRL : ADDR_SCRATCH;
+    bit [11:0] other_addr = (length % 2 == 0) ? ADDR_SCRATCH : ADDR_CTRL;
+    int pick = (length + n / 2) % 4;
+    bit lose = !held && length % 3 == 0;
+    bit [11:0] write_addr = write_addrs[pick];
+    bit [31:0] write_data = 32'h5C00_0000 + n;
+    bit [31:0] read_before;
+    int fall = (phase == 0) ? 3 : 2;
+    int mark = 1000 + 2 * n;
+    int read_id;
+    int write_id;
+    int run_at;
+    int taken;
+
+    if (write_addr == ADDR_CTRL)
+      write_data = held ? 32'hF : 32'h1;
+    write_expect(ADDR_CTRL, 32'h3, 4'hF, "CTRL");
+    scratch_value = 32'h1234_5600 + n;
+    write_expect(ADDR_SCRATCH, scratch_value, 4'hF, "SCRATCH");
+    read_before = (read_addr == ADDR_CTRL) ? 32'h3 : scratch_value;
+    for (int i = 0; i < 6; i++) begin
+      push_op(0, workload_op(0));
+      push_op(1, workload_op(1));
     end
+    push_op(2, encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'hC2), mark);
+    push_op(3, encode(CLASS_CHAIN, 0, 3, 3), mark + 1);
+    wait_cycles(2 + n % 3);
+
+    // W is the second cfg_clk edge after this one
+    cfg_edge();
+    for (int k = 1; k <= fall + length; k++) begin
+      @(negedge core_clk);
+      if (k == (held ? 3 : 1)) begin
+        read_id = queue_read(read_addr, lose);
+        write_id = queue_write(write_addr, write_data, lose);
+      end
+      if (k == fall)
+        cfg_rst_n = 1'b0;
+      if (k == fall + length)
+        cfg_rst_n = 1'b1;
+    end
+
+    // a request taken at C1 is carried out, one held is taken at R11 against reset values
+    wait (reads_done > read_id && writes_done > write_id && low_run[1] == 0 && high_run[1] >= 1);
+    run_at = release_cycle[1] + 10;
+    if (held) begin
+      expect_read(read_id, run_at, (read_addr == ADDR_CTRL) ? 32'hF : 32'h0, "held");
+      expect_write(write_id, run_at, "held");
+      scratch_value = (write_addr == ADDR_SCRATCH) ? write_data : 32'h0;
+    end else begin
+      expect_read(read_id, cfg_step_cycle[1], read_before, "C1", lose);
+      expect_write(write_id, cfg_step_cycle[1], "C1", lose);
+      scratch_value = 32'h0;
+
+      // an access raised at R7 is offered at R9 and taken at R11; an engine still busy at R5
+      // raises it at the second cfg_clk edge after it is free
+      wait (low_run[1] == 0 && high_run[1] >= 5);
+      taken = release_cycle[1] + high_run[1] + 5;
+      @(negedge core_clk);
+      read_id = queue_read(other_addr);
+      write_id = queue_write(ADDR_SCRATCH, ~write_data);
+      expect_read(read_id, taken, (other_addr == ADDR_CTRL) ? 32'hF : 32'h0, "first");
+      expect_write(write_id, taken, "first");
+      scratch_value = ~write_data;
+    end
+    if (write_addr == ADDR_OPS_ACCEPTED || write_addr == ADDR_ST_STALLS)
+      read_counter(write_addr, write_names[pick]);
+
+    // the contexts that CTRL disabled are enabled at C3
+    for (int c = 2; c < 4; c++) begin
+      int accepted_at;
+      wait_mark(mark + c - 2, 200);
+      accepted_at = accept_cycle[mark_to_id[mark + c - 2]];
+      if (accepted_at <= cfg_step_cycle[3] || accepted_at > cfg_step_cycle[3] + 16)
+        fail($sformatf("op for context %0d accepted at cycle %0d, C3 at cycle %0d", c, accepted_at,
+                       cfg_step_cycle[3]));
+    end
+    if (trace)
+      $display("[cycle %0d] cfg reset %0d: %0d edges, phase %0d, held %0d, C1 %0d C2 %0d C3 %0d R1 %0d",
+               cycle, n, length, phase, held, cfg_step_cycle[1], cfg_step_cycle[2], cfg_step_cycle[3],
+               release_cycle[1]);
   endtask
 
   task automatic run_cfg_reset();
+    int n = 0;
     init_registers();
     st_mode = 2;
     st_ready_pct = 80;
     ld_offer_idle = 1'b1;
-    for (int n = 0; n < 2; n++) begin
-      bit accepted_disabled = 1'b0;
-      longint accepted_before;
-      write_expect(ADDR_CTRL, 32'h3, 4'hF, "CTRL");
-      write_expect(ADDR_SCRATCH, 32'h1234_5678 + n, 4'hF, "SCRATCH");
-      scratch_value = 32'h1234_5678 + n;
-      read_expect(ADDR_CTRL, 32'h3, "CTRL");
-      feed_kind = 0;
-      for (int i = 0; i < 60; i++) begin
-        push_op(0, workload_op(0));
-        push_op(1, workload_op(1));
-      end
-      push_op(2, encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'hC2));
-      push_op(3, encode(CLASS_CHAIN, 0, 3, 3));
-      scratch_reading = 1'b1;
-      fork
-        scratch_reader();
-      join_none
-      wait_cycles(40 + n);
-      if (pending[2].size() == 0 || pending[3].size() == 0)
-        fail("an op was accepted for a context disabled in CTRL");
-      pulse_reset(1, 10 + n);
-      scratch_value = 0;
-      wait_cycles(60);
-      if (pending[2].size() != 0 || pending[3].size() != 0)
-        fail("contexts 2 and 3 were not enabled by the cfg reset");
-      scratch_reading = 1'b0;
-      wait_cycles(40);
-      read_expect(ADDR_CTRL, 32'hF, "CTRL after the cfg reset");
-      read_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after the cfg reset");
-      drain();
-    end
+    for (int length = 1; length <= 12; length++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int held = 0; held < 2; held++)
+          cfg_pulse(n++, length, phase, held);
+    read_expect(ADDR_CTRL, 32'hF, "CTRL after the cfg resets");
+    read_expect(ADDR_SCRATCH, scratch_value, "SCRATCH after the cfg resets");
+    drain();
     ld_offer_idle = 1'b0;
     st_mode = 0;
     dump_registers(1);
