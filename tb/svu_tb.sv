@@ -246,6 +246,12 @@ module svu_tb;
   logic arvalid_prev = 1'b0;
   logic awvalid_prev = 1'b0;
 
+  // cfg reset steps: C1 is the first cfg_clk edge from F4 on, C2 and C3 the two after it;
+  // cfg_step_cycle[k] is the cycle of Ck in the last cfg reset
+  int cfg_step = 0;
+  int cfg_step_cycle[4] = '{0, 0, 0, 0};
+  int cfg_valid_clears = 0;
+
   bit [3:0] ctrl_shadow = 4'hF;
   int ctrl_change_cycle = 0;
 
@@ -289,6 +295,21 @@ module svu_tb;
 
   function automatic bit settled(int d);
     return low_run[d] == 0 && high_run[d] > 6;
+  endfunction
+
+  // AXI readies low in the cycles after C1 up to the one ending at R9
+  function automatic bit cfg_readies_low();
+    return cfg_step >= 1 && cycle > cfg_step_cycle[1] && in_window(1, 4, 9);
+  endfunction
+
+  // AXI valids and responses low in the cycles after C2 up to the one ending at R11
+  function automatic bit cfg_valids_low();
+    return cfg_step >= 2 && cycle > cfg_step_cycle[2] && in_window(1, 4, 11);
+  endfunction
+
+  // at power-up cfg_clken is known from R4, the AXI readies from R6 and the valids from R8
+  function automatic bit cfg_known(int from_rise);
+    return cfg_reset_count > 1 || (low_run[1] == 0 && high_run[1] >= from_rise);
   endfunction
 
   function automatic beat_t random_beat();
@@ -460,8 +481,10 @@ module svu_tb;
     for (int d = 0; d < 2; d++) begin
       pin = (d == 0) ? core_rst_n : cfg_rst_n;
       if (pin !== 1'b1) begin
-        if (low_run[d] == 0 && d == 1)
+        if (low_run[d] == 0 && d == 1) begin
           cfg_reset_count++;
+          cfg_step = 0;
+        end
         if (low_run[d] == 0 && d == 0)
           core_hold_done = 1'b0;
         low_run[d]++;
@@ -471,8 +494,6 @@ module svu_tb;
         low_run[d] = 0;
         high_run[d] = 1;
         release_cycle[d] = cycle;
-        if (d == 1)
-          ctrl_shadow = 4'hF;
       end else if (high_run[d] < 1000000) begin
         high_run[d]++;
       end
@@ -500,21 +521,43 @@ module svu_tb;
         fail($sformatf("disp_ready %b or ld_ready %b high from the fourth edge after core_rst_n fell to the fourth after it rose",
                        disp_ready, ld_ready));
     end
-    if (ready_low_required(1)) begin
-      if ({axi_awready, axi_wready, axi_arready} !== 3'b0)
-        fail("AXI ready outputs high from the fourth edge after cfg_rst_n fell to the fourth after it rose");
-    end
-    if (quiet_required(1)) begin
-      if (cfg_clken !== 1'b1)
-        fail("cfg_clken not high while the cfg logic is in reset");
-      if ({axi_bvalid, axi_rvalid} !== 2'b0)
-        fail("axi_bvalid or axi_rvalid not low while the cfg logic is in reset");
+
+    // cfg_clk edges at least two core_clk cycles apart, and one skipped only at R4 of a cfg reset
+    if (cycle > 0) begin
+      if (cfg_clken === 1'b1 && cfg_clken_prev === 1'b1)
+        fail("cfg_clken high in two consecutive cycles, so two cfg_clk edges one core_clk cycle apart");
+      else if (low_run[1] == 0 && high_run[1] == 4) begin
+        if (cfg_clken !== 1'b0)
+          fail($sformatf("cfg_clken %b in the cycle ending at the fourth edge after cfg_rst_n rose", cfg_clken));
+      end else if (!$isunknown({cfg_clken, cfg_clken_prev}) && cfg_clken === cfg_clken_prev)
+        fail("cfg_clken low in two consecutive cycles away from the fourth edge after cfg_rst_n rose");
     end
 
+    // the cfg reset acts at three cfg_clk edges
+    if (cfg_clken === 1'b1 && cfg_step < 3 && in_window(1, 4, 11)) begin
+      cfg_step++;
+      cfg_step_cycle[cfg_step] = cycle;
+      if (cfg_step == 2)
+        cfg_valid_clears++;
+      if (cfg_step == 3) begin
+        ctrl_shadow = 4'hF;
+        ctrl_change_cycle = cycle;
+      end
+    end
+    if (cfg_readies_low() && {axi_awready, axi_wready, axi_arready} !== 3'b0)
+      fail($sformatf("AXI readies %b after C1 (cycle %0d) and up to the ninth edge after cfg_rst_n rose",
+                     {axi_awready, axi_wready, axi_arready}, cfg_step_cycle[1]));
+    if (cfg_valids_low() && {axi_bvalid, axi_rvalid, axi_bresp, axi_rresp} !== 6'b0)
+      fail($sformatf("AXI valids %b, bresp %b, rresp %b after C2 (cycle %0d) and up to the eleventh edge after cfg_rst_n rose",
+                     {axi_bvalid, axi_rvalid}, axi_bresp, axi_rresp, cfg_step_cycle[2]));
+
     if (checking) begin
-      if ($isunknown({disp_ready, ld_ready, st_valid, mac_op_valid, chain_valid, l2_out_valid,
-                      axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, cfg_clken}))
+      if ($isunknown({disp_ready, ld_ready, st_valid, mac_op_valid, chain_valid, l2_out_valid}))
         fail("a control output is unknown");
+      if ((cfg_known(4) && $isunknown(cfg_clken))
+          || (cfg_known(6) && $isunknown({axi_awready, axi_wready, axi_arready}))
+          || (cfg_known(8) && $isunknown({axi_bvalid, axi_rvalid})))
+        fail("cfg_clken or an AXI handshake output is unknown");
 
       // load port
       for (int k = 0; k < CONTEXTS; k++)
@@ -539,7 +582,7 @@ module svu_tb;
       // dispatch port
       accepted = 0;
       for (int k = 0; k < CONTEXTS; k++)
-        if (settled(1) && !ctrl_shadow[k] && cycle - ctrl_change_cycle > 4 && disp_ready[k] === 1'b1)
+        if (!ctrl_shadow[k] && cycle - ctrl_change_cycle > 4 && disp_ready[k] === 1'b1)
           fail($sformatf("disp_ready[%0d] high while the context is disabled in CTRL", k));
       if (disp_valid === 1'b1 && disp_ready[disp_ctx] === 1'b1) begin
         c = disp_ctx;
@@ -701,17 +744,13 @@ module svu_tb;
                cycle, cfg_clken, axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid,
                axi_bready, axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_rdata);
     cfg_edge_now = cfg_clken === 1'b1;
-    if (checking && settled(1)) begin
-      if (cfg_clken_prev !== 1'b1 && axi_out !== axi_out_prev)
-        fail("an AXI output changed at a core_clk edge that was not a cfg_clk edge");
-      if (cfg_clken === cfg_clken_prev)
-        fail("cfg_clken does not alternate outside a cfg reset");
-    end
-    if (quiet_required(1)) begin
+    if (checking && cfg_clken_prev === 1'b0 && axi_out !== axi_out_prev)
+      fail("an AXI output changed at a core_clk edge that was not a cfg_clk edge");
+    if (cfg_valids_low()) begin
       b_waiting = 1'b0;
       r_waiting = 1'b0;
     end
-    if (checking && cfg_edge_now && !ready_low_required(1)) begin
+    if (checking && cfg_edge_now && !cfg_readies_low()) begin
       if (axi_awready !== axi_wready)
         fail("axi_awready and axi_wready differ");
       if (axi_awready === 1'b1 && !(axi_awvalid === 1'b1 && axi_wvalid === 1'b1))
@@ -722,18 +761,18 @@ module svu_tb;
         fail("axi_awready raised while a write response is waiting");
       if (axi_arready === 1'b1 && axi_rvalid === 1'b1)
         fail("axi_arready raised while a read response is waiting");
-      if (settled(1) && b_waiting && (axi_bvalid !== 1'b1 || axi_bresp !== b_prev_resp))
+      if (!cfg_valids_low() && b_waiting && (axi_bvalid !== 1'b1 || axi_bresp !== b_prev_resp))
         fail("write response not held until taken");
-      if (settled(1) && r_waiting && (axi_rvalid !== 1'b1 || {axi_rdata, axi_rresp} !== r_prev))
+      if (!cfg_valids_low() && r_waiting && (axi_rvalid !== 1'b1 || {axi_rdata, axi_rresp} !== r_prev))
         fail("read response not held until taken");
 
-      // an access held over a reset is taken at the first cfg_clk edge after it, the fifth
-      // edge after the pin rose or, for the core reset, the sixth when the fifth is not one
-      if (first_run_edge(1)) begin
+      // an access offered at R9 of a cfg reset is taken at R11, and one held over a core reset
+      // at the first cfg_clk edge from R5 on
+      if (low_run[1] == 0 && high_run[1] == 11 && low_run[0] == 0 && high_run[0] >= 8) begin
         if (arvalid_prev === 1'b1 && axi_arvalid === 1'b1 && axi_arready !== 1'b1)
-          fail("held AXI read not taken at the fifth edge after cfg_rst_n rose");
+          fail("AXI read offered at the ninth edge after cfg_rst_n rose not taken at the eleventh");
         if (awvalid_prev === 1'b1 && axi_awvalid === 1'b1 && axi_awready !== 1'b1)
-          fail("held AXI write not taken at the fifth edge after cfg_rst_n rose");
+          fail("AXI write offered at the ninth edge after cfg_rst_n rose not taken at the eleventh");
       end
       if (!core_hold_done && low_run[0] == 0 && high_run[0] >= 5) begin
         core_hold_done = 1'b1;
@@ -772,8 +811,10 @@ module svu_tb;
           fail($sformatf("AXI write of core-domain register %h taken during the core reset", axi_awaddr));
       end
     end
-    arvalid_prev = axi_arvalid;
-    awvalid_prev = axi_awvalid && axi_wvalid;
+    if (cfg_edge_now) begin
+      arvalid_prev = axi_arvalid;
+      awvalid_prev = axi_awvalid && axi_wvalid;
+    end
     axi_out_prev = axi_out;
     cfg_clken_prev = cfg_clken;
 
@@ -963,7 +1004,8 @@ module svu_tb;
   endfunction
 
   // AXI4-Lite master on cfg_clk, with one engine for each direction so that a read and a
-  // write can be offered at the same cfg_clk edge
+  // write can be offered at the same cfg_clk edge. A response that a cfg reset drops at C2
+  // is recorded with response code 3.
   typedef struct {
     bit [11:0] addr;
     bit [31:0] data;
@@ -1002,16 +1044,16 @@ module svu_tb;
           cfg_edge();
         while (s_arready !== 1'b1);
         read_handshake[reads_done] = s_cycle;
-        epoch = cfg_reset_count;
+        epoch = cfg_valid_clears;
         axi_arvalid <= 1'b0;
         repeat (request.ready_delay)
           cfg_edge();
         axi_rready <= 1'b1;
         do
           cfg_edge();
-        while (s_rvalid !== 1'b1 && epoch == cfg_reset_count);
+        while (s_rvalid !== 1'b1 && epoch == cfg_valid_clears);
         read_data[reads_done] = s_rdata;
-        read_resp[reads_done] = (epoch == cfg_reset_count) ? s_rresp : 2'b11;
+        read_resp[reads_done] = (s_rvalid === 1'b1) ? s_rresp : 2'b11;
         axi_rready <= 1'b0;
         reads_done++;
       end
@@ -1034,7 +1076,7 @@ module svu_tb;
           cfg_edge();
         while (!(s_awready === 1'b1 && s_wready === 1'b1));
         write_handshake[writes_done] = s_cycle;
-        epoch = cfg_reset_count;
+        epoch = cfg_valid_clears;
         axi_awvalid <= 1'b0;
         axi_wvalid <= 1'b0;
         repeat (request.ready_delay)
@@ -1042,8 +1084,8 @@ module svu_tb;
         axi_bready <= 1'b1;
         do
           cfg_edge();
-        while (s_bvalid !== 1'b1 && epoch == cfg_reset_count);
-        write_resp[writes_done] = (epoch == cfg_reset_count) ? s_bresp : 2'b11;
+        while (s_bvalid !== 1'b1 && epoch == cfg_valid_clears);
+        write_resp[writes_done] = (s_bvalid === 1'b1) ? s_bresp : 2'b11;
         axi_bready <= 1'b0;
         writes_done++;
       end
@@ -2100,59 +2142,139 @@ module svu_tb;
     drain();
   endtask
 
-  bit scratch_reading = 1'b0;
   bit [31:0] scratch_value = 0;
 
-  task automatic scratch_reader();
-    while (scratch_reading) begin
-      bit [31:0] data;
-      bit [1:0] resp;
-      int handshake;
-      int epoch = cfg_reset_count;
-      axi_read(ADDR_SCRATCH, data, resp, handshake);
-      if (resp == RESP_OKAY && epoch == cfg_reset_count && handshake >= release_cycle[1] + 4
-          && data !== scratch_value)
-        fail($sformatf("SCRATCH read %h, expected %h", data, scratch_value));
+  // requests queued at a falling edge are offered at the next cfg_clk edge by an idle engine
+  function automatic int queue_read(bit [11:0] addr, int ready_delay = 0);
+    read_requests.push_back('{addr: addr, data: 32'h0, strb: 4'h0, ready_delay: ready_delay});
+    return reads_issued++;
+  endfunction
+
+  function automatic int queue_write(bit [11:0] addr, bit [31:0] data, int ready_delay = 0);
+    write_requests.push_back('{addr: addr, data: data, strb: 4'hF, ready_delay: ready_delay});
+    return writes_issued++;
+  endfunction
+
+  // a lost response is recorded with response code 3 and its data is not checked
+  task automatic expect_read(int id, int handshake, bit [31:0] expected, string name, bit lost = 1'b0);
+    wait (reads_done > id);
+    if (read_resp[id] !== (lost ? 2'b11 : RESP_OKAY) || (!lost && read_data[id] !== expected)
+        || read_handshake[id] != handshake)
+      fail($sformatf("%s read %h (response %0d) taken at cycle %0d, expected %h (response %0d) taken at cycle %0d",
+                     name, read_data[id], read_resp[id], read_handshake[id], expected,
+                     lost ? 2'b11 : RESP_OKAY, handshake));
+  endtask
+
+  task automatic expect_write(int id, int handshake, string name, bit lost = 1'b0);
+    wait (writes_done > id);
+    if (write_resp[id] !== (lost ? 2'b11 : RESP_OKAY) || write_handshake[id] != handshake)
+      fail($sformatf("%s write (response %0d) taken at cycle %0d, expected response %0d at cycle %0d",
+                     name, write_resp[id], write_handshake[id], lost ? 2'b11 : RESP_OKAY, handshake));
+  endtask
+
+  // One cfg reset in mid-traffic. The pin falls one cycle after (phase 0) or before (phase 1)
+  // the cfg_clk edge W at which a read and a write are offered, so that C1 takes them. When
+  // held is set they are offered one cfg_clk edge later and wait over the reset for R11. Every
+  // third length the master raises its ready late, so that C2 drops the responses of C1.
+  task automatic cfg_pulse(int n, int length, int phase, bit held);
+    bit [11:0] write_addrs[4] = '{ADDR_OPS_ACCEPTED, ADDR_SCRATCH, ADDR_ST_STALLS, ADDR_CTRL};
+    string write_names[4] = '{"OPS_ACCEPTED", "SCRATCH", "ST_STALLS", "CTRL"};
+    bit [11:0] read_addr = (length % 2 == 0) ? ADDR_CTRL : ADDR_SCRATCH;
+    bit [11:0] other_addr = (length % 2 == 0) ? ADDR_SCRATCH : ADDR_CTRL;
+    int pick = (length + n / 2) % 4;
+    bit lose = !held && length % 3 == 0;
+    bit [11:0] write_addr = write_addrs[pick];
+    bit [31:0] write_data = 32'h5C00_0000 + n;
+    bit [31:0] read_before;
+    int fall = (phase == 0) ? 3 : 2;
+    int mark = 1000 + 2 * n;
+    int read_id;
+    int write_id;
+    int run_at;
+    int taken;
+
+    if (write_addr == ADDR_CTRL)
+      write_data = held ? 32'hF : 32'h1;
+    write_expect(ADDR_CTRL, 32'h3, 4'hF, "CTRL");
+    scratch_value = 32'h1234_5600 + n;
+    write_expect(ADDR_SCRATCH, scratch_value, 4'hF, "SCRATCH");
+    read_before = (read_addr == ADDR_CTRL) ? 32'h3 : scratch_value;
+    for (int i = 0; i < 6; i++) begin
+      push_op(0, workload_op(0));
+      push_op(1, workload_op(1));
     end
+    push_op(2, encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'hC2), mark);
+    push_op(3, encode(CLASS_CHAIN, 0, 3, 3), mark + 1);
+    wait_cycles(2 + n % 3);
+
+    // W is the second cfg_clk edge after this one
+    cfg_edge();
+    for (int k = 1; k <= fall + length; k++) begin
+      @(negedge core_clk);
+      if (k == (held ? 3 : 1)) begin
+        read_id = queue_read(read_addr, lose);
+        write_id = queue_write(write_addr, write_data, lose);
+      end
+      if (k == fall)
+        cfg_rst_n = 1'b0;
+      if (k == fall + length)
+        cfg_rst_n = 1'b1;
+    end
+
+    // a request taken at C1 is carried out, one held is taken at R11 against reset values
+    wait (reads_done > read_id && writes_done > write_id && low_run[1] == 0 && high_run[1] >= 1);
+    run_at = release_cycle[1] + 10;
+    if (held) begin
+      expect_read(read_id, run_at, (read_addr == ADDR_CTRL) ? 32'hF : 32'h0, "held");
+      expect_write(write_id, run_at, "held");
+      scratch_value = (write_addr == ADDR_SCRATCH) ? write_data : 32'h0;
+    end else begin
+      expect_read(read_id, cfg_step_cycle[1], read_before, "C1", lose);
+      expect_write(write_id, cfg_step_cycle[1], "C1", lose);
+      scratch_value = 32'h0;
+
+      // an access raised at R7 is offered at R9 and taken at R11; an engine still busy at R5
+      // raises it at the second cfg_clk edge after it is free
+      wait (low_run[1] == 0 && high_run[1] >= 5);
+      taken = release_cycle[1] + high_run[1] + 5;
+      @(negedge core_clk);
+      read_id = queue_read(other_addr);
+      write_id = queue_write(ADDR_SCRATCH, ~write_data);
+      expect_read(read_id, taken, (other_addr == ADDR_CTRL) ? 32'hF : 32'h0, "first");
+      expect_write(write_id, taken, "first");
+      scratch_value = ~write_data;
+    end
+    if (write_addr == ADDR_OPS_ACCEPTED || write_addr == ADDR_ST_STALLS)
+      read_counter(write_addr, write_names[pick]);
+
+    // the contexts that CTRL disabled are enabled at C3
+    for (int c = 2; c < 4; c++) begin
+      int accepted_at;
+      wait_mark(mark + c - 2, 200);
+      accepted_at = accept_cycle[mark_to_id[mark + c - 2]];
+      if (accepted_at <= cfg_step_cycle[3] || accepted_at > cfg_step_cycle[3] + 16)
+        fail($sformatf("op for context %0d accepted at cycle %0d, C3 at cycle %0d", c, accepted_at,
+                       cfg_step_cycle[3]));
+    end
+    if (trace)
+      $display("[cycle %0d] cfg reset %0d: %0d edges, phase %0d, held %0d, C1 %0d C2 %0d C3 %0d R1 %0d",
+               cycle, n, length, phase, held, cfg_step_cycle[1], cfg_step_cycle[2], cfg_step_cycle[3],
+               release_cycle[1]);
   endtask
 
   task automatic run_cfg_reset();
+    int n = 0;
     init_registers();
     st_mode = 2;
     st_ready_pct = 80;
     ld_offer_idle = 1'b1;
-    for (int n = 0; n < 2; n++) begin
-      bit accepted_disabled = 1'b0;
-      longint accepted_before;
-      write_expect(ADDR_CTRL, 32'h3, 4'hF, "CTRL");
-      write_expect(ADDR_SCRATCH, 32'h1234_5678 + n, 4'hF, "SCRATCH");
-      scratch_value = 32'h1234_5678 + n;
-      read_expect(ADDR_CTRL, 32'h3, "CTRL");
-      feed_kind = 0;
-      for (int i = 0; i < 60; i++) begin
-        push_op(0, workload_op(0));
-        push_op(1, workload_op(1));
-      end
-      push_op(2, encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'hC2));
-      push_op(3, encode(CLASS_CHAIN, 0, 3, 3));
-      scratch_reading = 1'b1;
-      fork
-        scratch_reader();
-      join_none
-      wait_cycles(40 + n);
-      if (pending[2].size() == 0 || pending[3].size() == 0)
-        fail("an op was accepted for a context disabled in CTRL");
-      pulse_reset(1, 10 + n);
-      scratch_value = 0;
-      wait_cycles(60);
-      if (pending[2].size() != 0 || pending[3].size() != 0)
-        fail("contexts 2 and 3 were not enabled by the cfg reset");
-      scratch_reading = 1'b0;
-      wait_cycles(40);
-      read_expect(ADDR_CTRL, 32'hF, "CTRL after the cfg reset");
-      read_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after the cfg reset");
-      drain();
-    end
+    for (int length = 1; length <= 12; length++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int held = 0; held < 2; held++)
+          cfg_pulse(n++, length, phase, held);
+    read_expect(ADDR_CTRL, 32'hF, "CTRL after the cfg resets");
+    read_expect(ADDR_SCRATCH, scratch_value, "SCRATCH after the cfg resets");
+    drain();
     ld_offer_idle = 1'b0;
     st_mode = 0;
     dump_registers(1);
