@@ -9,10 +9,14 @@ set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 # route-5). Each step below cleared some of them. A reserve is counted in whole tracks a gcell, so on M6,
 # with nine, a twentieth changed nothing and a tenth costs a whole track. The reserves are set here and
 # not in the platform's routing settings, which the placer also reads and would then spread the cells for.
+# Once the hold buffers were fewer, the first route had no overflow, and the incremental routes of the
+# repair left one or two horizontal edges in the middle band one track over (route-12 to route-15); M4
+# and M5 then give up their reserve, which the detailed router still has in M2 and M3 for pin access
+# (route-16: no overflow).
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M5 0.0
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 
