@@ -53,9 +53,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PR
 	DONT_USE_CELLS="$(PNR_DONT_USE)" $(ORFS_TOOL_VARS)
 
 # floorplan sizing
-# Until RTL freeze the core follows the standard-cell area as last placed (placement-rtl-3), at the
-# target utilization with the macros.
-FLOORPLAN_ARGS ?= --cell-area 13190
+# The outline is frozen with the RTL (commit 65fa899): the core is sized at 44% utilization for the
+# macros and the standard-cell area of the frozen RTL as placed in run freeze-1 (13,749.0 um2).
+FLOORPLAN_ARGS ?= --cell-area 13749.0
 FLOORPLAN_TARGET ?= --target-utilization 44
 
 # A stage reruns when the hash of its inputs changes, not their dates. Each stamp is rewritten only

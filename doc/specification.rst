@@ -10,7 +10,7 @@ The block is one hard macro in ASAP7, built flat, with core_clk at 1.1 GHz. The 
 
 What is seen at the pins and registers, including the op word, the result of every op, the register map and the outcome wherever two requests meet, is given in the Interface specification. This document gives the structure behind it, its floorplan and clocking, and the sizes and margins that follow from them. Figures marked *derived* are computed here from the architecture and the ASAP7 data. Figures marked *estimate* rest on the first area estimate or on the typical-only SRAM view, and are replaced by measured figures from runs/ as they become available.
 
-The RTL is not frozen yet. The freeze is declared in section `RTL freeze`_ with its commit, and the outline is fixed at that point.
+The RTL of the base revision is frozen (section `RTL freeze`_), and the outline with it.
 
 State and memories
 ------------------
@@ -633,4 +633,15 @@ Sign-off is the installed command `signoff`, configured in signoff/ for the leve
 RTL freeze
 ----------
 
-Not yet declared. At freeze this section names the commit, the synthesized cell area and the outline computed from it.
+The RTL of the base revision is frozen at commit 65fa899. From then on an RTL change needs a reason from a report, a review or a failing test, and the base revision's RTL is changed only by such a change; the final drop is a patch in eco/.
+
+At freeze the RTL synthesizes to 73,704 cells, 15,413 of them registers. Placed in the outline used until then (run freeze-1), its standard cells took 13,749.0 um2 and 92,008 cells, for 44.5% utilization. The outline is sized from that area for 44% with the 25,600 um2 of macros, at 1.4:1 with east and west as the long edges:
+
+===========  ==================  ============
+             width x height      area
+===========  ==================  ============
+die          254.88 x 356.67 um  90,908 um2
+core         252.72 x 354.51 um  89,592 um2
+===========  ==================  ============
+
+The core is the die less a margin of 1.08 um, one row, on every side, and the height is rounded to the row grid. The utilization of the placed design in the frozen outline is reported by every run (runs/).
