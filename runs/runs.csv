@@ -33,3 +33,8 @@ route-9,rtl,clock tree (stopped),-24.0,,,,,,,
 route-10,rtl,global route (overflow),,,,22,,,,
 route-11,rtl,global route (overflow),-54.5,-1672.1,14.0,15,,14430.0,,100422
 route-12,rtl,global route (overflow),-40.0,-2032.7,-11.5,1,,14436.8,,100421
+route-13,rtl,global route (overflow),-82.1,-21587.1,7.1,1,,14204.4,,94933
+route-14,rtl,global route (overflow),-44.3,-693.8,8.6,48,,,,
+route-15,rtl,global route (overflow),-65.9,-2748.0,9.8,1,,14251.0,,97295
+route-16,rtl,global route,-40.5,-422.2,0.9,0,,14172.5,,95353
+freeze-1,rtl,placement,28.7,0.0,19.5,,,13749.0,44.54,92008

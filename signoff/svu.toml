@@ -1,10 +1,14 @@
 include = "signoff/svu.limits.toml"
 design = "design.json"
 
+# the layout's build folder; make signoff builds build/svu
+[vars]
+build = "build/svu"
+
 [files]
-synth = "build/svu/synth/svu_top.v"
-def = "build/svu/svu_final.def"
-gds = "build/svu/svu_final.gds"
+synth = "$build/synth/svu_top.v"
+def = "$build/svu_final.def"
+gds = "$build/svu_final.gds"
 
 [[mode]]
 name = "func"
