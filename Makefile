@@ -281,7 +281,7 @@ test-check-vt-share:
 # sign-off: the layout from the sources to GDS, the sign-off command and the project's own checks;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 signoff:
-	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
+	BUILD="$(BUILD)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
 # what CI runs: function, flow through global placement, equivalence, early sign-off, floorplan check
 ci:

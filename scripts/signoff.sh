@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/signoff-steps
+build=${BUILD:-build/svu}
+out=$build/signoff-steps
 mkdir -p "$out"
 passed=0
 failed=0
@@ -27,19 +28,19 @@ step() {
 }
 
 # layout from the sources to GDS, and its picture
-step layout make gds image-route
+step layout make gds image-route BUILD="$build"
 
 # the sign-off command, every check; SIGNOFF OPEN, with every miss listed as pending, exits 0 as well,
 # so the verdict line decides
-step signoff signoff run signoff/svu.toml --out build/signoff/svu ${SIGNOFF_ARGS:-}
+step signoff signoff run signoff/svu.toml -D build="$build" --out build/signoff/svu ${SIGNOFF_ARGS:-}
 grep -h "^SIGNOFF" "$out/signoff.log" | tail -n 1
 
 # the project's own checks on the final layout and netlist
-step floorplan make check-floorplan-final
-step vt-share make check-vt-share-final
-step scan-shift make scan-shift SCAN_NETLIST=build/svu/svu_final.v
+step floorplan make check-floorplan-final BUILD="$build"
+step vt-share make check-vt-share-final BUILD="$build"
+step scan-shift make scan-shift SCAN_NETLIST="$build/svu_final.v"
 step four-state-start make xstart
-step clock-report make clock-report
+step clock-report make clock-report BUILD="$build"
 
 echo
 for name in "${failures[@]}"; do
