@@ -53,9 +53,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PR
 	DONT_USE_CELLS="$(PNR_DONT_USE)" $(ORFS_TOOL_VARS)
 
 # floorplan sizing
-# The outline is frozen with the RTL (commit 65fa899): the core is sized at 44% utilization for the
-# macros and the standard-cell area of the frozen RTL as placed in run freeze-1 (13,749.0 um2).
-FLOORPLAN_ARGS ?= --cell-area 13749.0
+# The outline is frozen with the RTL (commit 65fa899). The core is sized at 44% utilization for the
+# macros and 13,190 um2 of standard cells, the area of an earlier placement (placement-rtl-3); the frozen
+# RTL places at 44.5% in it (freeze-1). Sized for the frozen RTL's own 13,749 um2, the outline grew by 1.8
+# x 2.4 um and the same RTL placed 315 ps short (final-1) against +28.7 ps (freeze-1).
+FLOORPLAN_ARGS ?= --cell-area 13190
 FLOORPLAN_TARGET ?= --target-utilization 44
 
 # A stage reruns when the hash of its inputs changes, not their dates. Each stamp is rewritten only

@@ -635,13 +635,13 @@ RTL freeze
 
 The RTL of the base revision is frozen at commit 65fa899. From then on an RTL change needs a reason from a report, a review or a failing test, and the base revision's RTL is changed only by such a change; the final drop is a patch in eco/.
 
-At freeze the RTL synthesizes to 73,704 cells, 15,413 of them registers. Placed in the outline used until then (run freeze-1), its standard cells took 13,749.0 um2 and 92,008 cells, for 44.5% utilization. The outline is sized from that area for 44% with the 25,600 um2 of macros, at 1.4:1 with east and west as the long edges:
+At freeze the RTL synthesizes to 73,704 cells, 15,413 of them registers. The outline is the one sized for 44% utilization, at 1.4:1 with east and west as the long edges, from 13,190 um2 of standard cells (the area of an earlier placement) and the 25,600 um2 of macros. The frozen RTL placed in it with 13,749.0 um2 of standard cells and 92,008 cells, for 44.5% utilization (run freeze-1). An outline sized for that area, 1.8 um wider and 2.4 um taller, placed the same RTL 315 ps short of the period (run final-1) where this one placed it 28.7 ps within it, so the outline stays as it is:
 
 ===========  ==================  ============
              width x height      area
 ===========  ==================  ============
-die          254.88 x 356.67 um  90,908 um2
-core         252.72 x 354.51 um  89,592 um2
+die          253.10 x 354.24 um  89,657 um2
+core         250.94 x 352.08 um  88,351 um2
 ===========  ==================  ============
 
 The core is the die less a margin of 1.08 um, one row, on every side, and the height is rounded to the row grid. The utilization of the placed design in the frozen outline is reported by every run (runs/).
