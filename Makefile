@@ -71,7 +71,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route final gds clock-report test-check-congestion image image-route ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early check-vt-share check-vt-share-final signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds clock-report test-check-congestion image image-route ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
 all: place
 
 # synthesis
@@ -167,18 +167,24 @@ test-check-congestion:
 	@grep -q "1 tracks over capacity on 1 gcell edges" $(BUILD)/bad_congestion.log || { cat $(BUILD)/bad_congestion.log; exit 1; }
 	@echo "the congestion check failed on the overflowing report, as it must"
 
-# global route, which stops on any overflow
+# global route; its overflow is judged by check-grt-overflow, and detailed routing goes on regardless
+# so that a layout with a listed overflow still reaches sign-off
 $(BUILD)/grt.stamp: FORCE
 	$(call stamp,cat flow/global_route_pre.tcl flow/route.mk)
 
 $(BUILD)/grt.done: $(BUILD)/grt.stamp $(BUILD)/cts.done
 	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide $(REPORTS)/congestion*.rpt
 	$(ORFS) do-grt
-	$(PYTHON) flow/check_congestion.py --routed $(RESULTS)/5_1_grt.odb $(REPORTS)/congestion_post_recover_power.rpt
+	$(PYTHON) flow/check_congestion.py --routed $(RESULTS)/5_1_grt.odb $(REPORTS)/congestion_post_recover_power.rpt \
+		> $(BUILD)/grt_congestion.txt 2>&1 || true
+	cat $(BUILD)/grt_congestion.txt
 	$(call stage_summary,grt_checks,5_1_grt.odb,global_routing)
 	touch $@
 
 grt: $(BUILD)/grt.done
+
+check-grt-overflow: $(BUILD)/grt.done
+	$(PYTHON) flow/check_congestion.py --routed $(RESULTS)/5_1_grt.odb $(REPORTS)/congestion_post_recover_power.rpt
 
 # detailed route and fill cells
 $(BUILD)/route.stamp: FORCE

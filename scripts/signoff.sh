@@ -30,6 +30,9 @@ step() {
 # layout from the sources to GDS, and its picture
 step layout make gds image-route BUILD="$build"
 
+# global routing without overflow, which the layout step does not wait for
+step grt-overflow make check-grt-overflow BUILD="$build"
+
 # the sign-off command, every check; SIGNOFF OPEN, with every miss listed as pending, exits 0 as well,
 # so the verdict line decides
 step signoff signoff run signoff/svu.toml -D build="$build" --out build/signoff/svu ${SIGNOFF_ARGS:-}
