@@ -26,8 +26,12 @@ step() {
     fi
 }
 
-# function: lock, design description, testbench, mutants
-step function signoff run signoff/svu.toml --only lock,design,bench,mutants --out build/signoff/svu.ci
+# function: lock, design description, testbench, coverage (from RTL freeze on), mutants
+step function signoff run signoff/svu.toml --only lock,design,bench,coverage,mutants --out build/signoff/svu.ci
+
+# four-state start, and the same check failing on a divider without its forced gap
+step four-state-start make xstart
+step four-state-start-fails make test-xstart
 
 # flow through global placement, with its own checks
 step flow make ci-flow
@@ -38,6 +42,10 @@ step equivalence make equiv
 
 # constraints and taps on the placed design
 step early make early
+
+# scan shift through every chain of the placed netlist, and the same check failing on swapped links
+step scan-shift make scan-netlist scan-shift
+step scan-shift-fails make test-scan-shift
 
 # floorplan and scan targets
 step floorplan make check-floorplan
