@@ -18,7 +18,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 
 # detailed route
-export DETAILED_ROUTE_END_ITERATION = 64
+# The router's violations fell from 336,849 to about 500 in 21 iterations of about two minutes each and
+# then by a few percent an iteration (route-15). The route ends after 24 iterations, and what is left is
+# for the routed database's repair.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
