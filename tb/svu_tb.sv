@@ -2041,13 +2041,14 @@ module svu_tb;
       join_none
       wait_cycles(150 + n);
       if (n == 1) begin
-        // multiply-add beats at the pins up to the fifth edge, whose results come after the reset
-        for (int c = 0; c < 2; c++)
-          for (int i = 0; i < 6; i++)
-            pending[c].push_front('{word: encode(CLASS_MAC, i, 24 + i, i, 8 + i, 15 - i), data: '{default: '0},
-                                    has_data: 1'b0, mark: 0});
-        wait (mac_op_valid === 1'b1);
-        wait_cycles(2);
+        // multiply-add beats at the pins up to the fifth edge, whose results come after the
+        // reset: a stream on every context, with the reset started once the third op of
+        // context 0 is at the pins
+        for (int c = 0; c < CONTEXTS; c++)
+          for (int i = 5; i >= 0; i--)
+            pending[c].push_front('{word: encode(CLASS_MAC, i, 24 + i, i, 9 + i, 2 + i), data: '{default: '0},
+                                    has_data: 1'b0, mark: (c == 0) ? 300 + i : 0});
+        wait_port(302, 0);
         late_drops = 0;
       end
 
@@ -2061,6 +2062,9 @@ module svu_tb;
       wait_cycles(100);
       if (n == 1 && late_drops == 0)
         fail("no multiply-add result of an op from before the short core reset arrived after it");
+      if (n == 1)
+        $display("core_reset: %0d multiply-add results of ops from before the short reset arrived after it",
+                 late_drops);
       axi_reading = 1'b0;
       drain();
       wait_cycles(20);
