@@ -1598,6 +1598,37 @@ module svu_tb;
     check_counters();
   endtask
 
+  // Context 0 has three loads awaiting beats, a chain op and two more loads. The fourth load
+  // takes the last room while it waits behind the chain op, so the fifth stays in its queue. In
+  // issue it would hold a place until context 0's data came, and context 1's dependent pair
+  // would lose its two-cycle spacing.
+  task automatic load_room_pair(int base, int sched[4], int mark);
+    ld_hold[0] = 1'b1;
+    for (int r = 24; r < 27; r++)
+      push_op(0, encode(CLASS_LD, 0, r));
+    push_op(0, encode(CLASS_CHAIN, 0, 3, 3), mark);
+    push_op(0, encode(CLASS_LD, 0, 27));
+    push_op(0, encode(CLASS_LD, 0, 28));
+    wait_port(mark, 3);
+    wait_cycles(20);
+
+    push_op(1, encode(CLASS_INT, 0, 12, 3, 5), mark + 1);
+    push_op(1, encode(CLASS_CHAIN, 0, 12, 12), mark + 2);
+    wait_port(mark + 2, 3);
+    $display("dependent: an add feeding a chain op while a load of another context waits for load room, beats at %0d %0d %0d %0d",
+             beat_delay(mark + 2, 0, mark + 1), beat_delay(mark + 2, 1, mark + 1),
+             beat_delay(mark + 2, 2, mark + 1), beat_delay(mark + 2, 3, mark + 1));
+    for (int b = 0; b < BEATS; b++)
+      if (beat_delay(mark + 2, b, mark + 1) > base + sched[b])
+        fail($sformatf("beside a load waiting for room: dependent beat %0d left %0d cycles after the producer's acceptance, expected at most %0d",
+                       b, beat_delay(mark + 2, b, mark + 1), base + sched[b]));
+
+    ld_hold[0] = 1'b0;
+    for (int r = 24; r < 29; r++)
+      push_op(0, encode(CLASS_ST, 0, 0, r, 0, 0, 0, 0, 0, 0, 0, 0, 0, r));
+    drain();
+  endtask
+
   task automatic run_dependent();
     int base;
     int sched_int[4] = '{2, 4, 6, 7};
@@ -1652,6 +1683,9 @@ module svu_tb;
         fail($sformatf("independent chain beat %0d left %0d cycles after the first op's acceptance, expected at most %0d",
                        b, beat_delay(mark + 1, b, mark), base + sched_free[b]));
     drain();
+
+    mark += 10;
+    load_room_pair(base, sched_int, mark);
 
     // producers whose results are not bypassed, and predicate producers
     push_op(2, encode(CLASS_MAC, 3, 12, 3, 5, 6));
