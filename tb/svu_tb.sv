@@ -1471,6 +1471,21 @@ module svu_tb;
     latency[2] = beat_delay(4, 0, 4);
     drain();
 
+    // a chain op writes no register, so a load pending on the register in its tag does not
+    // keep it from skipping Q
+    ld_hold[2] = 1'b1;
+    push_op(2, encode(CLASS_LD, 0, 25));
+    wait_cycles(20);
+    push_op(2, encode(CLASS_CHAIN, 0, 25, 4), 7);
+    wait_port(7, 0);
+    $display("latency: idle chain port with a load pending on the register in its tag, %0d cycles",
+             beat_delay(7, 0, 7));
+    if (beat_delay(7, 0, 7) > latency[1])
+      fail($sformatf("a chain op whose tag register has a load pending took %0d cycles to its port, %0d on an idle pipe",
+                     beat_delay(7, 0, 7), latency[1]));
+    ld_hold[2] = 1'b0;
+    drain();
+
     push_op(2, encode(CLASS_MINMAX, 1, 22, 5, 6), 5);
     wait_mark(5);
     wait_cycles(2);
