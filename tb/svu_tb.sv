@@ -1702,20 +1702,28 @@ module svu_tb;
     mark += 10;
     load_room_pair(base, sched_int, mark);
 
-    // A chain op right behind a multiply-add of its result, on an idle pipe, enters issue only
-    // once all four result beats are written. Beat 3 is offered for writing two cycles after
-    // it is at the mac_res_ pins, which is four after its operands, and the chain beat then
-    // needs IS, RA, RD, EX1 and its port register.
-    mark += 10;
-    push_op(2, encode(CLASS_MAC, 2, 12, 3, 5, 6), mark);
-    push_op(2, encode(CLASS_CHAIN, 0, 12, 12), mark + 1);
-    wait_port(mark + 1, 0);
-    $display("dependent: a chain op reading a multiply-add result leaves %0d cycles after the multiply-add's last beat",
-             beat_delay(mark + 1, 0, mark) - beat_delay(mark, 3, mark));
-    if (beat_delay(mark + 1, 0, mark) - beat_delay(mark, 3, mark) < 11)
-      fail($sformatf("a chain op reading a multiply-add result left %0d cycles after the multiply-add's last beat, expected at least 11",
-                     beat_delay(mark + 1, 0, mark) - beat_delay(mark, 3, mark)));
-    drain();
+    // An op right behind a multiply-add of its result, on an idle pipe, enters issue only once
+    // all four result beats are written. Beat 3 is offered for writing two cycles after it is
+    // at the mac_res_ pins, which is four after its operands, and the reader's beat then needs
+    // IS, RA, RD, EX1 and its port register. The reader takes the result as each of its sources.
+    for (int source = 0; source < 3; source++) begin
+      int gap;
+      mark += 10;
+      push_op(2, encode(CLASS_MAC, 2, 12, 3, 5, 6), mark);
+      case (source)
+        0: push_op(2, encode(CLASS_CHAIN, 0, 12, 12), mark + 1);
+        1: push_op(2, encode(CLASS_MAC, 1, 14, 3, 12, 6), mark + 1);
+        default: push_op(2, encode(CLASS_MAC, 1, 14, 3, 5, 12), mark + 1);
+      endcase
+      wait_port(mark + 1, 0);
+      gap = beat_delay(mark + 1, 0, mark) - beat_delay(mark, 3, mark);
+      $display("dependent: an op reading a multiply-add result as source %0d leaves %0d cycles after the multiply-add's last beat",
+               source + 1, gap);
+      if (gap < 11)
+        fail($sformatf("an op reading a multiply-add result as source %0d left %0d cycles after the multiply-add's last beat, expected at least 11",
+                       source + 1, gap));
+      drain();
+    end
 
     // producers whose results are not bypassed, and predicate producers
     push_op(2, encode(CLASS_MAC, 3, 12, 3, 5, 6));
