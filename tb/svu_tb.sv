@@ -1471,6 +1471,21 @@ module svu_tb;
     latency[2] = beat_delay(4, 0, 4);
     drain();
 
+    // a chain op writes no register, so a load pending on the register in its tag does not
+    // keep it from skipping Q
+    ld_hold[2] = 1'b1;
+    push_op(2, encode(CLASS_LD, 0, 25));
+    wait_cycles(20);
+    push_op(2, encode(CLASS_CHAIN, 0, 25, 4), 7);
+    wait_port(7, 0);
+    $display("latency: idle chain port with a load pending on the register in its tag, %0d cycles",
+             beat_delay(7, 0, 7));
+    if (beat_delay(7, 0, 7) > latency[1])
+      fail($sformatf("a chain op whose tag register has a load pending took %0d cycles to its port, %0d on an idle pipe",
+                     beat_delay(7, 0, 7), latency[1]));
+    ld_hold[2] = 1'b0;
+    drain();
+
     push_op(2, encode(CLASS_MINMAX, 1, 22, 5, 6), 5);
     wait_mark(5);
     wait_cycles(2);
@@ -1598,6 +1613,37 @@ module svu_tb;
     check_counters();
   endtask
 
+  // Context 0 has three loads awaiting beats, a chain op and two more loads. The fourth load
+  // takes the last room while it waits behind the chain op, so the fifth stays in its queue. In
+  // issue it would hold a place until context 0's data came, and context 1's dependent pair
+  // would lose its two-cycle spacing.
+  task automatic load_room_pair(int base, int sched[4], int mark);
+    ld_hold[0] = 1'b1;
+    for (int r = 24; r < 27; r++)
+      push_op(0, encode(CLASS_LD, 0, r));
+    push_op(0, encode(CLASS_CHAIN, 0, 3, 3), mark);
+    push_op(0, encode(CLASS_LD, 0, 27));
+    push_op(0, encode(CLASS_LD, 0, 28));
+    wait_port(mark, 3);
+    wait_cycles(20);
+
+    push_op(1, encode(CLASS_INT, 0, 12, 3, 5), mark + 1);
+    push_op(1, encode(CLASS_CHAIN, 0, 12, 12), mark + 2);
+    wait_port(mark + 2, 3);
+    $display("dependent: an add feeding a chain op while a load of another context waits for load room, beats at %0d %0d %0d %0d",
+             beat_delay(mark + 2, 0, mark + 1), beat_delay(mark + 2, 1, mark + 1),
+             beat_delay(mark + 2, 2, mark + 1), beat_delay(mark + 2, 3, mark + 1));
+    for (int b = 0; b < BEATS; b++)
+      if (beat_delay(mark + 2, b, mark + 1) > base + sched[b])
+        fail($sformatf("beside a load waiting for room: dependent beat %0d left %0d cycles after the producer's acceptance, expected at most %0d",
+                       b, beat_delay(mark + 2, b, mark + 1), base + sched[b]));
+
+    ld_hold[0] = 1'b0;
+    for (int r = 24; r < 29; r++)
+      push_op(0, encode(CLASS_ST, 0, 0, r, 0, 0, 0, 0, 0, 0, 0, 0, 0, r));
+    drain();
+  endtask
+
   task automatic run_dependent();
     int base;
     int sched_int[4] = '{2, 4, 6, 7};
@@ -1652,6 +1698,32 @@ module svu_tb;
         fail($sformatf("independent chain beat %0d left %0d cycles after the first op's acceptance, expected at most %0d",
                        b, beat_delay(mark + 1, b, mark), base + sched_free[b]));
     drain();
+
+    mark += 10;
+    load_room_pair(base, sched_int, mark);
+
+    // An op right behind a multiply-add of its result, on an idle pipe, enters issue only once
+    // all four result beats are written. Beat 3 is offered for writing two cycles after it is
+    // at the mac_res_ pins, which is four after its operands, and the reader's beat then needs
+    // IS, RA, RD, EX1 and its port register. The reader takes the result as each of its sources.
+    for (int source = 0; source < 3; source++) begin
+      int gap;
+      mark += 10;
+      push_op(2, encode(CLASS_MAC, 2, 12, 3, 5, 6), mark);
+      case (source)
+        0: push_op(2, encode(CLASS_CHAIN, 0, 12, 12), mark + 1);
+        1: push_op(2, encode(CLASS_MAC, 1, 14, 3, 12, 6), mark + 1);
+        default: push_op(2, encode(CLASS_MAC, 1, 14, 3, 5, 12), mark + 1);
+      endcase
+      wait_port(mark + 1, 0);
+      gap = beat_delay(mark + 1, 0, mark) - beat_delay(mark, 3, mark);
+      $display("dependent: an op reading a multiply-add result as source %0d leaves %0d cycles after the multiply-add's last beat",
+               source + 1, gap);
+      if (gap < 11)
+        fail($sformatf("an op reading a multiply-add result as source %0d left %0d cycles after the multiply-add's last beat, expected at least 11",
+                       source + 1, gap));
+      drain();
+    end
 
     // producers whose results are not bypassed, and predicate producers
     push_op(2, encode(CLASS_MAC, 3, 12, 3, 5, 6));
@@ -2041,13 +2113,14 @@ module svu_tb;
       join_none
       wait_cycles(150 + n);
       if (n == 1) begin
-        // multiply-add beats at the pins up to the fifth edge, whose results come after the reset
-        for (int c = 0; c < 2; c++)
-          for (int i = 0; i < 6; i++)
-            pending[c].push_front('{word: encode(CLASS_MAC, i, 24 + i, i, 8 + i, 15 - i), data: '{default: '0},
-                                    has_data: 1'b0, mark: 0});
-        wait (mac_op_valid === 1'b1);
-        wait_cycles(2);
+        // multiply-add beats at the pins up to the fifth edge, whose results come after the
+        // reset: a stream on every context, with the reset started once the third op of
+        // context 0 is at the pins
+        for (int c = 0; c < CONTEXTS; c++)
+          for (int i = 5; i >= 0; i--)
+            pending[c].push_front('{word: encode(CLASS_MAC, i, 24 + i, i, 9 + i, 2 + i), data: '{default: '0},
+                                    has_data: 1'b0, mark: (c == 0) ? 300 + i : 0});
+        wait_port(302, 0);
         late_drops = 0;
       end
 
@@ -2061,6 +2134,9 @@ module svu_tb;
       wait_cycles(100);
       if (n == 1 && late_drops == 0)
         fail("no multiply-add result of an op from before the short core reset arrived after it");
+      if (n == 1)
+        $display("core_reset: %0d multiply-add results of ops from before the short reset arrived after it",
+                 late_drops);
       axi_reading = 1'b0;
       drain();
       wait_cycles(20);
