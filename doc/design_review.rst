@@ -36,7 +36,7 @@ The plan was reviewed before any design work, against the requirements and the p
      - The cfg_clk divider has no workable reset. Without one, a four-state simulation stays unknown on cfg_clk and the AXI4-Lite outputs. On a core reset cfg_clk stops, and on a cfg reset with the gate closed the cfg registers never see an edge.
      - medium
      - The toggle keeps dividing during a cfg reset and is loaded closed for one cycle when the synchronized request falls, which gives it a known phase from R4 on. The cfg logic is reset on cfg_clk edges, over known edges up to R9. The core reset leaves the divider alone. This replaces the first fix, which held the toggle open during a cfg reset (finding 15).
-     - the four-state start check (tests/xstart) and its failing case, a divider without the forced gap; `test=cfg_reset` and `test=core_reset` with AXI4-Lite traffic running, which fail until the testbench follows the new reset edges (finding 15)
+     - the four-state start check (tests/xstart) and its failing case, a divider without the forced gap; `test=cfg_reset` and `test=core_reset` with AXI4-Lite traffic running (finding 15)
    * - 6
      - Transfers are accepted into logic in reset. An AXI4-Lite write to a core-domain counter during a core reset gets OKAY and is lost. disp_ready and ld_ready, registered on the same reset as the logic behind them, accept a transfer at the reset edge.
      - medium
@@ -86,12 +86,12 @@ The plan was reviewed before any design work, against the requirements and the p
      - Found in the RTL after the plan review, in the first fix of finding 5. With the toggle held open, cfg_clk runs at the core_clk rate during a cfg reset and cfg_clken is high in every cycle, while every AXI4-Lite path is timed at the cfg_clk period of 1,818 ps (900 ps outside the block, 918 ps inside). On entry the first reset edge clears rvalid and the master samples it 909 ps later. On exit the toggle is still open in the first cycle, so an awvalid launched at the last reset edge has 909 ps for 1,818 ps of path. Either side can capture a wrong or metastable control value. Timing analysis sees only the divided clock, and zero-delay simulation passes.
      - high
      - cfg_clken is never high in two consecutive cycles, in any state, and a cfg_clk edge is skipped at most once, at R4 of a cfg reset (finding 5). The cfg reset acts on cfg_clk edges in three steps: the AXI4-Lite readies are cleared at the first cfg_clk edge from F4 on, the valids at the next, and the cfg logic is reset from the edge after that to R9. A held access is taken at R11 (Interface, section Resets; Specification, section Clocks, resets and modes).
-     - the RTL assertion that cfg_clken high is followed by cfg_clken low, in every simulation; the four-state start check (tests/xstart), which drives cfg resets of 1 to 12 edges in both divider phases against the edges of Interface, section Resets, and fails on the RTL before this fix; `test=cfg_reset` and the testbench's reset windows, which still expect cfg_clken high during a cfg reset and the AXI4-Lite edges of the first fix, so every run fails at the opening reset until the testbench follows the new Interface text
+     - the RTL assertion that cfg_clken high is followed by cfg_clken low, in every simulation; the four-state start check (tests/xstart), which drives cfg resets of 1 to 12 edges in both divider phases against the edges of Interface, section Resets, and fails on the RTL before this fix; the testbench's check in every run that cfg_clken is never high in two consecutive cycles, which fails on the RTL of the first fix; `test=cfg_reset`, with 48 cfg resets of 1 to 12 edges in mid-traffic in both divider phases against the edges of Interface, section Resets
    * - 16
      - Found after the plan review, on the RTL. Both issue places can be held by ops that wait for load data. Contexts 0 and 1 each dispatch LD z1 followed by ADD z2 = z1 + z3, and context 2 dispatches LD z1. The two adds take both places while they wait, so context 2's load never issues and ld_ready[2] stays low. A load unit that offers context 2's beat first and keeps it on the pins until it is taken, as valid/ready allows, never sends the beats that the adds wait for, and the block stops. In the same way, one context whose load data comes late holds both places with its waiting ops and stops the other three contexts.
      - high
-     - Open. Ops that wait for load data must not keep the ops of other contexts, or a load of another context, from issuing, so that the contexts stay independent (Interface, section Dispatch) and the others keep the throughput of Specification, section Performance.
-     - `test=progress` (the held-beat case above, which must end with every result checked, and FIGURE held_load_beats_per_kcycle at least 990 while one context's load data is held for 400 cycles); fails on the current RTL
+     - An op enters issue only when no load or multiply-add write is pending on a register that it reads or writes, its store credits are there and its context has load room; until then it waits in its own context's queue (Specification, section Issue admission). Assertions in issue check that no op there waits for such a write, for store credit or for load room.
+     - `test=progress` (the held-beat case above, which must end with every result checked, and FIGURE held_load_beats_per_kcycle at least 990 while one context's load data is held for 400 cycles), which failed on the RTL before the fix and passes with 1000
    * - 17
      - Found after the plan review, on the RTL. A newer pipe op writes a register whose older pipe write is still in the pipe: A z1 = z2 + z3, B z5 = z1 + z4 and C z1 = z6 + z7 back to back in one context, with C's first beat issuing before B's last. If the scoreboard entry stayed with A, or A's write cleared it, B could take C's value or a reader behind C could take A's. The accumulating form (B z1 = z1 + z4) and the same sequences with a compare writing p1 carry the same hazard.
      - high
