@@ -1543,7 +1543,7 @@ module svu_tb;
     expect_conflicts(4 * extra, name);
   endtask
 
-  // the other op in flight has read its first row and waits for load data to read its second
+  // a two-row multiply-add while an add of another context waits in its queue for load data
   task automatic conflict_beside_wait(int mark);
     string name = "two rows in one bank beside an op waiting for load data";
     ld_hold[1] = 1'b1;
