@@ -614,11 +614,13 @@ The self-checking top-level testbench is written from this specification and the
    * - `test=core_reset`
      - core reset alone in mid-traffic, with the L2 bus streaming and AXI4-Lite traffic running, a transfer offered on every port in every cycle around assertion and release, and an access in the first cycle after the reset ends.
    * - `test=cfg_reset`
-     - cfg reset alone in the same way.
+     - cfg resets alone of 1 to 12 edges in mid-traffic, in both divider phases, against the edges of Interface, section Resets, with accesses taken at C1 and offered at R9.
    * - `test=csr`
      - the register map and the register cases of Interface, section Where requests meet.
    * - `test=random` (seeds 1 and 2)
      - random op streams against the reference model.
+   * - `test=progress`
+     - ops of two contexts waiting for load data while a third context's load beat is held on the pins until taken, and one context's load data held for 400 cycles while the other three stream ops (section `Issue admission`_). Prints FIGURE held_load_beats_per_kcycle.
 
 The RTL carries an assertion that no multiply-add result is pushed into a full write-back buffer, and assertions that no op in issue waits for a pending multiply-add or load write, for store credit or for load room, checked in every run.
 
