@@ -188,11 +188,12 @@ check-grt-overflow: $(BUILD)/grt.done
 
 # detailed route and fill cells
 $(BUILD)/route.stamp: FORCE
-	$(call stamp,cat flow/route.mk)
+	$(call stamp,cat flow/route.mk flow/detail_route_post.tcl)
 
 $(BUILD)/route.done: $(BUILD)/route.stamp $(BUILD)/grt.done
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route || test -f $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_summary,route_checks,5_route.odb,extraction)
 	touch $@
 

@@ -18,10 +18,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 
 # detailed route
-# The router's violations fell from 336,849 to about 500 in 21 iterations of about two minutes each and
-# then by a few percent an iteration (route-15). The route ends after 24 iterations, and what is left is
-# for the routed database's repair.
-export DETAILED_ROUTE_END_ITERATION = 24
+# The router's violations fell from 336,849 to about 500 in 21 iterations of about two minutes each on
+# eight threads and then by a few percent an iteration (route-15); signoff-1 had 1,071 left after 12
+# iterations and 944 after 24. The route ends after 16 iterations, and what is left is for the routed
+# database's repair.
+export DETAILED_ROUTE_END_ITERATION = 16
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
