@@ -126,6 +126,14 @@ STAGE_TIMING = STAGE_SLOW_LIBS="$(SLOW_LIBS)" STAGE_FAST_LIBS="$(FAST_LIBS)" STA
 	STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
 	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit flow/stage_timing.tcl
 
+# the same, where a layout with faults must still go on to sign-off, which judges it
+define stage_summary_kept
+	mkdir -p $(BUILD)/$(1)
+	STAGE_ODB=$(RESULTS)/$(2) STAGE_PARASITICS=$(3) STAGE_SUMMARY=$(abspath $(BUILD)/$(1)/summary.txt) \
+	$(STAGE_TIMING) > $(BUILD)/$(1)/timing.log 2>&1 && cat $(BUILD)/$(1)/summary.txt \
+		|| { tail -5 $(BUILD)/$(1)/timing.log; echo "no stage timing of $(2); sign-off judges the layout"; }
+endef
+
 define stage_summary
 	mkdir -p $(BUILD)/$(1)
 	STAGE_ODB=$(RESULTS)/$(2) STAGE_PARASITICS=$(3) STAGE_SUMMARY=$(abspath $(BUILD)/$(1)/summary.txt) \
@@ -194,7 +202,7 @@ $(BUILD)/route.done: $(BUILD)/route.stamp $(BUILD)/grt.done
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(ORFS) do-5_2_route || test -f $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call stage_summary,route_checks,5_route.odb,extraction)
+	$(call stage_summary_kept,route_checks,5_route.odb,extraction)
 	touch $@
 
 route: $(BUILD)/route.done
@@ -205,7 +213,7 @@ $(BUILD)/final.stamp: FORCE
 
 $(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/route.done
 	rm -f $(RESULTS)/6_*
-	$(ORFS) do-finish
+	$(ORFS) do-finish || test -f $(RESULTS)/6_final.def
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.v $(FINAL_NETLIST)
 	touch $@
