@@ -122,7 +122,7 @@ for {set k [expr {$stages - 1}]} {$k >= 1} {incr k -1} {
   $trunk setLocation [expr {round($pin_x + ($centre_x - $pin_x) * $k / double($stages))}] \
     [expr {round($pin_y + ($centre_y - $pin_y) * $k / double($stages))}]
   $trunk setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "scan_enable_trunk_$k"]
+  set net [odb::dbNet_create $block "scan_enable_trunk_net_$k"]
   $load connect $net
   [$trunk findITerm Y] connect $net
   set load [$trunk findITerm A]

@@ -41,7 +41,8 @@ grep -h "^SIGNOFF" "$out/signoff.log" | tail -n 1
 # the project's own checks on the final layout and netlist
 step floorplan make check-floorplan-final BUILD="$build"
 step vt-share make check-vt-share-final BUILD="$build"
-step scan-shift make scan-shift SCAN_NETLIST="$build/svu_final.v"
+step scan-shift make scan-netlist scan-shift SCAN_PLACED_DB="$build/orfs/results/asap7/svu/base/6_final.odb" \
+    SCAN_DIR=build/sim/scan_routed
 step four-state-start make xstart
 step clock-report make clock-report BUILD="$build"
 
