@@ -39,3 +39,5 @@ route-15,rtl,global route (overflow),-65.9,-2748.0,9.8,1,,14251.0,,97295
 route-16,rtl,global route,-40.5,-422.2,0.9,0,,14172.5,,95353
 freeze-1,rtl,placement,28.7,0.0,19.5,,,13749.0,44.54,92008
 final-1,rtl,placement (stopped),-315.2,-205868.2,18.6,,,,44.25,95141
+final-2,rtl,global route (overflow),-39.1,-644.3,6.9,1,,14658.9,,99061
+signoff-1,rtl,sign-off (routing open),,,,1,925,14658.9,45.6,99061
