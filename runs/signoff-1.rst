@@ -79,7 +79,35 @@ the routed layout. Its lines as far as the run had gone when this record was wri
             fail opens: 41 of 104540 nets open: net151183 (_129355_/A1 on M1 at 87.507 234.765 um
             does not reach rebuffer152741/Y), ...
 
-@LATE@
+Later lines of the same run::
+
+    FAIL  drc          3 of 11 items passed, 1983 s
+            fail rule/M4.S.2: 34 of 'Min. horizontal spacing between M4 : 40nm' at (90.95, 243.95) ...
+            fail rule/M6.W.2: 343 of 'Max. vertical width of M6 : 640nm' at (71.58, 125.08) ...
+            fail rule/V7.M7.EN.1: 128 of 'Min. enclosure of V7 by M7 on at least two opposite sides :
+            11nm' at (77.17, 108.46) ...
+            (and M5.S.2 6, M6.S.2 2, M7.S.2 2, V4.S.1-2-3 1, V6.S.1-2-3 2)
+            note: the deck ran on 188 of the die's 936 windows; --seed draws others
+    FAIL  electrical   9 of 13 items passed, 2052 s
+            fail slew/func/SS: 1007 pins over; worst u_l2_stage2/bus_q[529]$_DFF_P_/D 0.5272 ns (at
+            most 0.32)
+            fail slew/func/TT: 18 pins over; (shift mode the same)
+    FAIL  parasitics   0 of 3 items passed, 2061 s
+            fail SS: 54 of 104522 loaded nets have no or partial parasitics (unrouted or open?)
+    FAIL  slack        35 of 36 items passed, 2066 s
+            fail setup/func/SS: -0.037936 ns (at least 0), u_collector/wb_vector$_DFF_P_/QN to
+            bank[1].u_bank/u_copy1/u_macro/wd_in[111]; 51 of 35179 endpoints miss, by 0.6176 ns in all
+            note: paths that touch fakeram7_256x32, fakeram7_64x256 are estimates: the timing views
+            are typical only
+    PASS  corners      11 of 11 items passed, 2068 s
+
+Hold passes in both modes at every corner with extracted parasitics, and setup passes everywhere but
+func at SS, where 51 endpoints miss, all on the write-back path into the SRAM write data, by 37.9 ps at
+worst; the SRAM figures are estimates from the typical-only views. The slew misses lie on the L2 bus
+between its two stages, which crosses the block in one cycle. The DRC deck ran on a fifth of the die's
+windows, so its counts are a sample.
+
+The checks clocks, electrical of the other items, sdc, constrained, exceptions, routing, goals, faults, levels and record had not reported when this record was written, 36 minutes into the run; their result is not known here.
 
 The errors of rtl, structure, crossings, equiv, the routed half of gatesim, power and ir have one cause:
 the scan enable tree named a trunk buffer and its net alike (``scan_enable_trunk_2``), which the layout

@@ -12,8 +12,8 @@ The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). Layou
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +28.7 ps placed, +2.4 ps after the clock tree, -39.1 ps (TNS -0.64 ns) after global routing, on estimated wires; sign-off: not yet reported (see below) | signoff-1 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.9 ps at FF after global routing; sign-off: not yet reported (see below) | signoff-1 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | +28.7 ps placed, +2.4 ps after the clock tree, -39.1 ps (TNS -0.64 ns) after global routing on estimated wires; sign-off with extracted wires: -37.9 ps in func at SS, 51 endpoints on the write-back path into the SRAM write data (estimate: typical-only SRAM views), every other mode and corner met | signoff-1 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | met in both modes at every corner with extracted wires | signoff-1 |
 | sustained throughput, sources in different banks | >= 1,000 beats per 1,000 cycles | 1,000 | sign-off bench, `test=workload` |
 | op accepted to first beat at the array pins | <= 8 cycles | 5 | sign-off bench, `test=latency` |
 | utilization (cells and macros over core) | 44% at RTL freeze | 44.5% placed, 45.6% routed | signoff-1 |
@@ -24,9 +24,10 @@ The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). Layou
 | clock skew | bounded | core_clk 17.1 ps by the tree builder's estimate; 116 ps at SS over registers and SRAM clock pins with derates (make clock-report) | signoff-1 |
 | signal layers | M1 to M7 | M2 to M7 | signoff-1 |
 | global-route overflow before detailed routing | 0 | one gcell edge one track over its reserve, none short of tracks; a listed miss | signoff-1 |
-| detailed routing | clean | 925 router violations left after 16 iterations; a listed miss | signoff-1 |
+| detailed routing | clean | 925 router violations left after 16 iterations, 54 nets without full parasitics; a listed miss | signoff-1 |
+| slew, capacitance | Liberty's and the SDC's limits | 1,007 pins over the slew limit at SS on the L2 bus between its stages (worst 527 ps against 320) | signoff-1 |
 | static IR drop per rail | <= 2.5% | not measured: the sign-off command could not read the routed netlist (see below) | signoff-1 |
-| DRC, LVS | clean | LVS: 178 shorts and 41 of 104,540 nets open, from the unfinished route; DRC not yet reported (see below) | signoff-1 |
+| DRC, LVS | clean | LVS: 178 shorts and 41 of 104,540 nets open, from the unfinished route; DRC on a fifth of the windows: 343 M6 width and 128 V7 enclosure markers of unread cause and 47 spacing markers where the route is unfinished | signoff-1 |
 | coverage | 90% lines and branches | 100% and 100% | signoff-1 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-1 |
 
