@@ -8,7 +8,7 @@ The picture is the routed base revision of run signoff-1: the bank blocks at the
 
 **The design is not signed off.** Run signoff-1 took the frozen RTL from an empty build folder through routing to a GDS and ran the whole sign-off command on it. The router left 925 violations after 16 iterations, and the sign-off command could not read the routed netlist, because the scan enable tree gave a buffer and its net one name, so its netlist checks, power and IR drop did not run; LVS finds 178 shorts and 41 open nets. Function, coverage, mutants, size, placement, macros and the power grid pass. Every miss stands in signoff/pending, and runs/signoff-1.rst has the report lines.
 
-The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). Layout and sign-off figures come from run signoff-1, `make signoff` started on commit `0962d7e` with an empty build folder, its route stage and everything after it run again on commit `3795a75` on the same global route; the testbench that its sign-off ran is that of commit `09bf5d8`. Nothing in rtl/ or flow/ that the layout used changed between them (runs/signoff-1.rst).
+The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). Layout and sign-off figures come from run signoff-1, `make signoff` started on commit `0962d7e` with an empty build folder, its route stage and everything after it run again on commit `3795a75` on the same global route; the testbench that its sign-off ran is that of commit `09bf5d8`. The RTL and the flow up to global routing are the same in both; the route stage and those after it ran with the settings of `3795a75` (16 router iterations, the routed database written before the check for unrouted nets) and the tolerant stage summaries of `5d0cb9b` (runs/signoff-1.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). Layou
 
 Closed: the specification, interface, integration notes and plan review table (19 findings, each with its fix and test); the RTL of every unit at full size, frozen at `65fa899`; the reference model and the self-checking testbench, whose twelve runs pass in Verilator and in the four-state simulator; coverage of 100% of lines and branches and the mutant check (27 of 30 and 19 of 20 caught, the survivors argued in tb/README.rst); the four-state start check and the scan shift check through all 16 chains, each with its failing case; issue admission, so that ops waiting for load or multiply-add data stay in their own context's queue; cfg_clk edges never closer than two core_clk cycles, also through a cfg reset; constraints for the func and shift modes; the floorplan, power grid, scan insertion, placement and clock tree; the scan chains ordered again by clock leaf after the tree, which cut the hold buffers of the tree stage from 9,804 to about 3,200; equivalence of the placed netlist with the RTL; the floorplan, scan and SLVT checks; `make signoff`.
 
-Open: the routed layout: 925 router violations after 16 iterations and one global-route edge one track over its reserve; a rebuild with the scan enable trunk nets named apart (commit `62f543c`), so that the sign-off command's netlist checks, gate-level simulation of the routed netlist, power and static IR drop run; setup at SS (-39.1 ps at global routing, mostly the write-back path into the SRAM write data) and the repair of the routed database as a scripted stage; the figures recorded with `--record`; the final drop (`svu_fp8`) and the hand-off views. The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.5% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
+Open: the routed layout: 925 router violations after 16 iterations and one global-route edge one track over its reserve; a rebuild with the scan enable trunk nets named apart (commit `62f543c`), so that the sign-off command's netlist checks, gate-level simulation of the routed netlist, power and static IR drop run; setup at SS (-37.9 ps at sign-off on 51 endpoints of the write-back path into the SRAM write data), the slew of the L2 bus between its stages, the DRC markers of M6 width and V7 enclosure and the repair of the routed database as a scripted stage; the figures recorded with `--record`; the final drop (`svu_fp8`) and the hand-off views. The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.5% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
 
 ## Building and testing
 
