@@ -8,8 +8,11 @@ and the flow's check for unrouted nets stopped the route stage without writing i
 layout step failed and the sign-off steps had nothing to read. Commit 3795a75 writes the database
 before that check and ends the route after 16 iterations; the route stage and everything after it were
 then run again on the same global route, with 14 threads for the router
-(``make -o cts.done -o grt.done route final gds image-route``; the stage summaries of the route and
-final stages go on past extraction's faults since commit 5d0cb9b), and the sign-off steps of
+(``make -o cts.done -o grt.done route final gds image-route``). Its route stage routed, filled and wrote
+its database, and its stage summary then stopped on extraction's faults; commit 5d0cb9b lets both
+stages go on past them, the route stage's done-marker was set by hand, and the final stage, the GDS and
+the picture ran with that commit (``make -o cts.done -o grt.done -o route.done final gds
+image-route``). The sign-off steps of
 ``scripts/signoff.sh`` were run by hand on the result. The testbench that the sign-off command ran is
 that of commit 09bf5d8 (the testbench fixes for the merged design were merged while the layout ran;
 the RTL and the flow are the same).
