@@ -6,4 +6,4 @@ gui::set_display_controls "Layers/M1" visible false
 gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
 gui::fit
-save_image -width 1400 $::env(IMAGE)
+save_image -width 900 $::env(IMAGE)
