@@ -1,3 +1,4 @@
+set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -6,7 +7,9 @@ set core [$block getCoreArea]
 # The inverter moves into the gap between the bank columns, halfway across the north bank block, so that
 # it repeats the wire there. The inverter and its two nets are then kept from repair, which would
 # otherwise move the inverter again and add buffers on the bus in the bank channels (placement-rtl-13).
-# The stage-to-stage path has most of a cycle in hand.
+# The stage-to-stage path has most of a cycle in hand. Each half of the wire is about 125 um, which a
+# one-fold inverter or flop drove with 527 ps of slew at the slow corner (signoff-1, limit 320 ps), so
+# the inverter is made four-fold and the stage 1 register the strongest scan flop.
 set stage1 {}
 foreach cell [get_cells -quiet u_l2_stage1/bus_q*] {
   dict set stage1 [[sta::sta_to_db_inst $cell] getName] 1
@@ -33,6 +36,10 @@ foreach cell $stage2 {
     }
   }
   if {$source eq "" || ![dict exists $stage1 [$source getName]]} continue
+  set flavour [lindex [split [[$driver getMaster] getName] _] end]
+  $driver swapMaster [$db findMaster INVx4_ASAP7_75t_$flavour]
+  set source_flavour [lindex [split [[$source getMaster] getName] _] end]
+  $source swapMaster [$db findMaster SDFHx4_ASAP7_75t_$source_flavour]
   set y [expr {([lindex [$source getLocation] 1] + [lindex [$inst getLocation] 1]) / 2}]
   $driver setLocation [expr {$gap_x - [[$driver getMaster] getWidth] / 2}] $y
   $driver setDoNotTouch 1

@@ -12,15 +12,19 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # A pair of M6 straps blocks about 12 signal tracks, so a pitch of 10.8 um keeps the grid to 7% of the
 # M6 tracks, within the 10% that the middle band's track budget allows; at 5.4 um it took 14%.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# M7 straps join M6 to the M8 mesh. Stacked vias from M5 to M8 left M6 pads as tall as the M8 straps,
+# over the 640 nm width limit of M6, and M7 pads too narrow to enclose their V7 cuts (signoff-1). A pair
+# every 21.6 um blocks about 4% of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The stacks from M5 to M8 and the M8 to M9 vias take wider cut pitches than pdngen's default, whose arrays
-# break the via spacing rules of V6 and V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# wider cut pitches than pdngen's default arrays, which break the via spacing rules of V6 to V8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids
