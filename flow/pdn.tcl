@@ -13,9 +13,34 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # M6 tracks, within the 10% that the middle band's track budget allows; at 5.4 um it took 14%.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 # M7 straps join M6 to the M8 mesh. Stacked vias from M5 to M8 left M6 pads as tall as the M8 straps,
-# over the 640 nm width limit of M6, and M7 pads too narrow to enclose their V7 cuts (signoff-1). A pair
-# every 21.6 um blocks about 4% of the M7 tracks.
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.0
+# over the 640 nm width limit of M6, and M7 pads too narrow to enclose their V7 cuts (signoff-1).
+# The pairs stand over the bank macros, at a quarter and three quarters of each column, and in the
+# middle of the west and east strips. At a fixed pitch two pairs fell into bank channels, whose mouths
+# carry the bank buses out on M5 and M7, and global routing overflowed there on 49 vertical gcell edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set bank_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  dict set bank_columns [$box xMin] [$box xMax]
+}
+set bank_columns [lsort -integer -stride 2 -index 0 $bank_columns]
+if {[llength $bank_columns] != 8} {
+  error "power grid: found [expr {[llength $bank_columns] / 2}] bank columns, not 4"
+}
+set strap_centres [list [expr {([$core xMin] + [lindex $bank_columns 0]) / 2}]]
+foreach {left right} $bank_columns {
+  lappend strap_centres [expr {$left + ($right - $left) / 4}] [expr {$left + 3 * ($right - $left) / 4}]
+}
+lappend strap_centres [expr {([lindex $bank_columns end] + [$core xMax]) / 2}]
+set pair_width [expr {2 * 0.288 + 0.096}]
+foreach centre $strap_centres {
+  set offset [expr {double($centre - [$core xMin]) / $dbu - $pair_width / 2}]
+  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 40.0 -offset [format %.3f $offset] \
+    -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
