@@ -9,7 +9,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: equiv equiv-inputs test-equiv
+.PHONY: equiv equiv-inputs test-equiv test-bypass-lockups
 
 # inputs
 # The checker takes no input in its own folder and no path through a link, so it runs in the real
@@ -20,7 +20,8 @@ equiv-inputs: $(BUILD)/place.done
 	EQUIV_ODB=$(abspath $(EQUIV_PLACED_DB)) EQUIV_NETLIST=$(abspath $(EQUIV_DIR)/placed_full.v) \
 	$(PNR_EXE) -no_splash -exit tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
-	$(PYTHON) tools/drop_port.py $(EQUIV_DIR)/placed_full.v $(EQUIV_DIR)/in/placed.v scan_out
+	$(PYTHON) tools/drop_port.py $(EQUIV_DIR)/placed_full.v $(EQUIV_DIR)/placed_no_scan_out.v scan_out
+	$(PYTHON) tools/bypass_lockups.py $(EQUIV_DIR)/placed_no_scan_out.v $(EQUIV_DIR)/in/placed.v
 	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v \
 		-f $(RTL_FILE_LIST) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
@@ -67,3 +68,13 @@ test-equiv: equiv-inputs
 	grep -h "Verdict" broken/eqcheck.out; \
 	if [ $$status -ne 1 ]; then echo "the check did not find the changed gate (exit $$status)"; exit 1; fi
 	@echo "the check found the changed gate, as it must"
+
+# a lockup latch whose output reaches a flop's data input must not be bypassed
+test-bypass-lockups:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) tools/bypass_lockups.py tests/cases/lockup_drives_data.v $(BUILD)/lockup_bypassed.v \
+		> $(BUILD)/bad_lockup.log 2>&1; then \
+		echo "a latch that drives a data input was bypassed"; exit 1; \
+	fi
+	@grep -q "scan_lockup_0_0 drives D of second" $(BUILD)/bad_lockup.log || { cat $(BUILD)/bad_lockup.log; exit 1; }
+	@echo "the lockup bypass refused the latch that drives a data input, as it must"
