@@ -37,8 +37,9 @@ step four-state-start-fails make test-xstart
 step flow make ci-flow
 step flow-check-fails make test-ci-flow
 
-# equivalence of the placed netlist with the RTL
+# equivalence of the placed netlist with the RTL, and the lockup bypass refusing a latch on a data input
 step equivalence make equiv
+step lockup-bypass-fails make test-bypass-lockups
 
 # constraints and taps on the placed design
 step early make early
