@@ -1,0 +1,64 @@
+read_db $::env(ECO_INPUT_ODB)
+set_thread_count $::env(ECO_THREADS)
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+source $::env(ECO_RC)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(ECO_DONT_USE)
+set rcx $::env(ECO_RCX)
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+
+set summary [open $reports/summary.txt w]
+
+# router markers left by the route stage
+# Extraction refuses a layout with shorts unless told to keep them, which it is here, so that the repair
+# still sees the other nets' wires; sign-off judges the markers that stay.
+remove_fillers
+puts $summary "markers_left_by_mending [finish_route]"
+flush $summary
+
+# The port budgets refer to the register at the mean clock arrival, which the constraints pick when
+# they are read, so they are read once the wires are extracted.
+extract_parasitics -ext_model_file $rcx -allow_connection_faults
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+proc timing_lines {summary when} {
+  foreach corner {slow fast} {
+    puts $summary "${when}_setup_wns_ps_$corner [format %.1f [worst_slack -max -corner $corner]]"
+    puts $summary "${when}_setup_tns_ps_$corner [format %.1f [total_negative_slack -max -corner $corner]]"
+    puts $summary "${when}_hold_wns_ps_$corner [format %.1f [worst_slack -min -corner $corner]]"
+  }
+  flush $summary
+}
+timing_lines $summary after_markers
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/setup_before.rpt
+
+# repair on extracted wires
+# The repair routes each round and undoes rounds that lose. Hold keeps 2 ps in hand, for the gap
+# between this extraction and sign-off's.
+repair_routed_timing -extract_args [list -ext_model_file $rcx -allow_connection_faults] \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+puts $summary "markers_left_after_repair [finish_route]"
+
+# fill and supplies
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
+puts $summary "wiring_faults [check_wiring]"
+drt::check_drc -output_file $reports/drc.rpt
+
+extract_parasitics -ext_model_file $rcx -allow_connection_faults
+read_sdc $::env(ECO_SDC)
+timing_lines $summary after
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/setup_after.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/hold_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/limits_after.rpt
+
+write_db $::env(ECO_OUTPUT_ODB)
