@@ -79,8 +79,10 @@ REGION_MIN_WIDTH = 5.0
 
 # The bank buses leave each channel downwards (north block) or upwards (south block), so global placement
 # keeps cells off a channel's mouth and leaves the vertical layers there to the buses. The blockage is soft
-# because taps stand in the rows under it.
-MOUTH_DEPTH = 15.0
+# because taps stand in the rows under it. At 15 um deep, the banks' write muxes gathered at its end, where
+# the buses turn into the middle band, and the router left four fifths of its violations within 15 um
+# beyond it (eco-1); a partial blockage there cannot stand over the taps.
+MOUTH_DEPTH = 30.0
 MOUTH_MARGIN = 10.0
 
 PLAN_CORE = (237.0, 332.0)
