@@ -71,7 +71,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route final gds clock-report test-check-congestion image image-route ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final gds handoff clock-report test-check-congestion image image-route ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
 all: place
 
 # synthesis
@@ -207,11 +207,36 @@ $(BUILD)/route.done: $(BUILD)/route.stamp $(BUILD)/grt.done
 
 route: $(BUILD)/route.done
 
+# repair of the routed database: the router's markers, then timing and limits on extracted wires,
+# routed again round by round; it reads the filled route and writes the database of the final stage
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 2
+ECO_FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
+
+$(BUILD)/eco.stamp: FORCE
+	$(call stamp,cat tools/eco_route.tcl constraints/*.sdc; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PNR_DONT_USE))
+
+$(BUILD)/eco.done: $(BUILD)/eco.stamp $(BUILD)/route.done
+	rm -f $(RESULTS)/5_route.odb
+	mkdir -p $(BUILD)/eco
+	ECO_INPUT_ODB=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(RESULTS)/5_route.odb ECO_REPORTS=$(abspath $(BUILD)/eco) \
+	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \
+	ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE="$(PNR_DONT_USE)" \
+	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_THREADS=$(NUM_CORES) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/eco_route.tcl > $(BUILD)/eco/eco.log 2>&1 \
+		|| { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	cat $(BUILD)/eco/summary.txt
+	$(call stage_summary_kept,eco_checks,5_route.odb,extraction)
+	touch $@
+
+eco: $(BUILD)/eco.done
+
 # final database, its DEF and netlist
 $(BUILD)/final.stamp: FORCE
 	$(call stamp,cat flow/final_report_pre.tcl flow/route.mk)
 
-$(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/route.done
+$(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/eco.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish || test -f $(RESULTS)/6_final.def
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
@@ -228,6 +253,28 @@ $(BUILD)/gds.done: $(BUILD)/final.done
 	touch $@
 
 gds: $(BUILD)/gds.done
+
+# hand-off views: GDS, LEF abstract, netlist, and Liberty and SPEF for each corner, each corner's timing
+# written in a session of its own with only that corner's libraries loaded
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_ENV = HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	HANDOFF_SDC=$(PROJECT_ROOT)/constraints/svu_func.sdc HANDOFF_RC=$(PLATFORM_DIR)/setRC.tcl \
+	HANDOFF_RCX=$(PLATFORM_DIR)/rcx_patterns.rules
+
+handoff: $(BUILD)/gds.done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) HANDOFF_CORNER=slow HANDOFF_FIRST=1 HANDOFF_LIBS="$(SLOW_LIBS)" \
+	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/slow.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/slow.log; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_CORNER=fast HANDOFF_FIRST=0 HANDOFF_LIBS="$(FAST_LIBS)" \
+	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/fast.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/fast.log; exit 1; }
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/svu_top.gds
+	@for view in svu_top.gds svu_top.lef svu_top.v svu_top_func.sdc svu_top_slow.lib svu_top_fast.lib \
+		svu_top_slow.spef svu_top_fast.spef; do \
+		test -s $(HANDOFF_DIR)/$$view || { echo "no $$view was written"; exit 1; }; done
+	ls -l $(HANDOFF_DIR)
 
 # picture of the placed layout
 image: $(BUILD)/place.done

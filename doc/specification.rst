@@ -472,7 +472,7 @@ Track pitches are those of the ASAP7 technology LEF and the kit's track definiti
    * - M7
      - vertical
      - 64 nm
-     - vertical buses (bank read and write buses)
+     - vertical buses (bank read and write buses), power straps over the bank macros and the edge strips
    * - M8, M9
      - H, V
      - 80 nm
@@ -554,7 +554,7 @@ Supply across the middle band's 144.6 um is 3,012 M4 tracks and 2,259 M6 tracks.
 
 All figures in these two tables are *derived* from the bus widths and the track pitches. Cut E carries more than M6 alone could (2,033 tracks), so horizontal buses use M4 and M6. At the centre most buses end in the bank select, lanes and crossbar. The through traffic there (the load beats, the side write channels and half of the pipe write bus, about 1,300 wires) passes beside and under the predicate file, where 1,757 M4 and 2,033 M6 tracks remain. The global-route overflow per layer at the first placement is recorded in runs/ and decides whether the buses must be spread further, for example by taking the load beats over the south bank block on M6.
 
-Vertical traffic between a bank block and the middle band is counted per bank column (86.5 um): two read buses (512), the pipe write bus and the two side write channels shared by both banks of the column (768), and about 50 address and enable wires, about 1,330 wires in all (*derived*). The column offers 1,351 M7 tracks and, between the straps over the macros, most of its 1,802 M5 tracks.
+Vertical traffic between a bank block and the middle band is counted per bank column (86.5 um): two read buses (512), the pipe write bus and the two side write channels shared by both banks of the column (768), and about 50 address and enable wires, about 1,330 wires in all (*derived*). The column offers 1,351 M7 tracks, of which the two M7 power strap pairs over each bank take about 22, and, between the straps over the macros, most of its 1,802 M5 tracks. The M7 straps stay out of the bank channels, whose mouths carry these buses.
 
 Power
 ~~~~~
@@ -574,7 +574,7 @@ Power
    * - total
      - about 192 mW, 274 mA at 0.7 V, 2.4 W/mm2 over 0.079 mm2
 
-The macro figures are the values assumed in the locked limits for the static IR-drop analysis. The power grid has M1 and M2 followpins, straps on M5 and M6 tied to each macro's M4 rails, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The cluster's grid feeds the block at those pins, and its own drop, from the pins to any cell or macro, must stay within 2.5% of 0.7 V, 17.5 mV, on each rail. The drop in the cluster's grid is the cluster's share and is not part of this figure.
+The macro figures are the values assumed in the locked limits for the static IR-drop analysis. The power grid has M1 and M2 followpins, straps on M5 and M6 tied to each macro's M4 rails, M7 straps that join M6 to the M8 mesh, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The M7 straps stand in pairs (0.288 um wide) at a quarter and three quarters of each bank column and in the middle of the west and east strips, ten pairs in all, clear of the bank channels. M6 is not joined to M8 by stacked vias from M5, because the M6 pad of such a stack takes the M8 strap's width, over the 640 nm width limit of M6. The cluster's grid feeds the block at those pins, and its own drop, from the pins to any cell or macro, must stay within 2.5% of 0.7 V, 17.5 mV, on each rail. The drop in the cluster's grid is the cluster's share and is not part of this figure.
 
 Cell mix
 ~~~~~~~~

@@ -1,0 +1,26 @@
+read_db $::env(HANDOFF_ODB)
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+source $::env(HANDOFF_RC)
+set_wire_rc -clock -layer M5
+extract_parasitics -ext_model_file $::env(HANDOFF_RCX)
+
+# The model is written without the input driver of the constraints, whose delay the neighbours' own
+# cells give; the timing model would otherwise count it into every arc from an input.
+rename set_driving_cell set_driving_cell_of_constraints
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+
+set corner $::env(HANDOFF_CORNER)
+set folder $::env(HANDOFF_DIR)
+write_timing_model -library_name svu_top_$corner -cell_name svu_top $folder/svu_top_$corner.lib
+write_spef $folder/svu_top_$corner.spef
+
+# corner-free views, once
+if {$::env(HANDOFF_FIRST)} {
+  write_abstract_lef -bloat_occupied_layers $folder/svu_top.lef
+  write_verilog $folder/svu_top.v
+  write_sdc $folder/svu_top_func.sdc
+}
