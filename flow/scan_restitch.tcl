@@ -276,7 +276,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
         set latch [odb::dbInst_create $block $latch_master "scan_lockup_leaf_$k\_$lockups"]
         [$latch findITerm D] connect $current_net
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-        set current_net [odb::dbNet_create $block "scan_lockup_leaf_$k\_$lockups"]
+        # The net is named apart from the latch: the sign-off reader of the routed netlist refuses a
+        # cell and a net of one name (signoff-2).
+        set current_net [odb::dbNet_create $block "scan_lockup_leaf_net_$k\_$lockups"]
         [$latch findITerm Q] connect $current_net
         $latch setLocation {*}[$previous getLocation]
         $latch setPlacementStatus PLACED
