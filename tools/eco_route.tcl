@@ -25,7 +25,7 @@ flush $summary
 
 # The port budgets refer to the register at the mean clock arrival, which the constraints pick when
 # they are read, so they are read once the wires are extracted.
-extract_parasitics -ext_model_file $rcx -allow_connection_faults
+extract_parasitics -for_timing -ext_model_file $rcx -allow_connection_faults
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 proc timing_lines {summary when} {
@@ -53,7 +53,7 @@ check_placement -verbose
 puts $summary "wiring_faults [check_wiring]"
 drt::check_drc -output_file $reports/drc.rpt
 
-extract_parasitics -ext_model_file $rcx -allow_connection_faults
+extract_parasitics -for_timing -ext_model_file $rcx -allow_connection_faults
 read_sdc $::env(ECO_SDC)
 timing_lines $summary after
 close $summary
