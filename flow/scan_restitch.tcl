@@ -93,6 +93,10 @@ if {$taken != [llength $flops]} {
 
 # the port side of each chain: the net into its first scan input, and the pin that takes its last
 # flop's output towards scan_out, behind whatever buffers repair has put there
+# The pin is the input of the buffer nearest to the flop that still serves scan_out alone. Repair
+# shares buffers between the scan path and the flop's own loads, and a link moved at a shared buffer
+# moved those loads with it: the routed netlist of signoff-3 drove st_data[240] from another chain's
+# last flop, and 206 registers differed from the synthesized netlist.
 set in_nets {}
 set out_pins {}
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -101,7 +105,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set tail [lindex $chains $k end]
   set net [[$block findBTerm "scan_out\[$k\]"] getNet]
   set out_pin {}
-  while {$net ne "NULL" && $out_pin eq ""} {
+  set scan_only 1
+  set found 0
+  while {$net ne "NULL" && !$found} {
     set driver {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -112,14 +118,25 @@ for {set k 0} {$k < $chain_count} {incr k} {
       error "scan restitch: scan_out\[$k\] is not driven through buffers from its chain"
     }
     set input [$driver findITerm A]
+    if {$scan_only} {
+      set out_pin $input
+    }
     set net [$input getNet]
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq $tail} {
-        set out_pin $input
+      if {[$iterm isOutputSignal]} {
+        if {[[$iterm getInst] getName] eq $tail} {
+          set found 1
+        }
+      } else {
+        incr loads
       }
     }
+    if {$loads + [llength [$net getBTerms]] > 1} {
+      set scan_only 0
+    }
   }
-  if {$out_pin eq ""} {
+  if {!$found} {
     error "scan restitch: scan_out\[$k\] is not driven by the end of its chain"
   }
   lappend out_pins $out_pin

@@ -94,17 +94,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by place after the first global placement; the RTL leaves scan_in unread and ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_leaf_*"]
+reason = "lockup latches of the scan chains, placed where a chain passes between core_clk and cfg_clk; with scan_en at 0 only scan inputs read them"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_op[43]", "disp_op[44]", "disp_op[45]", "disp_op[54]", "disp_op[55]", "disp_op[56]", "disp_op[57]", "disp_op[58]", "disp_op[59]", "disp_op[60]", "disp_op[61]", "disp_op[62]", "disp_op[63]"]
+reason = "cvt_half and cvt_scale (op word bits 45:43) are read only by the final drop's widening unit, and bits 63:54 are ignored (Interface, section Op word)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at the pins and each enters a two-stage synchronizer on core_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are links of their scan chain, with the first stage followed by its second"
 
 [[coverage.exclude]]
 module = "svu_store"
