@@ -55,4 +55,4 @@ Inputs are driven by BUFx4_ASAP7_75t_R and every port sees a 10 fF load in the b
 Views
 -----
 
-Each revision is handed over as GDS, LEF abstract, Liberty at the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode. The Makefile builds them from the routed database. None has been built yet, because the block is not yet routed.
+Each revision is handed over as GDS, LEF abstract, the final netlist, and Liberty and SPEF at the slow and the fast corner, with the functional SDC as written from the routed database. ``make handoff`` builds them in build/svu/handoff from the final database. Each corner's Liberty model is written in a session that loads only that corner's libraries, and without the input driver of the block's constraints, since the neighbouring cells give that delay themselves. The typical corner and the shift mode's SDC are not written yet. The views were built once, from the routed base revision of run signoff-2; they are not signed off, because the design is not.

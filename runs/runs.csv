@@ -41,3 +41,12 @@ freeze-1,rtl,placement,28.7,0.0,19.5,,,13749.0,44.54,92008
 final-1,rtl,placement (stopped),-315.2,-205868.2,18.6,,,,44.25,95141
 final-2,rtl,global route (overflow),-39.1,-644.3,6.9,1,,14658.9,,99061
 signoff-1,rtl,sign-off (routing open),,,,1,925,14658.9,45.6,99061
+eco-1,rtl,repair of the routed database (stopped),-26.4,-582.9,5.9,7,1427,14654.9,,98351
+grid-2,rtl,detailed route (violations left),-106.4,-6978.6,7.7,1,1529,14610.6,,98573
+reserve-1,rtl,global route (overflow),,,,1704,,,,
+reserve-2,rtl,global route (overflow),,,,1676,,,,
+channel-1,rtl,global placement (failed),,,,,,,,
+channel-2,rtl,placement,-496.5,-437094.9,19.6,,,14312.5,45.18,97768
+channel-3,rtl,placement,-335.0,-255663.9,19.4,,,14038.8,44.87,94583
+fan-out-1,rtl,detailed placement (failed),,,,,,,,
+mouth-30,rtl,repair of the routed database,4.8,0.0,7.6,1,8,14609.1,44.74,98219
