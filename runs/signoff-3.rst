@@ -86,8 +86,12 @@ Causes and fixes
 - Gate-level simulation. Every test of the routed netlist stopped at its first cycle on the bench's
   cfg_clken spacing check, from every start, while the synthesized netlist passes them all. The two
   registers that make cfg_clken (the divider toggle and the cfg_clken port register) are not among
-  the points that differ, and the cause is not yet traced; the run on the mended restitch is to show
-  whether it stays.
+  the points that differ, and the cause is not yet traced. Reading the RTL gives one: both registers
+  load the same value and neither has a reset, so a power-up with the toggle at 0 and the port register
+  at 1 makes cfg_clken high in the first two cycles, which the RTL's own assertion forbids. The RTL runs
+  of the testbench never start from such a state, and the four-state start check sees only unknowns
+  there. Whether this is what the gate-level runs hit, and why the synthesized netlist passes from the
+  same starts, was not checked; the run on the mended restitch is to show whether the failure stays.
 - Structure. Bits 45:43 of the op word (cvt_half, cvt_scale) are read only by the final drop's widening
   unit, and bits 63:54 are ignored; they are now listed under [[allow]] with that reason, as are the
   lockup latches.
