@@ -50,3 +50,5 @@ channel-2,rtl,placement,-496.5,-437094.9,19.6,,,14312.5,45.18,97768
 channel-3,rtl,placement,-335.0,-255663.9,19.4,,,14038.8,44.87,94583
 fan-out-1,rtl,detailed placement (failed),,,,,,,,
 mouth-30,rtl,repair of the routed database,4.8,0.0,7.6,1,8,14609.1,44.74,98219
+signoff-2,rtl,sign-off (netlist unreadable; stopped after routing),,,,1,8,14609.0,44.74,98219
+signoff-3,rtl,sign-off (function of the routed netlist differs),,,,1,8,14609.0,44.74,98219
