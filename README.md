@@ -6,9 +6,9 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 The picture is the routed base revision of run signoff-3: the bank blocks at the north and south edges, with the vertical bank buses on M7 (pink) running over the middle band between them, and the port strips along the west and east edges.
 
-**The design is not signed off.** Run signoff-3 (commit `e541208`, layout in runs/signoff-3.rst) is the first whole sign-off run whose netlist checks ran. Setup and hold are met in both modes at every corner with extracted parasitics, and LVS, slew and load, parasitics and the corner set pass; 8 router markers stay on M4 beside the bank macros. It also showed that the flow had changed the function: the scan restitch after the clock tree moved a chain's last link at buffers that the last flop shared with its own loads, so two outputs and 206 registers of the routed netlist differ from the synthesized netlist, every gate-level test of the routed netlist fails, and power and IR drop, which need the workload to pass, did not run. Commit `73c317f` mends the restitch; the rebuilt tree stage is proved equal to the RTL, and the routed layout and sign-off of that commit are being built (run signoff-4). Every miss stands in signoff/pending.
+**The design is not signed off.** Run signoff-3 (commit `e541208`, layout in runs/signoff-3.rst) is the first whole sign-off run whose netlist checks ran. Setup and hold are met in both modes at every corner with extracted parasitics, and LVS, slew and load, parasitics and the corner set pass; 8 router markers stay on M4 beside the bank macros. It also showed that the flow had changed the function: the scan restitch after the clock tree moved a chain's last link at buffers that the last flop shared with its own loads, so two outputs and 206 registers of the routed netlist differ from the synthesized netlist. Every gate-level test of the routed netlist also stops at its first cycle, for a cause not yet traced (signoff/pending gives one found by reading the RTL), so power and IR drop, which need the workload to pass, did not run. Commit `73c317f` mends the restitch; the rebuilt tree stage is proved equal to the RTL, and the routed layout and sign-off of that commit are being built (run signoff-4). Every miss stands in signoff/pending.
 
-The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). The layout figures below come from run signoff-3 unless the row names another run: synthesis, floorplan and placement of commit `3bd8c52`, the clock tree onwards of commit `e541208`, built with eight threads from an empty build folder (runs/routing-closure.rst, runs/signoff-3.rst).
+The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). The layout figures below come from run signoff-3 unless the row names another run: synthesis, floorplan and placement of commit `3bd8c52`, the clock tree onwards of commit `e541208`, built with eight threads; the synthesized netlist was copied from an earlier build of the same RTL and settings, and every later stage ran (runs/routing-closure.rst, runs/signoff-3.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
