@@ -52,3 +52,4 @@ fan-out-1,rtl,detailed placement (failed),,,,,,,,
 mouth-30,rtl,repair of the routed database,4.8,0.0,7.6,1,8,14609.1,44.74,98219
 signoff-2,rtl,sign-off (netlist unreadable; stopped after routing),,,,1,8,14609.0,44.74,98219
 signoff-3,rtl,sign-off (function of the routed netlist differs),,,,1,8,14609.0,44.74,98219
+signoff-4,rtl,sign-off of the restitch fix (checks run with --only),3.8,0.0,3.7,3,47,14876.0,45.8,98523

@@ -104,3 +104,50 @@ Not run
 Signoff-3's clocks, sdc, constrained, exceptions, routing, goals, levels and record had not reported
 when this record was written. Power and IR drop need the workload to pass on the routed netlist and
 have not been measured on any layout yet.
+
+Signoff-4: the restitch mended
+------------------------------
+
+Commit 73c317f was built from signoff-3's placement (build folder b3): the clock tree and every later
+stage ran again. The tree stage's netlist is proved equal to the RTL by eqcheck, and st_data[240] and
+mac_op_b[6] are again driven from their own registers. The rebuild did not route as well:
+
+==========================  ==========  ==========
+figure                      signoff-3   signoff-4
+==========================  ==========  ==========
+tree WNS, SS (ps)           +0.6        +0.7
+global route WNS, SS (ps)   +4.8        +3.8
+gcell edges over reserve    1           3
+router violations (16 it.)  65          410
+markers after the repair    8           47
+repair's setup, SS (ps)     +5.4        -14.3
+repair's hold, FF (ps)      +7.2        +3.7
+SLVT share, final           19.3%       34.2%
+utilization, final          45.6%       45.8%
+==========================  ==========  ==========
+
+The hold repair after the tree changed 35,695 cells there, 22,020 of them to another threshold
+voltage, where signoff-3's changed five; the restitched links differ, and the flow bounds neither the
+repair's SLVT share nor its reach. Only the checks that the restitch fix bears on were run at
+sign-off (``signoff run ... --only structure,crossings,equiv,rtl,gatesim,power,ir,lvs``)::
+
+    PASS  structure    7 of 7 items passed (latches that are listed: 10, unread inputs: 13)
+    PASS  crossings    3 of 3 items passed
+    FAIL  equiv        6 of 7 items passed
+            fail pending/*: nothing fails under the pending row svu:equiv: remove the row
+    FAIL  rtl          6 of 7 items passed
+            fail pending/*: nothing fails under the pending row svu:rtl: remove the row
+    OPEN  gatesim      12 of 24 items passed
+            fail final/test=csr: fails from seed1: BENCH FAIL, after: [cycle 1] test csr: cfg_clken
+            low in two consecutive cycles away from the fourth edge after cfg_rst_n rose (and so every
+            test, from seed 1 only)
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 11 shorts: _016092_ to _058346_, _057429_ to net160199, ...
+
+The routed netlist now matches the RTL and the synthesized netlist (the FAIL lines of equiv and rtl are
+only the pending rows of signoff-3). Own checks on the final layout: the floorplan check passes (45.8%),
+the scan shift passes through all 16 chains of the routed netlist, and the SLVT check fails at 34.2%.
+The gate-level runs now fail from one random start of four, with cfg_clken low where it should rise,
+which fits the divider's power-up hazard better than the restitch fault: it needs the RTL change that
+is listed in signoff/pending, and the RTL is frozen. Power and IR drop had not reported when this
+record was written.
