@@ -43,7 +43,7 @@ at every stage of every run (+5.9 ps or more after global routing).
 Equivalence in CI
 -----------------
 
-The CI run on the last landing failed one step: eqcheck ended the proof of the placed netlist with no
+The CI run on the last landing failed one step: the equivalence checker ended the proof of the placed netlist with no
 answer after its 600 s budget ("no relation between the registers was found"). Synthesis was not the
 cause: the synthesized netlist proved equal to the RTL in about a minute with the same job. The placed
 netlist differs by its scan chains, which since the lockup name fix (runs/scan-restitch-and-hold.rst)

@@ -80,9 +80,9 @@ Causes and fixes
   both right ones were last flops before it. The restitch took each chain's link towards scan_out at
   whatever buffer the old last flop reached it through, and repair had shared those buffers with the
   flop's own loads, which then moved to the new last flop. The tree stage's netlist of signoff-3's
-  layout is not equal to the RTL (eqcheck, exit 1), so the fault arises there. Commit 73c317f moves the
+  layout is not equal to the RTL (the equivalence checker, exit 1), so the fault arises there. Commit 73c317f moves the
   link only at the buffer nearest the flop that serves scan_out alone; the tree stage rebuilt with it
-  drives both outputs from their own registers and is proved equal to the RTL (eqcheck, exit 0).
+  drives both outputs from their own registers and is proved equal to the RTL (the equivalence checker, exit 0).
 - Gate-level simulation. Every test of the routed netlist stopped at its first cycle on the bench's
   cfg_clken spacing check, from every start, while the synthesized netlist passes them all. The two
   registers that make cfg_clken (the divider toggle and the cfg_clken port register) are not among
@@ -109,7 +109,7 @@ Signoff-4: the restitch mended
 ------------------------------
 
 Commit 73c317f was built from signoff-3's placement (build folder b3): the clock tree and every later
-stage ran again. The tree stage's netlist is proved equal to the RTL by eqcheck, and st_data[240] and
+stage ran again. The tree stage's netlist is proved equal to the RTL by the equivalence checker, and st_data[240] and
 mac_op_b[6] are again driven from their own registers. The rebuild did not route as well:
 
 ==========================  ==========  ==========
