@@ -17,14 +17,14 @@ file mkdir $reports
 set summary [open $reports/summary.txt w]
 
 # router markers left by the route stage
-# Extraction refuses a layout with shorts unless told to keep them, which it is here, so that the repair
-# still sees the other nets' wires; sign-off judges the markers that stay.
 remove_fillers
 puts $summary "markers_left_by_mending [finish_route]"
 flush $summary
 
-# The port budgets refer to the register at the mean clock arrival, which the constraints pick when
-# they are read, so they are read once the wires are extracted.
+# Extraction refuses a layout with shorts unless told to keep them, which it is here, so that the repair
+# still sees the other nets' wires; sign-off judges the markers that stay. The port budgets refer to the
+# register at the mean clock arrival, which the constraints pick when they are read, so they are read
+# once the wires are extracted.
 extract_parasitics -for_timing -ext_model_file $rcx -allow_connection_faults
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
