@@ -88,7 +88,8 @@ Causes and fixes
   registers that make cfg_clken (the divider toggle and the cfg_clken port register) are not among
   the points that differ, and the cause is not yet traced. Reading the RTL gives one: both registers
   load the same value and neither has a reset, so a power-up with the toggle at 0 and the port register
-  at 1 makes cfg_clken high in the first two cycles, which the RTL's own assertion forbids. The RTL runs
+  at 1 makes cfg_clken high in the first two cycles, which the RTL's own assertion forbids (from the
+  first edge on the two are equal, so only the first cycle is wrong, and the bench checks from there). The RTL runs
   of the testbench never start from such a state, and the four-state start check sees only unknowns
   there. Whether this is what the gate-level runs hit, and why the synthesized netlist passes from the
   same starts, was not checked; the run on the mended restitch is to show whether the failure stays.

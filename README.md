@@ -35,7 +35,7 @@ The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). The l
 
 Closed: the specification, interface, integration notes and plan review table (19 findings, each with its fix and test); the RTL of every unit at full size, frozen at `65fa899`; the reference model and the self-checking testbench, whose twelve runs pass in Verilator and in the four-state simulator; coverage of 100% of lines and branches and the mutant check (27 of 30 and 19 of 20 caught, the survivors argued in tb/README.rst); the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan, power grid (M7 straps in place of stacked vias, free of the M6 width and V7 enclosure markers), scan insertion, placement, clock tree, routing, the repair of the routed database as a stage of its own (`make eco`), fill and GDS; setup and hold, slew and load, DRC and LVS at sign-off on signoff-3's layout; equivalence of the placed netlist with the RTL in CI, with the scan lockup latches bypassed where only scan inputs read them; the floorplan, scan and SLVT checks; `make signoff`; the hand-off views (`make handoff`, built once from signoff-2's layout); equality of the routed netlist with the RTL (signoff-4).
 
-Open: a routed layout that is at once equal to the RTL and free of router markers, and a whole sign-off run on it (signoff-4 ran only the checks that the restitch fix touched); the router markers at the bank macros' corners and the LVS shorts of signoff-4; the SLVT share of signoff-4's repairs (34.2%), which the flow does not yet bound; the global-route edges over their reserve; power and static IR drop, never yet measured on a routed netlist; the gate-level runs of the routed netlist and the power-up hazard of the cfg_clk divider (the toggle and the cfg_clken port register have no reset and can power up unequal), which needs an RTL change; the figures recorded with `--record`; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.7% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
+Open: a routed layout that is at once equal to the RTL and free of router markers, and a whole sign-off run on it (signoff-4 ran only the checks that the restitch fix touched); the router markers at the bank macros' corners and the LVS shorts of signoff-4; the SLVT share of signoff-4's repairs (34.2%), which the flow does not yet bound; the global-route edges over their reserve; power and static IR drop, never yet measured on a routed netlist; the gate-level runs of the routed netlist and the power-up hazard of the cfg_clk divider (the toggle and the cfg_clken port register have no reset and can power up unequal, which makes cfg_clken wrong in the first cycle), which needs an RTL change or a later start of the bench's check; the figures recorded with `--record`; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.7% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
 
 ## Building and testing
 
