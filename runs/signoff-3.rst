@@ -150,5 +150,11 @@ only the pending rows of signoff-3). Own checks on the final layout: the floorpl
 the scan shift passes through all 16 chains of the routed netlist, and the SLVT check fails at 34.2%.
 The gate-level runs now fail from one random start of four, with cfg_clken low where it should rise,
 which fits the divider's power-up hazard better than the restitch fault: it needs the RTL change that
-is listed in signoff/pending, and the RTL is frozen. Power and IR drop had not reported when this
-record was written.
+is listed in signoff/pending, and the RTL is frozen.
+
+Power passed (its FAIL line is only signoff-3's pending row): 0.236 W on the sustained workload, an
+estimate since the SRAMs count with the locked 8 and 2 mW. The static drop on VDD is 29.4 mV, 4.20% of
+0.7 V against 2.5%, worst at the bank macros' supply pins beside the column gap (x = 105 and 148 um, in
+both bank blocks), where the M7 straps that join M6 to the M8 mesh stand 27 um apart; signoff-1's grid,
+which joined every M5 strap to M8 by stacked vias, never had its drop measured. More M7 straps are the
+next change. VSS had not reported when this record was written.
