@@ -99,12 +99,21 @@ Causes and fixes
 - Crossings. The shift-mode entry for the reset inputs matched no crossing (the reset inputs are timed
   as synchronous there) and was removed.
 
-Not run
--------
+The run's last lines::
 
-Signoff-3's clocks, sdc, constrained, exceptions, routing, goals, levels and record had not reported
-when this record was written. Power and IR drop need the workload to pass on the routed netlist and
-have not been measured on any layout yet.
+    OPEN  routing      4 of 5 items passed
+            fail rules/Metal_Spacing/M4: 8 ... _015414_ and inst:bank[3].u_bank/u_copy1/u_macro ...
+    ERROR sdc, exceptions, constrained, clocks   0 of 1 items passed, 5824 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every
+            time-out); see .../timing/func/SS/audit.log
+    PASS  goals        2 of 2 items passed
+    N/A   record       11 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL svu (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings,
+    power, ir, clocks, sdc, constrained, exceptions; open: routing
+
+The timing audit behind clocks, sdc, constrained and exceptions ran single-threaded for its whole
+time-out on func at SS and wrote nothing to its log; why it does not end was not read. runs/signoff.csv
+holds the figures that this run recorded (``--record``), those of signoff-3's layout.
 
 Signoff-4: the restitch mended
 ------------------------------

@@ -6,7 +6,7 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 The picture is the routed base revision of run signoff-4: the bank blocks at the north and south edges, with the vertical bank buses on M7 (pink) running over the middle band between them, and the port strips along the west and east edges.
 
-**The design is not signed off.** Run signoff-3 (commit `e541208`) was the first whole sign-off run whose netlist checks ran: setup and hold met in both modes at every corner with extracted parasitics, and LVS, DRC on the deck's windows, slew and load and parasitics passed, with 8 router markers on M4 beside the bank macros. It also showed that the flow had changed the function: the scan restitch after the clock tree moved a chain's last link at buffers that the last flop shared with its own loads, so two outputs and 206 registers of the routed netlist differed from the synthesized netlist. Commit `73c317f` mends the restitch, and run signoff-4 rebuilt the clock tree and everything after it with it (checks run with `--only`, runs/signoff-3.rst): sign-off's rtl, equiv, structure and crossings checks pass, so the routed netlist matches the RTL, the scan shift passes through all 16 chains, and power on the sustained workload was measured for the first time (0.236 W); static IR drop on VDD is 4.20%, over the 2.5% limit. The same rebuild routed worse, though (410 router violations and 47 markers after the repair, 11 LVS shorts), and its hold repair after the tree left 34.2% SLVT cells, over the 28% limit. The gate-level runs of both routed netlists fail at their first cycle from some random starts on the cfg_clken checks, for which reading the RTL found a power-up hazard in the cfg_clk divider (signoff/pending). Every miss stands in signoff/pending.
+**The design is not signed off.** Run signoff-3 (commit `e541208`, verdict SIGNOFF FAIL) was the first whole sign-off run whose netlist checks ran: setup and hold met in both modes at every corner with extracted parasitics, and LVS, DRC on the deck's windows, slew and load and parasitics passed, with 8 router markers on M4 beside the bank macros. It also showed that the flow had changed the function: the scan restitch after the clock tree moved a chain's last link at buffers that the last flop shared with its own loads, so two outputs and 206 registers of the routed netlist differed from the synthesized netlist. Commit `73c317f` mends the restitch, and run signoff-4 rebuilt the clock tree and everything after it with it (checks run with `--only`, runs/signoff-3.rst): sign-off's rtl, equiv, structure and crossings checks pass, so the routed netlist matches the RTL, the scan shift passes through all 16 chains, and power on the sustained workload was measured for the first time (0.236 W); static IR drop on VDD is 4.20%, over the 2.5% limit. The same rebuild routed worse, though (410 router violations and 47 markers after the repair, 11 LVS shorts), and its hold repair after the tree left 34.2% SLVT cells, over the 28% limit. The gate-level runs of both routed netlists fail at their first cycle from some random starts on the cfg_clken checks, for which reading the RTL found a power-up hazard in the cfg_clk divider (signoff/pending). Every miss stands in signoff/pending.
 
 The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). The layout figures below come from run signoff-3 unless the row names another run: synthesis, floorplan and placement of commit `3bd8c52`, the clock tree onwards of commit `e541208`, built with eight threads; the synthesized netlist was copied from an earlier build of the same RTL and settings, and every later stage ran (runs/routing-closure.rst, runs/signoff-3.rst).
 
@@ -36,7 +36,7 @@ The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). The l
 
 Closed: the specification, interface, integration notes and plan review table (19 findings, each with its fix and test); the RTL of every unit at full size, frozen at `65fa899`; the reference model and the self-checking testbench, whose twelve runs pass in Verilator and in the four-state simulator; coverage of 100% of lines and branches and the mutant check (27 of 30 and 19 of 20 caught, the survivors argued in tb/README.rst); the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan, power grid (M7 straps in place of stacked vias, free of the M6 width and V7 enclosure markers), scan insertion, placement, clock tree, routing, the repair of the routed database as a stage of its own (`make eco`), fill and GDS; setup and hold, slew and load, DRC and LVS at sign-off on signoff-3's layout; equivalence of the placed netlist with the RTL in CI, with the scan lockup latches bypassed where only scan inputs read them; the floorplan, scan and SLVT checks; `make signoff`; the hand-off views (`make handoff`, built once from signoff-2's layout); equality of the routed netlist with the RTL (signoff-4).
 
-Open: a routed layout that is at once equal to the RTL and free of router markers, and a whole sign-off run on it (signoff-4 ran only the checks that the restitch fix touched); the router markers at the bank macros' corners and the LVS shorts of signoff-4; the SLVT share of signoff-4's repairs (34.2%), which the flow does not yet bound; the global-route edges over their reserve; static IR drop (4.20% on VDD in signoff-4, where the M7 straps that join M6 to the M8 mesh stand 27 um apart beside the column gap); the gate-level runs of the routed netlist and the power-up hazard of the cfg_clk divider (the toggle and the cfg_clken port register have no reset and can power up unequal, which makes cfg_clken wrong in the first cycle), which needs an RTL change or a later start of the bench's check; the figures recorded with `--record`; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.7% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
+Open: a routed layout that is at once equal to the RTL and free of router markers, and a whole sign-off run on it (signoff-4 ran only the checks that the restitch fix touched); the router markers at the bank macros' corners and the LVS shorts of signoff-4; the SLVT share of signoff-4's repairs (34.2%), which the flow does not yet bound; the global-route edges over their reserve; static IR drop (4.20% on VDD in signoff-4, where the M7 straps that join M6 to the M8 mesh stand 27 um apart beside the column gap); the gate-level runs of the routed netlist and the power-up hazard of the cfg_clk divider (the toggle and the cfg_clken port register have no reset and can power up unequal, which makes cfg_clken wrong in the first cycle), which needs an RTL change or a later start of the bench's check; the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks, which did not end within its time-out in signoff-3; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.7% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
 
 ## Building and testing
 
