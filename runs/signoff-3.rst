@@ -166,4 +166,5 @@ estimate since the SRAMs count with the locked 8 and 2 mW. The static drop on VD
 0.7 V against 2.5%, worst at the bank macros' supply pins beside the column gap (x = 105 and 148 um, in
 both bank blocks), where the M7 straps that join M6 to the M8 mesh stand 27 um apart; signoff-1's grid,
 which joined every M5 strap to M8 by stacked vias, never had its drop measured. More M7 straps are the
-next change. VSS had not reported when this record was written.
+next change. VSS drops 27.2 mV (3.88%), worst beside the column gap too. The run ended SIGNOFF FAIL, with
+equiv, rtl and power failing only on signoff-3's pending rows, and lvs (11 shorts) for real.

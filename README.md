@@ -27,7 +27,7 @@ The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). The l
 | slew, capacitance | Liberty's and the SDC's limits | met | signoff-3 |
 | function of the routed netlist | equal to the RTL | proved (sign-off's rtl and equiv checks); signoff-3's differed in 2 outputs and 206 registers before the restitch was mended | signoff-4 |
 | power on the sustained workload | no limit, about 0.19 W planned | 0.236 W on VDD at TT (estimate: the SRAMs' power is the locked 8 and 2 mW each) | signoff-4 |
-| static IR drop per rail | <= 2.5% | VDD 29.4 mV, 4.20%, at the bank macros beside the column gap; a listed miss (VSS had not reported) | signoff-4 |
+| static IR drop per rail | <= 2.5% | VDD 29.4 mV (4.20%) and VSS 27.2 mV (3.88%), at the bank macros beside the column gap; a listed miss | signoff-4 |
 | DRC | no rule beyond a stock block's | none on the deck's windows (signoff-2, same geometry as signoff-3) | signoff-2 |
 | coverage | 90% lines and branches | 100% and 100% | signoff-3 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-3 |
