@@ -222,7 +222,7 @@ $(BUILD)/eco.done: $(BUILD)/eco.stamp $(BUILD)/route.done
 	ECO_INPUT_ODB=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(RESULTS)/5_route.odb ECO_REPORTS=$(abspath $(BUILD)/eco) \
 	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \
 	ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE="$(PNR_DONT_USE)" \
-	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_THREADS=$(NUM_CORES) \
+	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/eco_route.tcl > $(BUILD)/eco/eco.log 2>&1 \
 		|| { tail -20 $(BUILD)/eco/eco.log; exit 1; }

@@ -8,7 +8,6 @@ extract_parasitics -ext_model_file $::env(HANDOFF_RCX)
 
 # The model is written without the input driver of the constraints, whose delay the neighbours' own
 # cells give; the timing model would otherwise count it into every arc from an input.
-rename set_driving_cell set_driving_cell_of_constraints
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
