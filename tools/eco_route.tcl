@@ -1,5 +1,4 @@
 read_db $::env(ECO_INPUT_ODB)
-set_thread_count $::env(ECO_THREADS)
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
   read_liberty -corner slow $lib
