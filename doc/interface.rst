@@ -306,4 +306,4 @@ A request that the slave takes at C1, because its ready was raised at the cfg_cl
 
 The core logic is not affected, but the context enables take CTRL's reset value at C3, so all four contexts are enabled from then on.
 
-Both pins must be low at power-up. Up to R3 of the first cfg reset the phase of cfg_clk is not defined, so a four-state simulation from an unknown start shows cfg_clken unknown up to the cycle ending at R3. Each step of the reset then acts at least once at a known cfg_clk edge: cfg_clken is known from the cycle ending at R4, the AXI4-Lite ready outputs from the cycle after R5, the valid outputs from the cycle after R7, and CTRL and SCRATCH from the cycle after R9.
+Both pins must be low at power-up. Up to R3 of the first cfg reset the phase of cfg_clk is not defined, and an edge may be skipped there, though two edges are never closer than two core_clk cycles. A four-state simulation from an unknown start shows cfg_clken unknown up to the cycle ending at R3. Each step of the reset then acts at least once at a known cfg_clk edge: cfg_clken is known from the cycle ending at R4, the AXI4-Lite ready outputs from the cycle after R5, the valid outputs from the cycle after R7, and CTRL and SCRATCH from the cycle after R9.

@@ -287,7 +287,7 @@ Clocks, resets and modes
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode.
 
-cfg_clk is made by a toggle register that drives the enable of a clock-gate wrapper (`svu_clock_gate`) on core_clk. The generated clock is declared on the gate's output. cfg_clk is synchronous to core_clk, so paths between the two domains are timed, not synchronized, at one core_clk period. cfg_clken is a copy of the toggle register, high in the core_clk cycle that ends with a cfg_clk rising edge, and the outside AXI4-Lite master uses it as its enable on core_clk.
+cfg_clk is made by a toggle register that drives the enable of a clock-gate wrapper (`svu_clock_gate`) on core_clk. The generated clock is declared on the gate's output. cfg_clk is synchronous to core_clk, so paths between the two domains are timed, not synchronized, at one core_clk period. The toggle register drives cfg_clken itself and is placed by the pin. cfg_clken is therefore high exactly in the core_clk cycles that end with a cfg_clk rising edge, from power-up on, and the outside AXI4-Lite master uses it as its enable on core_clk.
 
 Timing analysis sees cfg_clk only as core_clk divided by two, and the AXI4-Lite ports are budgeted at its period (1,818 ps, 900 ps of it outside the block). Two cfg_clk edges one core_clk cycle apart would halve every AXI4-Lite path, which neither timing analysis nor a zero-delay simulation shows. The divider is therefore built so that cfg_clken is never high in two consecutive cycles, in any state:
 
@@ -554,7 +554,7 @@ Supply across the middle band's 144.6 um is 3,012 M4 tracks and 2,259 M6 tracks.
 
 All figures in these two tables are *derived* from the bus widths and the track pitches. Cut E carries more than M6 alone could (2,033 tracks), so horizontal buses use M4 and M6. At the centre most buses end in the bank select, lanes and crossbar. The through traffic there (the load beats, the side write channels and half of the pipe write bus, about 1,300 wires) passes beside and under the predicate file, where 1,757 M4 and 2,033 M6 tracks remain. The global-route overflow per layer at the first placement is recorded in runs/ and decides whether the buses must be spread further, for example by taking the load beats over the south bank block on M6.
 
-Vertical traffic between a bank block and the middle band is counted per bank column (86.5 um): two read buses (512), the pipe write bus and the two side write channels shared by both banks of the column (768), and about 50 address and enable wires, about 1,330 wires in all (*derived*). The column offers 1,351 M7 tracks, of which the two M7 power strap pairs over each bank take about 22, and, between the straps over the macros, most of its 1,802 M5 tracks. The M7 straps stay out of the bank channels, whose mouths carry these buses.
+Vertical traffic between a bank block and the middle band is counted per bank column (86.5 um): two read buses (512), the pipe write bus and the two side write channels shared by both banks of the column (768), and about 50 address and enable wires, about 1,330 wires in all (*derived*). The column offers 1,351 M7 tracks, of which the six M7 power strap pairs over its two macro columns take about 66, and, between the straps over the macros, most of its 1,802 M5 tracks. The M7 straps stay out of the bank channels, whose mouths carry these buses.
 
 Power
 ~~~~~
@@ -574,7 +574,7 @@ Power
    * - total
      - about 192 mW, 274 mA at 0.7 V, 2.4 W/mm2 over 0.079 mm2
 
-The macro figures are the values assumed in the locked limits for the static IR-drop analysis. The power grid has M1 and M2 followpins, straps on M5 and M6 tied to each macro's M4 rails, M7 straps that join M6 to the M8 mesh, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The M7 straps stand in pairs (0.288 um wide) at a quarter and three quarters of each bank column and in the middle of the west and east strips, ten pairs in all, clear of the bank channels. M6 is not joined to M8 by stacked vias from M5, because the M6 pad of such a stack takes the M8 strap's width, over the 640 nm width limit of M6. The cluster's grid feeds the block at those pins, and its own drop, from the pins to any cell or macro, must stay within 2.5% of 0.7 V, 17.5 mV, on each rail. The drop in the cluster's grid is the cluster's share and is not part of this figure.
+The macro figures are the values assumed in the locked limits for the static IR-drop analysis. The power grid has M1 and M2 followpins, straps on M5 and M6 tied to each macro's M4 rails, M7 straps that join M6 to the M8 mesh, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The M7 straps stand in pairs (0.288 um wide) at a sixth, a half and five sixths of each macro column, over the gap between the two middle columns, and at a third and two thirds of the west and east strips, 17 pairs in all, clear of the bank channels. M8 and M9 carry no signals, so their straps (1.6 um wide) stand at a pitch of 10 um, set by the drop alone. M6 is not joined to M8 by stacked vias from M5, because the M6 pad of such a stack takes the M8 strap's width, over the 640 nm width limit of M6. The cluster's grid feeds the block at those pins, and its own drop, from the pins to any cell or macro, must stay within 2.5% of 0.7 V, 17.5 mV, on each rail. The drop in the cluster's grid is the cluster's share and is not part of this figure.
 
 Cell mix
 ~~~~~~~~
@@ -636,6 +636,8 @@ RTL freeze
 ----------
 
 The RTL of the base revision is frozen at commit 65fa899. From then on an RTL change needs a reason from a report, a review or a failing test, and the base revision's RTL is changed only by such a change; the final drop is a patch in eco/.
+
+One such change has been made. cfg_clken came from a port register loaded with the toggle's next value, beside the toggle itself. Neither has a reset, so the two could power up unequal, and the gate-level runs of signoff-4's routed netlist from random start states showed cfg_clken high in two consecutive cycles from 4 of 30 starts (runs/signoff-5.rst). The toggle now drives the pin, and the region of the west port registers holds it in place of the port register.
 
 At freeze the RTL synthesizes to 73,704 cells, 15,413 of them registers. The outline is the one sized for 44% utilization, at 1.4:1 with east and west as the long edges, from 13,190 um2 of standard cells (the area of an earlier placement) and the 25,600 um2 of macros. The frozen RTL placed in it with 13,749.0 um2 of standard cells and 92,008 cells, for 44.5% utilization (run freeze-1). An outline sized for that area, 1.8 um wider and 2.4 um taller, placed the same RTL 315 ps short of the period (run final-1) where this one placed it 28.7 ps within it, so the outline stays as it is:
 

@@ -65,7 +65,7 @@ PORT_REGIONS = [
     ("l2_west", ["u_l2_stage1/*"], "west", "north"),
     ("l2_east", ["u_l2_stage2/*"], "east", "north"),
     ("ports_west", ["u_dispatch/a_*", "u_dispatch/ready_q*", "u_dispatch/u_*", "u_load/port*", "u_load/ready_q*",
-                    "u_store/port*", "u_store/u_port*", "cfg_clken_q*", "u_csr/rdata_q*", "u_csr/rresp_q*",
+                    "u_store/port*", "u_store/u_port*", "cfg_toggle*", "u_csr/rdata_q*", "u_csr/rresp_q*",
                     "u_csr/rvalid_q*", "u_csr/bresp_q*", "u_csr/bvalid_q*", "u_csr/read_ready_q*",
                     "u_csr/write_ready_q*"], "west", "middle"),
     ("ports_east", ["u_mac_port/mac_op_*", "u_mac_port/op_valid_q*", "u_mac_port/res_*", "u_mac_port/u_*",

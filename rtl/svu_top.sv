@@ -98,9 +98,10 @@ module svu_top
   // cfg_clk divider
   // The toggle runs through a cfg reset and is forced closed for one cycle when the synchronized
   // request falls. That gives it a known phase after power-up and can only widen a cfg_clk gap.
+  // It also drives cfg_clken, and stands by the pin: a separate port register can power up
+  // unlike the toggle and put cfg_clken high in two cycles in a row.
   logic cfg_clk;
   logic cfg_toggle;
-  logic cfg_clken_q;
   logic cfg_toggle_next;
   logic cfg_rst_exit;
 
@@ -109,7 +110,6 @@ module svu_top
 
   always_ff @(posedge core_clk) begin
     cfg_toggle <= cfg_toggle_next;
-    cfg_clken_q <= cfg_toggle_next;
   end
 
   svu_clock_gate u_cfg_clock_gate (
@@ -119,7 +119,7 @@ module svu_top
     .gated_clk   (cfg_clk)
   );
 
-  assign cfg_clken = cfg_clken_q;
+  assign cfg_clken = cfg_toggle;
 
   // never two cfg_clk edges in a row
   assert property (@(posedge core_clk) cfg_clken |=> !cfg_clken);

@@ -522,14 +522,15 @@ module svu_tb;
                        disp_ready, ld_ready));
     end
 
-    // cfg_clk edges at least two core_clk cycles apart, and one skipped only at R4 of a cfg reset
+    // cfg_clk edges at least two core_clk cycles apart in every state, and one skipped only at R4
+    // of a cfg reset; before R4 of the first cfg reset the phase is not defined
     if (cycle > 0) begin
       if (cfg_clken === 1'b1 && cfg_clken_prev === 1'b1)
         fail("cfg_clken high in two consecutive cycles, so two cfg_clk edges one core_clk cycle apart");
       else if (low_run[1] == 0 && high_run[1] == 4) begin
         if (cfg_clken !== 1'b0)
           fail($sformatf("cfg_clken %b in the cycle ending at the fourth edge after cfg_rst_n rose", cfg_clken));
-      end else if (!$isunknown({cfg_clken, cfg_clken_prev}) && cfg_clken === cfg_clken_prev)
+      end else if (cfg_known(4) && !$isunknown({cfg_clken, cfg_clken_prev}) && cfg_clken === cfg_clken_prev)
         fail("cfg_clken low in two consecutive cycles away from the fourth edge after cfg_rst_n rose");
     end
 
