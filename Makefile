@@ -211,10 +211,13 @@ route: $(BUILD)/route.done
 # routed again round by round; it reads the filled route and writes the database of the final stage
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 2
+# SLVT share kept 1% under the specification's 28%, each swapped cell keeping 20 ps of setup slack
+ECO_SLVT_TARGET ?= 27
+ECO_VT_SLACK_FLOOR ?= 20
 ECO_FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
 $(BUILD)/eco.stamp: FORCE
-	$(call stamp,cat tools/eco_route.tcl constraints/*.sdc; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(PNR_DONT_USE))
+	$(call stamp,cat tools/eco_route.tcl flow/vt_recover.tcl constraints/*.sdc; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLVT_TARGET) $(ECO_VT_SLACK_FLOOR) $(PNR_DONT_USE))
 
 $(BUILD)/eco.done: $(BUILD)/eco.stamp $(BUILD)/route.done
 	rm -f $(RESULTS)/5_route.odb
@@ -224,6 +227,7 @@ $(BUILD)/eco.done: $(BUILD)/eco.stamp $(BUILD)/route.done
 	ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE="$(PNR_DONT_USE)" \
 	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SLVT_TARGET=$(ECO_SLVT_TARGET) ECO_VT_SLACK_FLOOR=$(ECO_VT_SLACK_FLOOR) ECO_VT_RECOVER=$(PROJECT_ROOT)/flow/vt_recover.tcl \
 	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/eco_route.tcl > $(BUILD)/eco/eco.log 2>&1 \
 		|| { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	cat $(BUILD)/eco/summary.txt

@@ -14,9 +14,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 # M7 straps join M6 to the M8 mesh. Stacked vias from M5 to M8 left M6 pads as tall as the M8 straps,
 # over the 640 nm width limit of M6, and M7 pads too narrow to enclose their V7 cuts (signoff-1).
-# The pairs stand over the bank macros, at a quarter and three quarters of each column, and in the
-# middle of the west and east strips. At a fixed pitch two pairs fell into bank channels, whose mouths
-# carry the bank buses out on M5 and M7, and global routing overflowed there on 49 vertical gcell edges.
+# The pairs stand over the bank macros, at a sixth, a half and five sixths of each column, over the gap
+# between the two middle columns, and at a third and two thirds of the west and east strips. They stay
+# out of the bank channels, whose mouths carry the bank buses out on M5 and M7: at a fixed pitch two
+# pairs fell into channels, and global routing overflowed there on 49 vertical gcell edges. With two
+# pairs a column and none over the gap, the macros and cells beside the gap, 13 um from the nearest
+# pair, dropped 29.4 mV on VDD (signoff-4).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -30,19 +33,28 @@ set bank_columns [lsort -integer -stride 2 -index 0 $bank_columns]
 if {[llength $bank_columns] != 8} {
   error "power grid: found [expr {[llength $bank_columns] / 2}] bank columns, not 4"
 }
-set strap_centres [list [expr {([$core xMin] + [lindex $bank_columns 0]) / 2}]]
+set west_strip [expr {[lindex $bank_columns 0] - [$core xMin]}]
+set east_strip [expr {[$core xMax] - [lindex $bank_columns end]}]
+set strap_centres [list [expr {[$core xMin] + $west_strip / 3}] [expr {[$core xMin] + 2 * $west_strip / 3}]]
 foreach {left right} $bank_columns {
-  lappend strap_centres [expr {$left + ($right - $left) / 4}] [expr {$left + 3 * ($right - $left) / 4}]
+  foreach sixths {1 3 5} {
+    lappend strap_centres [expr {$left + $sixths * ($right - $left) / 6}]
+  }
 }
-lappend strap_centres [expr {([lindex $bank_columns end] + [$core xMax]) / 2}]
+lappend strap_centres [expr {([lindex $bank_columns 3] + [lindex $bank_columns 4]) / 2}]
+lappend strap_centres [expr {[$core xMax] - 2 * $east_strip / 3}] [expr {[$core xMax] - $east_strip / 3}]
 set pair_width [expr {2 * 0.288 + 0.096}]
-foreach centre $strap_centres {
+foreach centre [lsort -integer $strap_centres] {
   set offset [expr {double($centre - [$core xMin]) / $dbu - $pair_width / 2}]
   add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 40.0 -offset [format %.3f $offset] \
     -number_of_straps 1
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+
+# M8 and M9 carry no signals, so their pitch is set by the drop alone. On signoff-4's layout and power,
+# with the M7 pairs above, a pitch of 20 um left 19.7 mV (2.82%) on VDD at the bank macros, and 10 um
+# left 14.5 mV (2.07%).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

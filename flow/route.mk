@@ -20,9 +20,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 # detailed route
 # The router's violations fell from 336,849 to about 500 in 21 iterations of about two minutes each on
 # eight threads and then by a few percent an iteration (route-15); signoff-1 had 1,071 left after 12
-# iterations and 944 after 24. The route ends after 16 iterations, and what is left is for the routed
-# database's repair.
-export DETAILED_ROUTE_END_ITERATION = 16
+# iterations and 944 after 24. With the channel mouths kept clear, 16 iterations left 65 (mouth-30) and
+# 218 (signoff-4), still falling by about a tenth an iteration. The route ends after 24 iterations, and
+# what is left is for the routed database's repair.
+export DETAILED_ROUTE_END_ITERATION = 24
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
 
 # final report
