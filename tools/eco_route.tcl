@@ -45,6 +45,15 @@ repair_routed_timing -extract_args [list -ext_model_file $rcx -allow_connection_
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 puts $summary "markers_left_after_repair [finish_route]"
 
+# SLVT share, by swaps that keep every wire
+set vt_target $::env(ECO_SLVT_TARGET)
+set vt_slack_floor $::env(ECO_VT_SLACK_FLOOR)
+source $::env(ECO_VT_RECOVER)
+puts $summary [format "slvt_share_before %.2f" $vt_share_before]
+puts $summary [format "slvt_share_after %.2f" $vt_share_after]
+puts $summary "slvt_swapped_to_lvt $vt_swapped"
+flush $summary
+
 # fill and supplies
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
