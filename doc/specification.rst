@@ -574,7 +574,7 @@ Power
    * - total
      - about 192 mW, 274 mA at 0.7 V, 2.4 W/mm2 over 0.079 mm2
 
-The macro figures are the values assumed in the locked limits for the static IR-drop analysis. The power grid has M1 and M2 followpins, straps on M5 and M6 tied to each macro's M4 rails, M7 straps that join M6 to the M8 mesh, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The M7 straps stand in pairs (0.288 um wide) at a sixth, a half and five sixths of each macro column, over the gap between the two middle columns, and at a third and two thirds of the west and east strips, 17 pairs in all, clear of the bank channels. M8 and M9 carry no signals, so their straps (1.6 um wide) stand at a pitch of 10 um, set by the drop alone. M6 is not joined to M8 by stacked vias from M5, because the M6 pad of such a stack takes the M8 strap's width, over the 640 nm width limit of M6. The cluster's grid feeds the block at those pins, and its own drop, from the pins to any cell or macro, must stay within 2.5% of 0.7 V, 17.5 mV, on each rail. The drop in the cluster's grid is the cluster's share and is not part of this figure.
+The macro figures are the values assumed in the locked limits for the static IR-drop analysis. The power grid has M1 and M2 followpins, straps on M5 and M6 tied to each macro's M4 rails, M7 straps that join M6 to the M8 mesh, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The M7 straps stand in pairs (0.288 um wide) at a quarter, a half and three quarters of each macro column, over the gap between the two middle columns, and at a third and two thirds of the west and east strips, 17 pairs in all, clear of the bank channels. M8 and M9 carry no signals, so their straps (1.6 um wide) stand at a pitch of 10 um, set by the drop alone. M6 is not joined to M8 by stacked vias from M5, because the M6 pad of such a stack takes the M8 strap's width, over the 640 nm width limit of M6. The cluster's grid feeds the block at those pins, and its own drop, from the pins to any cell or macro, must stay within 2.5% of 0.7 V, 17.5 mV, on each rail. The drop in the cluster's grid is the cluster's share and is not part of this figure.
 
 Cell mix
 ~~~~~~~~

@@ -14,12 +14,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 # M7 straps join M6 to the M8 mesh. Stacked vias from M5 to M8 left M6 pads as tall as the M8 straps,
 # over the 640 nm width limit of M6, and M7 pads too narrow to enclose their V7 cuts (signoff-1).
-# The pairs stand over the bank macros, at a sixth, a half and five sixths of each column, over the gap
-# between the two middle columns, and at a third and two thirds of the west and east strips. They stay
-# out of the bank channels, whose mouths carry the bank buses out on M5 and M7: at a fixed pitch two
-# pairs fell into channels, and global routing overflowed there on 49 vertical gcell edges. With two
-# pairs a column and none over the gap, the macros and cells beside the gap, 13 um from the nearest
-# pair, dropped 29.4 mV on VDD (signoff-4).
+# The pairs stand over the bank macros, at a quarter, a half and three quarters of each column, over
+# the gap between the two middle columns, and at a third and two thirds of the west and east strips.
+# They keep 8 um from the bank channels, whose mouths carry the bank buses out on M5 and M7: at a fixed
+# pitch two pairs fell into channels, and global routing overflowed there on 49 vertical gcell edges,
+# and at a sixth and five sixths of each column (5.5 um away) the router left 420 violations after 24
+# iterations, most at the mouths' inner corners, against 11 with the same netlist here (pdn-sixths,
+# signoff-5). With two pairs a column and none over the gap, the macros and cells beside the gap, 13 um
+# from the nearest pair, dropped 29.4 mV on VDD (signoff-4).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -37,8 +39,8 @@ set west_strip [expr {[lindex $bank_columns 0] - [$core xMin]}]
 set east_strip [expr {[$core xMax] - [lindex $bank_columns end]}]
 set strap_centres [list [expr {[$core xMin] + $west_strip / 3}] [expr {[$core xMin] + 2 * $west_strip / 3}]]
 foreach {left right} $bank_columns {
-  foreach sixths {1 3 5} {
-    lappend strap_centres [expr {$left + $sixths * ($right - $left) / 6}]
+  foreach quarters {1 2 3} {
+    lappend strap_centres [expr {$left + $quarters * ($right - $left) / 4}]
   }
 }
 lappend strap_centres [expr {([lindex $bank_columns 3] + [lindex $bank_columns 4]) / 2}]
