@@ -396,19 +396,19 @@ Regions
      - place
      - contents
    * - north bank block
-     - rows touching the north edge, 2 x 46.8 = 93.6 um tall
+     - rows touching the north edge, 2 x 46.8 um with 0.288 um between them, 93.9 um tall
      - banks 0 to 3, two rows of two banks
    * - south bank block
-     - rows touching the south edge, 93.6 um tall
+     - rows touching the south edge, 93.9 um tall
      - banks 4 to 7
    * - bank
      - copy 0 mirrored (pins east), a channel of about 20 um, copy 1 (pins west)
      - the bank's write muxes, copy select and live-value table in the channel
    * - middle band
-     - between the bank blocks, full width, 332 - 187.2 = 144.6 um tall
+     - between the bank blocks, full width, 332 - 187.8 = 144.2 um tall in the plan (the track counts below take 144.6 um, from abutted macro rows)
      - from west to east: port registers, queues and CSRs, then issue and scoreboard, then the collector, bank select, lanes and crossbar at the centre, then the multiply-add, chain and result registers and the write-back buffer near the east edge
    * - predicate file
-     - middle band, against the south edge of the north bank block, near the centre
+     - middle band, 0.288 um below the north bank block, near the centre
      - both copies unturned (R0 or MY), pins facing the lanes
    * - west and east strips
      - about 20 um beside the bank blocks

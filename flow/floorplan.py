@@ -21,6 +21,11 @@ BANK_PATTERN = r"bank\[?(\d+)\]?(?:\.u_bank)?/u_copy(\d)/"
 BANK_CHANNEL = 20.0
 CHANNEL_INSET = 3.0
 COLUMN_GAP = 10.0
+
+# The two macro rows of a bank block, and the predicate macros below the north block, stand six M4
+# tracks apart. Abutted, the M4 shapes of the two rows met at the channel-side corners, and the router
+# reported them as ten M4 spacing markers that no route can mend (signoff-5).
+MACRO_ROW_GAP = 0.288
 SIDE_STRIP_MIN = 20.0
 
 PREDICATE_MACRO = "fakeram7_256x32"
@@ -106,6 +111,10 @@ def edge_prefixes():
     return table
 
 
+def bank_block_height():
+    return len(NORTH_BANKS) * BANK_SIZE[1] + (len(NORTH_BANKS) - 1) * MACRO_ROW_GAP
+
+
 def bank_block_width():
     bank = 2 * BANK_SIZE[0] + BANK_CHANNEL
     return 2 * bank + COLUMN_GAP
@@ -144,16 +153,17 @@ def macro_slots(core):
     north_top = snap(y1 - height, MACRO_Y_GRID) + height
     south_bottom = snap_up(y0, MACRO_Y_GRID)
     slots = []
+    pitch = height + MACRO_ROW_GAP
     for row, (west_bank, east_bank) in enumerate(NORTH_BANKS):
-        y = north_top - (row + 1) * height
+        y = north_top - height - row * pitch
         slots += bank_pair(west_bank, west_x, y)
         slots += bank_pair(east_bank, east_x, y)
     for row, (west_bank, east_bank) in enumerate(SOUTH_BANKS):
-        y = south_bottom + row * height
+        y = south_bottom + row * pitch
         slots += bank_pair(west_bank, west_x, y)
         slots += bank_pair(east_bank, east_x, y)
 
-    predicate_y = north_top - len(NORTH_BANKS) * height - PREDICATE_SIZE[1]
+    predicate_y = north_top - bank_block_height() - MACRO_ROW_GAP - PREDICATE_SIZE[1]
     centre = (x0 + x1) / 2
     slots.append(("predicate", 0, centre - PREDICATE_CHANNEL / 2 - PREDICATE_SIZE[0], predicate_y, PREDICATE_ORIENT[0]))
     slots.append(("predicate", 1, centre + PREDICATE_CHANNEL / 2, predicate_y, PREDICATE_ORIENT[1]))
@@ -170,7 +180,7 @@ def bank_pair(bank, x, y):
 def blockages(core):
     x0, y0, x1, y1 = core
     centre = (x0 + x1) / 2
-    block_height = len(NORTH_BANKS) * BANK_SIZE[1]
+    block_height = bank_block_height()
     bank_width = 2 * BANK_SIZE[0] + BANK_CHANNEL
     north_bottom, south_top = bank_block_edges(core)
     regions = []
@@ -202,12 +212,12 @@ def bank_block_edges(core):
     height = BANK_SIZE[1]
     north_top = snap(y1 - height, MACRO_Y_GRID) + height
     south_bottom = snap_up(y0, MACRO_Y_GRID)
-    return north_top - len(NORTH_BANKS) * height, south_bottom + len(SOUTH_BANKS) * height
+    return north_top - bank_block_height(), south_bottom + bank_block_height()
 
 
 def pin_segments(die, core):
     _, _, _, die_height = die
-    block_height = len(NORTH_BANKS) * BANK_SIZE[1]
+    block_height = bank_block_height()
     top = die_height - DIE_MARGIN
     l2_bottom = top - block_height * L2_SPAN_OF_BANK_BLOCK
     bottom = DIE_MARGIN

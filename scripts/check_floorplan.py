@@ -185,7 +185,7 @@ def check_keepouts(design, sizes, classes, settings, check):
 def check_pins(design, check):
     die = design["die"]
     edges = plan.edge_prefixes()
-    north_block_bottom = die[3] - plan.DIE_MARGIN - len(plan.NORTH_BANKS) * plan.BANK_SIZE[1]
+    north_block_bottom = die[3] - plan.DIE_MARGIN - plan.bank_block_height()
     for name, pin in design["pins"].items():
         if pin["use"] in {"POWER", "GROUND"}:
             continue
@@ -211,7 +211,7 @@ def check_macros(design, sizes, check):
     components = design["components"]
     top = die[3] - plan.DIE_MARGIN
     bottom = die[1] + plan.DIE_MARGIN
-    block_height = len(plan.NORTH_BANKS) * plan.BANK_SIZE[1]
+    block_height = plan.bank_block_height()
     centre = (die[0] + die[2]) / 2
     banks = {}
     predicates = {}
