@@ -42,7 +42,7 @@ report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $rep
 # The repair routes each round and undoes rounds that lose. Hold keeps 2 ps in hand, for the gap
 # between this extraction and sign-off's.
 repair_routed_timing -extract_args [list -ext_model_file $rcx -allow_connection_faults] \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -all_gains -more_rounds
 puts $summary "markers_left_after_repair [finish_route]"
 
 # SLVT share, by swaps that keep every wire
