@@ -53,3 +53,6 @@ mouth-30,rtl,repair of the routed database,4.8,0.0,7.6,1,8,14609.1,44.74,98219
 signoff-2,rtl,sign-off (netlist unreadable; stopped after routing),,,,1,8,14609.0,44.74,98219
 signoff-3,rtl,sign-off (function of the routed netlist differs),,,,1,8,14609.0,44.74,98219
 signoff-4,rtl,sign-off of the restitch fix (checks run with --only),3.8,0.0,3.7,3,47,14876.0,45.8,98523
+pdn-sixths,rtl,repair of the routed database (stopped),-42.7,-592.4,-1.8,12,749,14533.1,44.55,97594
+signoff-5,rtl,sign-off (setup and hold missed),-9.8,-52.8,-0.1,5,8,14625.8,44.65,98593
+signoff-5-repair,rtl,sign-off slack and electrical of a second repair,-4.5,-4.5,-0.1,5,8,14663.8,44.65,98778
