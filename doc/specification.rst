@@ -637,7 +637,7 @@ RTL freeze
 
 The RTL of the base revision is frozen at commit 65fa899. From then on an RTL change needs a reason from a report, a review or a failing test, and the base revision's RTL is changed only by such a change; the final drop is a patch in eco/.
 
-One such change has been made. cfg_clken came from a port register loaded with the toggle's next value, beside the toggle itself. Neither has a reset, so the two could power up unequal, and the gate-level runs of signoff-4's routed netlist from random start states showed cfg_clken high in two consecutive cycles from 4 of 30 starts (runs/signoff-5.rst). The toggle now drives the pin, and the region of the west port registers holds it in place of the port register.
+One such change has been made. cfg_clken came from a port register loaded with the toggle's next value, beside the toggle itself. Neither has a reset, so the two could power up unequal, and the gate-level runs of signoff-4's routed netlist from random start states showed cfg_clken high in two consecutive cycles from 4 of 30 starts (runs/power-grid-and-slvt.rst). The toggle now drives the pin, and the region of the west port registers holds it in place of the port register.
 
 At freeze the RTL synthesizes to 73,704 cells, 15,413 of them registers. The outline is the one sized for 44% utilization, at 1.4:1 with east and west as the long edges, from 13,190 um2 of standard cells (the area of an earlier placement) and the 25,600 um2 of macros. The frozen RTL placed in it with 13,749.0 um2 of standard cells and 92,008 cells, for 44.5% utilization (run freeze-1). An outline sized for that area, 1.8 um wider and 2.4 um taller, placed the same RTL 315 ps short of the period (run final-1) where this one placed it 28.7 ps within it, so the outline stays as it is:
 

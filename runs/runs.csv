@@ -56,3 +56,4 @@ signoff-4,rtl,sign-off of the restitch fix (checks run with --only),3.8,0.0,3.7,
 pdn-sixths,rtl,repair of the routed database (stopped),-42.7,-592.4,-1.8,12,749,14533.1,44.55,97594
 signoff-5,rtl,sign-off (setup and hold missed),-9.8,-52.8,-0.1,5,8,14625.8,44.65,98593
 signoff-5-repair,rtl,sign-off slack and electrical of a second repair,-4.5,-4.5,-0.1,5,8,14663.8,44.65,98778
+signoff-6,rtl,sign-off (SIGNOFF OPEN),6.8,0.0,1.4,1,0,14716.1,44.56,99623

@@ -4,39 +4,40 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 ![Routed base revision](runs/images/svu_routed.png)
 
-The picture is the routed base revision of run signoff-4: the bank blocks at the north and south edges, with the vertical bank buses on M7 (pink) running over the middle band between them, and the port strips along the west and east edges.
+The picture is the routed base revision of run signoff-6: the bank blocks at the north and south edges, with the vertical bank buses on M7 (pink) running over the middle band between them, and the port strips along the west and east edges.
 
-**The design is not signed off.** Run signoff-3 (commit `e541208`, verdict SIGNOFF FAIL) was the first whole sign-off run whose netlist checks ran: setup and hold met in both modes at every corner with extracted parasitics, and LVS, DRC on the deck's windows, slew and load and parasitics passed, with 8 router markers on M4 beside the bank macros. It also showed that the flow had changed the function: the scan restitch after the clock tree moved a chain's last link at buffers that the last flop shared with its own loads, so two outputs and 206 registers of the routed netlist differed from the synthesized netlist. Commit `73c317f` mends the restitch, and run signoff-4 rebuilt the clock tree and everything after it with it (checks run with `--only`, runs/signoff-3.rst): sign-off's rtl, equiv, structure and crossings checks pass, so the routed netlist matches the RTL, the scan shift passes through all 16 chains, and power on the sustained workload was measured for the first time (0.236 W); static IR drop on VDD is 4.20%, over the 2.5% limit. The same rebuild routed worse, though (410 router violations and 47 markers after the repair, 11 LVS shorts), and its hold repair after the tree left 34.2% SLVT cells, over the 28% limit. The gate-level runs of both routed netlists fail at their first cycle from some random starts on the cfg_clken checks, for which reading the RTL found a power-up hazard in the cfg_clk divider (signoff/pending). Every miss stands in signoff/pending.
+**The design is not signed off.** Run signoff-6 (layout of commit `7fb6d3b`, verdict SIGNOFF OPEN) is the whole sign-off command on a layout built from an empty folder. Every check that ran passes except two, each listed: setup and hold are met in both modes at every corner with extracted parasitics (setup +6.8 ps at SS, hold +1.4 ps at FF), routing is clean, LVS, DRC, static IR drop (1.99% on VDD) and power pass, the routed netlist is proved equal to the RTL and passes the gate-level runs, and the SLVT share is 21.4%. One scan input has 367 ps of slew against 320 ps, on a scan link that the restitch takes from an L2 stage 1 register's held output net across the block (signoff/pending). The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks cannot end on this design: it traces each of the 3,214 ports alone at about 5 s each, against a 60-minute time-out, so those four checks stand as 'tool:' rows in signoff/pending, with the early sign-off in CI (sdc, constrained, exceptions on the placed design), `make clock-report` and the slack check as stand-ins (runs/power-grid-and-slvt.rst). Every miss stands in signoff/pending.
 
-The RTL is frozen at commit `65fa899` (Specification, section RTL freeze). The layout figures below come from run signoff-3 unless the row names another run: synthesis, floorplan and placement of commit `3bd8c52`, the clock tree onwards of commit `e541208`, built with eight threads; the synthesized netlist was copied from an earlier build of the same RTL and settings, and every later stage ran (runs/routing-closure.rst, runs/signoff-3.rst).
+The RTL was frozen at commit `65fa899` and changed once since, at commit `8768466`: cfg_clken is now driven by the cfg_clk divider's toggle itself, because a separate port register could power up unlike it (Specification, section RTL freeze). The figures below come from run signoff-6 unless the row names another run: the flow of commit `7fb6d3b` from the sources to GDS in build folder b7, eight threads, and `signoff run signoff/svu.toml -D build=build/b7 --record` (runs/signoff-6.rst). The block is flat, so its timing is flat timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | met in func and shift at every corner with extracted wires; +16.2 ps placed, +0.6 ps after the tree, +4.8 ps after global routing on estimated wires | signoff-3 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | met in both modes at every corner with extracted wires | signoff-3 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off | met in func and shift at every corner with extracted wires: +6.8 ps at SS; +0.7 ps after the tree and -8.0 ps after global routing on estimated wires | signoff-6 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | met in both modes at every corner with extracted wires: +1.4 ps at FF | signoff-6 |
 | sustained throughput, sources in different banks | >= 1,000 beats per 1,000 cycles | 1,000 | sign-off bench, `test=workload` |
 | op accepted to first beat at the array pins | <= 8 cycles | 5 | sign-off bench, `test=latency` |
-| utilization (cells and macros over core) | 44% at RTL freeze | 44.7% placed | signoff-3 |
+| utilization (cells and macros over core) | 44% at RTL freeze | 44.6% placed | signoff-6 |
 | outline | rectangle, 1.4:1, east and west long | die 253.10 x 354.24 um (89,657 um2), core 250.94 x 352.08 um, frozen with the RTL | Specification, RTL freeze |
-| SLVT share | <= 28% of cells | 17.8% placed; routed 19.3% in signoff-3 and 34.2% in signoff-4, a listed miss | signoff-3, signoff-4, scripts/check_vt_share.py |
-| placed cells | about 50,000 planned | 93,863 placed, 98,219 routed, 73,704 synthesized (15,413 registers); a recorded miss | signoff-3 |
-| scan | 16 full-scan chains, balanced | 16 chains of 963 and 964 flops, 10 lockup latches | signoff-3 |
-| signal layers | M1 to M7 | M2 to M7 | signoff-3 |
-| global-route overflow before detailed routing | 0 | one gcell edge one track over its reserve after the repair's incremental routes, none short of tracks; a listed miss | signoff-3 |
-| detailed routing | clean | signoff-3: 65 router violations after 16 iterations, 8 markers after the repair of the routed database, LVS clean; signoff-4: 410 and 47, 11 LVS shorts | signoff-3, signoff-4 |
-| slew, capacitance | Liberty's and the SDC's limits | met | signoff-3 |
-| function of the routed netlist | equal to the RTL | proved (sign-off's rtl and equiv checks); signoff-3's differed in 2 outputs and 206 registers before the restitch was mended | signoff-4 |
-| power on the sustained workload | no limit, about 0.19 W planned | 0.236 W on VDD at TT (estimate: the SRAMs' power is the locked 8 and 2 mW each) | signoff-4 |
-| static IR drop per rail | <= 2.5% | VDD 29.4 mV (4.20%) and VSS 27.2 mV (3.88%), at the bank macros beside the column gap; a listed miss | signoff-4 |
-| DRC | no rule beyond a stock block's | none on the deck's windows (signoff-2, same geometry as signoff-3) | signoff-2 |
-| coverage | 90% lines and branches | 100% and 100% | signoff-3 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-3 |
+| SLVT share | <= 28% of cells | 15.3% placed, 21.4% routed (the repair's SLVT recovery had nothing to do) | signoff-6, scripts/check_vt_share.py |
+| placed cells | about 50,000 planned | 92,485 placed, 99,623 routed, 73,911 synthesized; a recorded miss | signoff-6 |
+| scan | 16 full-scan chains, balanced | 16 chains of 963 and 964 flops; shift passes through every chain of the routed netlist | signoff-6 |
+| signal layers | M1 to M7 | M2 to M7 | signoff-6 |
+| global-route overflow before detailed routing | 0 | one gcell edge one track over its reserve; a listed miss | signoff-6 |
+| detailed routing | clean | 50 router violations after 24 iterations, none after the repair of the routed database; sign-off's routing check passes | signoff-6 |
+| slew, capacitance | Liberty's and the SDC's limits | met except one scan input, 367 ps at SS against 320 ps; a listed miss | signoff-6 |
+| function of the routed netlist | equal to the RTL | proved (sign-off's rtl and equiv checks); gate-level runs pass from every start | signoff-6 |
+| power on the sustained workload | no limit, about 0.19 W planned | 233.6 mW at TT (estimate: the SRAMs' power is the locked 8 and 2 mW each) | signoff-6 |
+| static IR drop per rail | <= 2.5% | VDD 13.9 mV (1.99%), VSS 13.4 mV (1.91%) | signoff-6 |
+| DRC | no rule beyond a stock block's | none on the deck's windows | signoff-6 |
+| LVS | clean | clean | signoff-6 |
+| coverage | 90% lines and branches | 100% and 100% | signoff-6 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-6 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and plan review table (19 findings, each with its fix and test); the RTL of every unit at full size, frozen at `65fa899`; the reference model and the self-checking testbench, whose twelve runs pass in Verilator and in the four-state simulator; coverage of 100% of lines and branches and the mutant check (27 of 30 and 19 of 20 caught, the survivors argued in tb/README.rst); the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan, power grid (M7 straps in place of stacked vias, free of the M6 width and V7 enclosure markers), scan insertion, placement, clock tree, routing, the repair of the routed database as a stage of its own (`make eco`), fill and GDS; setup and hold, slew and load, DRC and LVS at sign-off on signoff-3's layout; equivalence of the placed netlist with the RTL in CI, with the scan lockup latches bypassed where only scan inputs read them; the floorplan, scan and SLVT checks; `make signoff`; the hand-off views (`make handoff`, built once from signoff-2's layout); equality of the routed netlist with the RTL (signoff-4).
+Closed: the specification, interface, integration notes and plan review table (19 findings, each with its fix and test, and the five cases of a second review of the plan, each found already handled); the RTL of every unit at full size; the reference model and the self-checking testbench, whose twelve runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start; coverage and the mutant check (survivors argued in tb/README.rst); the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan (macro rows 0.288 um apart), power grid (17 M7 pairs, M8/M9 at 10 um, static drop within the limit), scan insertion, placement, clock tree, routing, the repair of the routed database as a stage of its own (`make eco`) with the SLVT recovery, fill and GDS; equivalence of the placed netlist with the RTL in CI; the floorplan, scan and SLVT checks; `make signoff`; the hand-off views (`make handoff`, built once from signoff-2's layout). Setup and hold, routing, LVS, DRC and static IR drop at sign-off on one layout (signoff-6).
 
-Open: a routed layout that is at once equal to the RTL and free of router markers, and a whole sign-off run on it (signoff-4 ran only the checks that the restitch fix touched); the router markers at the bank macros' corners and the LVS shorts of signoff-4; the SLVT share of signoff-4's repairs (34.2%), which the flow does not yet bound; the global-route edges over their reserve; static IR drop (4.20% on VDD in signoff-4, where the M7 straps that join M6 to the M8 mesh stand 27 um apart beside the column gap); the gate-level runs of the routed netlist and the power-up hazard of the cfg_clk divider (the toggle and the cfg_clken port register have no reset and can power up unequal, which makes cfg_clken wrong in the first cycle), which needs an RTL change or a later start of the bench's check; the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks, which did not end within its time-out in signoff-3; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.7% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
+Open: the slew of one scan input, whose link the restitch takes from a held L2 stage 1 output across the block (fix known, not made: a buffer of its own for such a link); the hold margin of the routed-database repair (2 ps), below the 2 ps by which sign-off reads hold lower than the repair (signoff-5 missed hold by 0.055 ps); the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks ('tool:' rows); global routing leaves one gcell edge one track over its reserve; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.6% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
 
 ## Building and testing
 
