@@ -6,7 +6,7 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 The picture is the routed base revision of run signoff-6: the bank blocks at the north and south edges, with the vertical bank buses on M7 (pink) running over the middle band between them, and the port strips along the west and east edges.
 
-**The design is not signed off.** Run signoff-6 (layout of commit `7fb6d3b`, verdict SIGNOFF OPEN) is the whole sign-off command on a layout built from an empty folder. Every check that ran passes except two, each listed: setup and hold are met in both modes at every corner with extracted parasitics (setup +6.8 ps at SS, hold +1.4 ps at FF), routing is clean, LVS, DRC, static IR drop (1.99% on VDD) and power pass, the routed netlist is proved equal to the RTL and passes the gate-level runs, and the SLVT share is 21.4%. One scan input has 367 ps of slew against 320 ps, on a scan link that the restitch takes from an L2 stage 1 register's held output net across the block (signoff/pending). The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks cannot end on this design: it traces each of the 3,214 ports alone at about 5 s each, against a 60-minute time-out, so those four checks stand as 'tool:' rows in signoff/pending, with the early sign-off in CI (sdc, constrained, exceptions on the placed design), `make clock-report` and the slack check as stand-ins (runs/power-grid-and-slvt.rst). Every miss stands in signoff/pending.
+**The design is not signed off.** Run signoff-6 (layout of commit `7fb6d3b`, verdict SIGNOFF OPEN) is the whole sign-off command on a layout built from an empty folder. Every check that ran to its end passes except the electrical check, on one listed pin: setup and hold are met in both modes at every corner with extracted parasitics (setup +6.8 ps at SS, hold +1.4 ps at FF), routing is clean, LVS, DRC, static IR drop (1.99% on VDD) and power pass, the routed netlist is proved equal to the RTL and passes the gate-level runs, and the SLVT share is 21.4%. One scan input has 367 ps of slew against 320 ps, on a scan link that the restitch takes from an L2 stage 1 register's held output net across the block (signoff/pending). The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks cannot end on this design: it traces each of the 3,214 ports alone at about 5 s each, against a 60-minute time-out, so those four checks stand as 'tool:' rows in signoff/pending, with the early sign-off in CI (sdc, constrained, exceptions on the placed design), `make clock-report` and the slack check as stand-ins (runs/power-grid-and-slvt.rst). Every miss stands in signoff/pending.
 
 The RTL was frozen at commit `65fa899` and changed once since, at commit `8768466`: cfg_clken is now driven by the cfg_clk divider's toggle itself, because a separate port register could power up unlike it (Specification, section RTL freeze). The figures below come from run signoff-6 unless the row names another run: the flow of commit `7fb6d3b` from the sources to GDS in build folder b7, eight threads, and `signoff run signoff/svu.toml -D build=build/b7 --record` (runs/signoff-6.rst). The block is flat, so its timing is flat timing.
 
@@ -37,7 +37,7 @@ The RTL was frozen at commit `65fa899` and changed once since, at commit `876846
 
 Closed: the specification, interface, integration notes and plan review table (19 findings, each with its fix and test, and the five cases of a second review of the plan, each found already handled); the RTL of every unit at full size; the reference model and the self-checking testbench, whose twelve runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start; coverage and the mutant check (survivors argued in tb/README.rst); the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan (macro rows 0.288 um apart), power grid (17 M7 pairs, M8/M9 at 10 um, static drop within the limit), scan insertion, placement, clock tree, routing, the repair of the routed database as a stage of its own (`make eco`) with the SLVT recovery, fill and GDS; equivalence of the placed netlist with the RTL in CI; the floorplan, scan and SLVT checks; `make signoff`; the hand-off views (`make handoff`, built once from signoff-2's layout). Setup and hold, routing, LVS, DRC and static IR drop at sign-off on one layout (signoff-6).
 
-Open: the slew of one scan input, whose link the restitch takes from a held L2 stage 1 output across the block (fix known, not made: a buffer of its own for such a link); the hold margin of the routed-database repair (2 ps), below the 2 ps by which sign-off reads hold lower than the repair (signoff-5 missed hold by 0.055 ps); the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks ('tool:' rows); global routing leaves one gcell edge one track over its reserve; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.6% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
+Open: the slew of one scan input, whose link the restitch takes from a held L2 stage 1 output across the block (fix known, not made: a buffer of its own for such a link); the hold margin of the routed-database repair (2 ps), which is about what sign-off reads below the repair's own figure (signoff-5 missed hold by 0.055 ps, signoff-6 met it by 1.4 ps); the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks ('tool:' rows); global routing leaves one gcell edge one track over its reserve; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.6% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
 
 ## Building and testing
 
