@@ -42,6 +42,17 @@ proc vt_on_clock {inst} {
   return 0
 }
 
+proc vt_cell_slack {inst} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  return $slack
+}
+
 proc vt_swap {pairs to} {
   foreach pair $pairs {
     lassign $pair inst slvt lvt
@@ -55,24 +66,13 @@ set counted [vt_counted_insts $block]
 lassign [vt_slvt_share $counted] slvt_before vt_share_before
 set needed [expr {$slvt_before - int(floor($vt_target / 100.0 * [llength $counted]))}]
 
-# candidates, most setup slack first
-proc vt_cell_slack {inst} {
-  set slack 1e9
-  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"] {
-    set pin_slack [get_property $pin slack_max]
-    if {$pin_slack ne "" && $pin_slack < $slack} {
-      set slack $pin_slack
-    }
-  }
-  return $slack
-}
-
+# candidates, most setup slack first; none are timed when the share is already under the target
 set candidates {}
-foreach cell [get_cells *] {
-  set inst [sta::sta_to_db_inst $cell]
+foreach inst $counted {
+  if {$needed <= 0} break
   set master [$inst getMaster]
   set name [$master getName]
-  if {![string match *_ASAP7_75t_SL $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] || [vt_on_clock $inst]} continue
+  if {![string match *_ASAP7_75t_SL $name] || [vt_on_clock $inst]} continue
   set twin [$db findMaster [string range $name 0 end-2]L]
   if {$twin eq "NULL"} continue
   set slack [vt_cell_slack $inst]
