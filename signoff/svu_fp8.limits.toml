@@ -100,3 +100,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_accept_to_array_cycles"
 max = 8
+
+# outline frozen with the base revision's RTL: die 253.10 x 354.24 um, 44% utilization, 1.4:1, east and west long
+[[goal]]
+figure = "die_area_um2"
+max = 89658
