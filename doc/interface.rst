@@ -111,7 +111,7 @@ bits       field         meaning
 
 An op with an undefined opcode, or with pmode 3, is dropped when it is accepted and counted in OPS_DROPPED. It takes a queue entry for no cycle and has no other effect.
 
-The conversion fields apply to multiply-add and chain ops. In this revision a beat with cvt_fmt other than 0 is sent unconverted and counted in CVT_BEATS. cvt_fmt 3 and cvt_scale 3 are passed and counted in the same way.
+The conversion fields apply to multiply-add and chain ops and are ignored by every other op. In the base revision `svu` a beat with cvt_fmt other than 0 is sent unconverted and counted in CVT_BEATS, and cvt_fmt 3 and cvt_scale 3 are passed and counted in the same way. The final drop `svu_fp8` widens FP8 to BF16 as section `FP8 widening`_ gives.
 
 Op classes
 ~~~~~~~~~~
@@ -160,18 +160,19 @@ Integer ops (classes 0 and 1) honour pmode. A merging op keeps the old lane of v
 
 Sources that an op reads:
 
-=======================  =====================================
+=======================  ======================================================================
 op                       sources
-=======================  =====================================
+=======================  ======================================================================
 class 0 and 1 but MOV    vs1, vs2, and vd when pmode is 1
 MOV                      vs1, and vd when pmode is 1
 compare                  vs1, vs2
 TBL, ZIP, UZP, EXT       vs1, vs2
 COMPACT                  vs1
 MAC                      vs1, vs2, vs3
-CHAIN, ST                vs1
+CHAIN                    vs1, and in `svu_fp8` vs3 when cvt_fmt is 1 or 2 and cvt_scale is 2
+ST                       vs1
 LD                       none
-=======================  =====================================
+=======================  ======================================================================
 
 pg is read by integer and compare ops with pmode 1 or 2, and by COMPACT.
 
@@ -187,7 +188,124 @@ A result that arrives in a cycle in which no result is expected is dropped and c
 Chain
 -----
 
-chain_valid is high for one cycle for each beat of a CHAIN op, with the beat of vs1 and the tag {ctx, vd, beat}. There is no flow control.
+chain_valid is high for one cycle for each beat of a CHAIN op, with the beat of vs1 and the tag {ctx, vd, beat}. There is no flow control. In `svu_fp8` the beat of vs1 is widened as section `FP8 widening`_ gives.
+
+FP8 widening
+------------
+
+The two revisions have the same pins and the same op word. They differ in what a multiply-add or chain op does with the conversion fields, and in the cycle in which its beats reach the pins, which is one core_clk cycle later in `svu_fp8` (Specification, section Final drop). MAC_LATENCY and the chain's lack of flow control are the same in both.
+
+==========================  ==================================  ==================================================
+item                        `svu`                               `svu_fp8`
+==========================  ==================================  ==================================================
+mac_op_a, mac_op_b          beats of vs1 and vs2 as read        widened when cvt_fmt is 1 or 2, else as read
+chain_data                  beat of vs1 as read                 widened when cvt_fmt is 1 or 2, else as read
+mac_op_c                    beat of vs3 as read                 beat of vs3 as read, never widened
+sources of a CHAIN op       vs1                                 vs1, and vs3 when cvt_fmt is 1 or 2 and
+                                                                cvt_scale is 2
+CVT_BEATS counts            beats with cvt_fmt 1, 2 or 3        beats with cvt_fmt 3, and beats with cvt_fmt
+                                                                1 or 2 and cvt_scale 3
+==========================  ==================================  ==================================================
+
+The rest of this section applies to `svu_fp8`. A multiply-add or chain op applies one cvt_fmt, cvt_half and scale source to all four of its beats. mac_op_func and the tags are not changed.
+
+Elements
+~~~~~~~~
+
+A 256-bit source beat holds 32 FP8 elements, element i in byte i (bits 8i+7:8i). cvt_half h selects elements 16h to 16h+15 of the beat. Element 16h+j becomes BF16 element j of the widened beat, in bits 16j+15:16j, for j = 0 to 15. The other half of the source beat is not sent. With cvt_fmt 1 (E4M3) or 2 (E5M2), mac_op_a and mac_op_b carry the widened beats of vs1 and vs2, and chain_data the widened beat of vs1. mac_op_c carries the beat of vs3 as read whatever the conversion fields are, because c is the addend and is never widened. With cvt_fmt 0 or 3 every operand is the source beat as read, all 32 bytes, and cvt_half and cvt_scale have no effect.
+
+Scale
+~~~~~
+
+Each widened element is multiplied by 2^k, where k is a signed exponent. One k applies to the 32 elements of one source beat, so beat b of an op has a k for its a operand (or chain data) and a k for its b operand.
+
+=========  ====================================================  ====================================
+cvt_scale  k for mac_op_a and chain_data                         k for mac_op_b
+=========  ====================================================  ====================================
+0          0                                                     0
+1          imm (op word bits 40:36), sign-extended, -16 to 15    the same as for mac_op_a
+2          bits 7:0 of beat b of vs3, two's complement,          bits 15:8 of beat b of vs3, two's
+           -128 to 127                                           complement, -128 to 127
+3          0, and the beat is counted in CVT_BEATS               0
+=========  ====================================================  ====================================
+
+With cvt_scale 2, bits 255:16 of the scale beat are ignored, and each beat of the op takes its k from its own beat of vs3, so the four beats can have four different scales. A multiply-add op reads vs3 in any case. With cvt_scale 2 the scale beat is therefore also its c operand, and a multiply-add that needs an addend in c takes its scale from imm or has none. A CHAIN op with cvt_scale 2 reads vs3 as a second source. vs3 then counts in the bank conflicts and in the pending-write rule like any other source (`Where requests meet`_): vs1 and vs3 in one bank at different rows make the op take 8 cycles to issue, and a pending multiply-add or load write to vs3 keeps the op in its queue.
+
+Conversion
+~~~~~~~~~~
+
+Let s be bit 7 of the element. A finite nonzero element equals (-1)^s x 1.f x 2^E exactly, with the 7-bit fraction f and the exponent E of the tables below. From E and k the biased result exponent B = E + k + 127 is formed, and the element becomes:
+
+==========================  ================================================================
+B                           BF16 result
+==========================  ================================================================
+B > 254                     {s, 15'h7F7F}, the largest finite BF16 of sign s (saturated)
+1 to 254                    {s, B[7:0], f}, exact
+B < 1                       {s, 15'h0000}, zero of sign s (flushed)
+==========================  ================================================================
+
+Zero, infinity and NaN do not depend on k. The two formats are the OCP 8-bit floating point formats. E4M3 has 4 exponent bits with bias 7, 3 fraction bits, no infinity and one NaN pattern per sign. E5M2 has 5 exponent bits with bias 15 and 2 fraction bits, with infinities and NaNs as in IEEE 754. In the subnormal rows, p is the bit position of the leading one of the fraction field m, and f is the bits of m below that one, shifted to the top of the 7-bit fraction: f = (m - 2^p) << (7 - p).
+
+E4M3 (cvt_fmt 1), element S.EEEE.MMM:
+
+==============  =======================  ===================  ==================  ===================  ========================
+class           pattern                  value                E                   f                    BF16 result
+==============  =======================  ===================  ==================  ===================  ========================
+zero            S.0000.000               0 of sign s          --                  --                   {s, 15'h0000}
+subnormal       S.0000.mmm, m > 0        m x 2^-9             p - 9 (p 0 to 2)    (m - 2^p) << (7-p)   from B
+normal          S.eeee.mmm, e 1 to 15,   1.m x 2^(e-7)        e - 7               {m, 4'b0000}         from B
+                not S.1111.111
+largest finite  S.1111.110 (0x7E, 0xFE)  448 of sign s        8                   7'b1100000           from B (0x43E0 or
+                                                                                                       0xC3E0 when k is 0)
+NaN             S.1111.111 (0x7F, 0xFF)  NaN                  --                  --                   {s, 15'h7FC0}
+==============  =======================  ===================  ==================  ===================  ========================
+
+E5M2 (cvt_fmt 2), element S.EEEEE.MM:
+
+==============  =======================  ===================  ==================  ===================  ========================
+class           pattern                  value                E                   f                    BF16 result
+==============  =======================  ===================  ==================  ===================  ========================
+zero            S.00000.00               0 of sign s          --                  --                   {s, 15'h0000}
+subnormal       S.00000.mm, m > 0        m x 2^-16            p - 16 (p 0 or 1)   (m - 2^p) << (7-p)   from B
+normal          S.eeeee.mm, e 1 to 30    1.m x 2^(e-15)       e - 15              {m, 5'b00000}        from B
+largest finite  S.11110.11 (0x7B, 0xFB)  57,344 of sign s     15                  7'b1100000           from B (0x4760 or
+                                                                                                       0xC760 when k is 0)
+infinity        S.11111.00 (0x7C, 0xFC)  infinity of sign s   --                  --                   {s, 15'h7F80}
+NaN             S.11111.mm, m > 0        NaN                  --                  --                   {s, 15'h7FC0}
+==============  =======================  ===================  ==================  ===================  ========================
+
+Every FP8 value is exact in BF16 and k only moves the exponent, so a result that is neither saturated nor flushed is exact and no rounding takes place. B > 254 holds exactly when the scaled magnitude exceeds the largest finite BF16 (0x7F7F), and B < 1 exactly when it is below the smallest normal BF16 (0x0080).
+
+A finite element saturates to the largest finite BF16 of its sign rather than to infinity, so that a scaled finite operand never brings an infinity into the array's accumulation. An E5M2 infinity stays an infinity of its sign. A NaN of either format becomes the quiet BF16 NaN 0x7FC0 with its sign kept, and an E5M2 NaN's fraction is not kept. A nonzero result below the smallest normal BF16 is flushed to zero of its sign, because the path has no rounding logic and the array row flushes BF16 subnormals on input anyway. A zero stays a zero of its sign under any k.
+
+Examples, with k from imm (imm = k mod 32, for k from -16 to 15) or from a scale byte of vs3 (k mod 256):
+
+=======  =======  ==========================  =====  ======  ==================================
+format   element  value                       k      result  note
+=======  =======  ==========================  =====  ======  ==================================
+E4M3     0x7E     448                         0      0x43E0  exact
+E4M3     0x7E     448                         119    0x7F60  1.75 x 2^127, exact
+E4M3     0x7E     448                         120    0x7F7F  saturated
+E4M3     0xFE     -448                        127    0xFF7F  saturated
+E4M3     0x06     3 x 2^-8 (subnormal)        0      0x3C40  exact
+E4M3     0x01     2^-9 (smallest subnormal)   -117   0x0080  2^-126, smallest normal BF16
+E4M3     0x01     2^-9                        -118   0x0000  flushed
+E4M3     0x80     -0                          100    0x8000  zero keeps its sign
+E4M3     0xFF     NaN                         3      0xFFC0  quiet NaN, sign kept
+E5M2     0x7B     57,344                      0      0x4760  exact
+E5M2     0x7B     57,344                      113    0x7F7F  saturated
+E5M2     0x03     3 x 2^-16 (subnormal)       -1     0x37C0  exact
+E5M2     0x01     2^-16 (smallest subnormal)  -110   0x0080  smallest normal BF16
+E5M2     0x01     2^-16                       -111   0x0000  flushed
+E5M2     0x7C     infinity                    -128   0x7F80  infinity stays
+E5M2     0xFC     -infinity                   5      0xFF80  infinity stays
+E5M2     0x7D     NaN                         0      0x7FC0  quiet NaN, fraction not kept
+=======  =======  ==========================  =====  ======  ==================================
+
+CVT_BEATS
+~~~~~~~~~
+
+CVT_BEATS counts multiply-add and chain beats, four for each op, whose conversion fields ask for something that the revision does not carry out. In `svu` that is every beat with cvt_fmt 1, 2 or 3, all of which are sent as read. In `svu_fp8` it is every beat with cvt_fmt 3, which is sent as read, and every beat with cvt_fmt 1 or 2 and cvt_scale 3, which is widened with k = 0. A beat with cvt_fmt 0 is never counted, whatever cvt_scale is, and neither is a beat of any other op class.
 
 Load port
 ---------
@@ -228,12 +346,12 @@ offset   name          access  reset       contents
 0x104    BEATS_ISSUED  RW1C    0           beats issued (core domain)
 0x108    CONFLICTS     RW1C    0           cycles in which issue held a beat for a bank conflict (core domain)
 0x10C    MAC_DROPPED   RW1C    0           result beats dropped or with an unexpected tag (core domain)
-0x110    CVT_BEATS     RW1C    0           multiply-add and chain beats sent unconverted with cvt_fmt other than 0 (core domain)
+0x110    CVT_BEATS     RW1C    0           multiply-add and chain beats with a conversion not carried out, see `CVT_BEATS`_ (core domain)
 0x114    OPS_DROPPED   RW1C    0           ops dropped at dispatch (core domain)
 0x118    ST_STALLS     RW1C    0           cycles with st_valid high and st_ready low (core domain)
 =======  ============  ======  ==========  ============================================================
 
-RW1C here means that any write clears the counter to 0. The counters are 32 bits and wrap. An event seen at the pins is counted at the core_clk edge that ends its cycle: an accepted op (OPS_ACCEPTED, OPS_DROPPED) at its accept edge, a stall (ST_STALLS) at the edge that ends a cycle with st_valid high and st_ready low, and a dropped result (MAC_DROPPED) at the edge that ends the cycle in which it is at the mac_res_ pins. A write clears the counter at the core_clk edge that coincides with the cfg_clk edge taking the write, and an event counted at that edge is lost. The registers marked core domain are reset by the core reset, the others by the cfg reset.
+RW1C here means that any write clears the counter to 0. The counters are 32 bits and wrap. An event seen at the pins is counted at the core_clk edge that ends its cycle: an accepted op (OPS_ACCEPTED, OPS_DROPPED) at its accept edge, a stall (ST_STALLS) at the edge that ends a cycle with st_valid high and st_ready low, a dropped result (MAC_DROPPED) at the edge that ends the cycle in which it is at the mac_res\_ pins, and a beat counted in CVT_BEATS at the edge that ends the cycle in which it is at the mac_op\_ or chain\_ pins, in both revisions. A write clears the counter at the core_clk edge that coincides with the cfg_clk edge taking the write, and an event counted at that edge is lost. The registers marked core domain are reset by the core reset, the others by the cfg reset.
 
 Where requests meet
 -------------------

@@ -60,7 +60,9 @@ Every stage is one core_clk cycle. Issue sends one beat per cycle.
    * - RD
      - SRAM access, copy select and bank-to-slot select. The three source beats and the governing predicate word are captured in the slot.
    * - EX1
-     - Integer lanes: add, subtract, logic and compare to predicate, with result select and bypass into waiting slots. First stage of min, max and shift. Permute index decode. Multiply-add, chain and store beats leave the slot for their port registers or the store buffer.
+     - Integer lanes: add, subtract, logic and compare to predicate, with result select and bypass into waiting slots. First stage of min, max and shift. Permute index decode. Multiply-add, chain and store beats leave the slot for their port registers (for CV in `svu_fp8`) or the store buffer.
+   * - CV
+     - `svu_fp8` only. Multiply-add and chain beats are widened between the conversion register and their port registers (section `Final drop`_).
    * - EX2
      - Permute crossbar. Min, max and shift results. EX1 results are carried one stage.
    * - WB
@@ -167,6 +169,8 @@ A beat issued in cycle u reads its banks in cycle u+2 and, for a pipe op, writes
 
 At most two refused results and two held results wait at once, four beats. The RTL checks this bound with an assertion that no result is pushed into a full buffer, in every testbench run. A reader of a buffered result waits until the result is written, as for any multiply-add result.
 
+The cycles above are those of `svu`. In `svu_fp8` a multiply-add beat issued in cycle u has its operands at the pins in u+5, its result at the pins in u+9 and in the result port register in u+10, and is offered for writing in u+11, while pipe results are still written in u+5. A result offered in cycle t was then issued in t-11 and is refused by the pipe beat issued in t-5, six cycles after it, and the bound of four holds by the same steps with six cycles in place of five (*derived*). In step 2 the multiply-add beat that waits exactly four is issued six cycles before the first pipe beat. In step 3, the two ops that end a run of four need six more beats before it, so the later of them enters issue at least three cycles before the run, and the place beside the earlier one holds only the op whose last beat falls in the cycles six earlier: an op that began there could not issue its four beats before the later op entered. One multiply-add op fits, as in `svu`. In a run of three, three multiply-add ops with a beat for the bank in the three cycles six earlier would leave one of them with three beats to issue after those cycles, in the same three cycles before the run in which the run's first op to end needs its other three beats, so at most two fit. Steps 4 and 5 do not depend on the distance.
+
 Store buffer
 ~~~~~~~~~~~~
 
@@ -202,7 +206,7 @@ Performance
 
 Throughput is one beat per cycle, or one vector op per four cycles, when the sources of each beat fall in different banks. The sustained workload must issue 1,000 beats per 1,000 cycles (goal `bench_sustained_beats_per_kcycle`, at least 1,000).
 
-Latency is counted in core_clk cycles from the edge at which an op is accepted to the edge that launches its first beat onto mac_op_valid (or chain_valid). A testbench that samples the pins at rising edges sees the beat one edge later and subtracts one. For an op that finds its queue empty and no op waiting at issue, the op skips Q: A, IS, RA, RD and EX1 each take one cycle, and the port register launches the beat at the fifth edge (*derived*).
+Latency is counted in core_clk cycles from the edge at which an op is accepted to the edge that launches its first beat onto mac_op_valid (or chain_valid). A testbench that samples the pins at rising edges sees the beat one edge later and subtracts one. For an op that finds its queue empty and no op waiting at issue, the op skips Q: A, IS, RA, RD and EX1 each take one cycle, and the port register launches the beat at the fifth edge (*derived*). In `svu_fp8` every multiply-add and chain beat also passes CV, converted or not, and is launched at the sixth edge. Throughput is the same in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +264,10 @@ core_clk has a period of 909 ps. After the 30 ps setup uncertainty, 879 ps remai
      - stage 2 to the l2_out\_ pins (410 ps output delay)
      - 909 - 410 - 30 = 469 ps
      - pins and stage 2 abut
+   * - CV (`svu_fp8`)
+     - CV register to the mac_op\_ and chain\_ port registers through the conversion (section `Final drop`_)
+     - 879 ps
+     - about 545 ps in LVT (*estimate*)
 
 The RD path keeps about 160 ps of margin. The EX1 path keeps about 64 ps only in LVT, so the integer lanes are LVT with SLVT on the adder and bypass cone, counted against the SLVT share. Min, max and shift results are taken in EX2 to keep them off this path.
 
@@ -584,9 +592,79 @@ At most 28% of the placed cells are SLVT. The integer lanes' adders and bypass c
 Revisions
 ---------
 
-The base revision `svu` is signed off first and is the one that ships in the first stepping. The final drop `svu_fp8` adds unit `svu_fp8_widen` on the beat path between the slot and the mac_op and chain port registers. It widens the selected half of a beat (16 FP8 elements, E4M3 or E5M2) to 16 BF16 elements and applies a saturating power-of-two scale per 32 elements, as selected by the conversion fields of the op word (Interface, section Op word). It adds one pipeline stage to multiply-add and chain beats, and about 4,000 cells (8%) near the east edge (*estimate*).
+The base revision `svu` is signed off first and is the one that ships in the first stepping. The final drop `svu_fp8` widens FP8 (E4M3 and E5M2) to BF16 on the beat path to the multiply-add operand and chain ports, with a saturating power-of-two scale for each 32 elements, as selected by the conversion fields of the op word. Its results at the pins, the scale sources and the CVT_BEATS counter are given in the Interface specification, section FP8 widening. Every target in this document holds for both revisions.
 
-The final drop is a change to the frozen base revision. Its RTL and test changes are a patch in eco/ that make applies to a copy, so the base RTL and scripts stay as they are. The revision is placed and routed afresh inside the base revision's floorplan database, with the outline, pins, macros and power grid unchanged. It has its own sign-off configuration with the same limits and a [frozen] table for pins, pin order and outline. Every target in this document holds for both revisions.
+Final drop
+~~~~~~~~~~
+
+The new module `svu_fp8_widen` sits between the collector's EX1 output and the mac_op\_ and chain\_ port registers. It holds one register stage, CV, placed at the east edge beside those port registers, and the conversion logic between CV and the port registers. Every multiply-add and chain beat takes CV, converted or not, so all of them have the same latency. At the end of EX1, CV captures the beat's a, b and c operands, func, tag and class, cvt_fmt, cvt_half and the two scale exponents, each an 8-bit k resolved from cvt_scale, imm and bits 15:0 of the c operand. CV holds one beat, because EX1 sends at most one multiply-add or chain beat per cycle, and chain data is taken from its a operand, so the a converters serve both ports. Its valid bit is cleared by the core reset like the other stages, and its data registers are gated like the port registers. The port registers, the expected-tag pipeline and MAC_LATENCY are those of the base. The expected tags are still taken from the operand port register, so their pipeline is one stage longer counted from EX1 and unchanged counted from the pins. The queue entries and the stages from IS to CV carry cvt_fmt, cvt_half, cvt_scale and imm for multiply-add and chain ops, and a CHAIN op with cvt_fmt 1 or 2 and cvt_scale 2 reads vs3 through the c operand as a multiply-add does.
+
+The long wire from the collector to the east edge ends in CV, where the base's ended in the port registers, so the EX1 path keeps its length and budget. Cut E carries the same buses in both revisions, because CV sits east of it.
+
+Each element is widened by one function of the sign, the unscaled exponent E, the fraction f and k (Interface, section FP8 widening). The scale, saturation and flush rules await the customer's approval. The RTL keeps them in one function in `svu_fp8_widen` and the reference model in one function of its own, so that a change to them is a small patch to each.
+
+The changes to latency and the multiply-add round trip (sections `Performance`_ and `Multiply-add write-back`_):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - event, counted from the cycle u in which a beat issues
+     - `svu`
+     - `svu_fp8`
+   * - multiply-add operands or chain beat at the pins
+     - u+4
+     - u+5
+   * - multiply-add result at the pins
+     - u+8
+     - u+9
+   * - result in the result port register
+     - u+9
+     - u+10
+   * - result offered for writing
+     - u+10
+     - u+11
+   * - op accepted to first beat launched, queue empty, no op at issue
+     - 5 edges
+     - 6 edges (goal at most 8)
+   * - sustained beats per 1,000 cycles
+     - 1,000
+     - 1,000
+
+The write-back buffer keeps its four beats (section `Multiply-add write-back`_), and issue and the pipe are unchanged, so throughput stays one beat per cycle.
+
+Budget of the path from CV to the port registers at the slow corner, in LVT (*estimate*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - delay
+   * - CV register clock to Q
+     - 60 ps
+   * - half select and class decode, with the leading one of a subnormal (the select of k runs beside it)
+     - 80 ps
+   * - exponent add, B = E + k + 127, 10 bits
+     - 150 ps
+   * - compare of B for saturation (B > 254) and flush (B < 1)
+     - 60 ps
+   * - result select (in range, saturated, flushed, infinity, NaN), then converted or as read
+     - 100 ps
+   * - wire to the port register beside CV
+     - 40 ps
+   * - setup
+     - 30 ps
+   * - OCV, 5% of the path
+     - 25 ps
+   * - total, with 30 ps of setup uncertainty
+     - about 575 ps of 909 ps, about 330 ps margin
+
+The drop adds about 4,000 cells near the east edge (*estimate*): about 800 registers in CV and about 300 for the wider conversion fields in the queues and stages, 32 element converters of about 70 cells each, and the 512 selects between converted and unconverted a and b. That is about 8% of the planned 50,000 cells and 5% of the 73,704 cells synthesized at freeze, and about 600 um2 of cells, which raises the utilization of the frozen outline from 44.6% to about 45.3%.
+
+`test=widen` runs every element pattern of both formats, both halves and every scale source, with k at the ends of its range and at the saturation and flush edges of each class, the reserved codes, vs3 scales that differ from beat to beat, and a chain op whose vs3 shares a bank with vs1. `test=macwb` places the multiply-add beat six cycles ahead of the refusing pipe beats in `svu_fp8`.
+
+The final drop is a change to the frozen base revision. Its RTL, model and testbench changes are patches in eco/ that make applies to a copy of the frozen sources, so the base revision builds exactly as frozen. The drop is placed and routed afresh inside the base revision's outline, with the same pins, pin order, macro places and power grid. Its sign-off configuration has the same limits as the base's and a [frozen] table for the pins, pin order and outline.
 
 Verification and sign-off
 -------------------------
@@ -619,6 +697,8 @@ The self-checking top-level testbench is written from this specification and the
      - the register map and the register cases of Interface, section Where requests meet.
    * - `test=random` (seeds 1 and 2)
      - random op streams against the reference model.
+   * - `test=widen` (`svu_fp8` only)
+     - FP8 to BF16 widening and its scale against the reference model (section `Final drop`_).
    * - `test=progress`
      - ops of two contexts waiting for load data while a third context's load beat is held on the pins until taken, and one context's load data held for 400 cycles while the other three stream ops (section `Issue admission`_). Prints FIGURE held_load_beats_per_kcycle.
 
