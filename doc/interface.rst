@@ -111,7 +111,7 @@ bits       field         meaning
 
 An op with an undefined opcode, or with pmode 3, is dropped when it is accepted and counted in OPS_DROPPED. It takes a queue entry for no cycle and has no other effect.
 
-The conversion fields apply to multiply-add and chain ops and are ignored by every other op. In the base revision `svu` a beat with cvt_fmt other than 0 is sent unconverted and counted in CVT_BEATS, and cvt_fmt 3 and cvt_scale 3 are passed and counted in the same way. The final drop `svu_fp8` widens FP8 to BF16 as section `FP8 widening`_ gives.
+The conversion fields apply to multiply-add and chain ops and are ignored by every other op. In the base revision `svu` a beat with cvt_fmt 1, 2 or 3 is sent unconverted and counted in CVT_BEATS, and cvt_half and cvt_scale have no effect. The final drop `svu_fp8` widens FP8 to BF16 as section `FP8 widening`_ gives.
 
 Op classes
 ~~~~~~~~~~
