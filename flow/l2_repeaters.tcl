@@ -51,3 +51,6 @@ if {$moved < [llength $stage2] * 9 / 10} {
   error "l2: only $moved of [llength $stage2] stage 2 registers are fed by an inverter from stage 1"
 }
 puts "l2: $moved bus inverters moved into the gap between the bank columns"
+
+source [file join [file dirname [info script]] scan_held_links.tcl]
+puts "l2: [buffer_held_scan_links $block scan_held_link] scan links from held nets buffered"

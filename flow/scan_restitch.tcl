@@ -354,5 +354,7 @@ foreach name $held_nets {
     $net setDoNotTouch 1
   }
 }
+source [file join [file dirname [info script]] scan_held_links.tcl]
+puts "scan restitch: [buffer_held_scan_links $block scan_restitch_held_link] links from held nets buffered"
 global_connect
 detailed_placement

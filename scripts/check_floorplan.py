@@ -14,6 +14,9 @@ PINS_EAST = {"FN", "S"}
 PINS_WEST = {"N", "FS"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 LATCH = re.compile(r"^DLL")
+# registers whose output nets the flow holds against repair (the L2 bus into its repeaters)
+HELD_SOURCE = re.compile(r"^u_l2_stage1/bus_q")
+HELD_LINK_REACH = 10.0
 CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "layers"]
 
 
@@ -303,6 +306,27 @@ def trace_chains(design, settings, check):
             if pin["net"] == net and name.startswith("scan_out"):
                 found.append(("port", name))
         return found
+
+    # A scan link may not ride a held net: it must leave through a buffer of its own beside the register.
+    held_links = 0
+    for net, (inst, pin) in drivers.items():
+        if pin != "QN" or not HELD_SOURCE.match(inst):
+            continue
+        for load, load_pin, master in loads.get(net, []):
+            if load_pin == "SI" or LATCH.match(master):
+                check.fail(f"scan: the link into {load} rides the held output net of {inst}")
+            elif PASS_THROUGH.match(master) and master.startswith("BUF"):
+                source, buffer = components[inst], components[load]
+                if "x" in source and "x" in buffer:
+                    distance = abs(source["x"] - buffer["x"]) + abs(source["y"] - buffer["y"])
+                    if distance > HELD_LINK_REACH:
+                        check.fail(f"scan: the link buffer {load} stands {distance:.1f} um from {inst}")
+                held_links += 1
+        for port, pin in pins.items():
+            if pin["net"] == net:
+                check.fail(f"scan: the port {port} rides the held output net of {inst}")
+    if held_links:
+        check.note(f"scan: {held_links} links leave held nets through buffers of their own")
 
     asynchronous = settings.get("SCAN_ASYNC_INPUTS", "").split()
     first_stages = set()
