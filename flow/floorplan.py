@@ -360,6 +360,9 @@ def write_regions(path, core):
         bottom, top = stretches[stretch]
         start = x0 if edge == "west" else x1
         lines.append(f"group_region {name} {{{' '.join(patterns)}}} {edge} {start:.3f} {bottom:.3f} {top:.3f}")
+    lines.append("")
+    lines.append("# centre of the middle band")
+    lines.append(f"set ::middle_band_centre {{{(x0 + x1) / 2:.3f} {(north_bottom + south_top) / 2:.3f}}}")
     path.write_text("\n".join(lines) + "\n")
 
 
