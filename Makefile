@@ -5,6 +5,8 @@ RTL_FILE_LIST ?= rtl/files.f
 NUM_CORES ?= 8
 SYNTH_THREADS ?= 8
 PYTHON ?= python3
+# the Python that has the layout viewer's module, for pictures
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -71,7 +73,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route eco final gds handoff clock-report test-check-congestion image image-route ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route repair final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
 all: place
 
 # synthesis
@@ -103,7 +105,7 @@ floorplan: $(BUILD)/floorplan.done
 
 # placement through global placement, legalised, with its checks and the DEF
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,cat flow/scan_stitch.tcl flow/scan_enable_ideal.tcl flow/scan_enable_tree.tcl flow/l2_repeaters.tcl flow/global_place_post.tcl flow/global_place_report.tcl flow/place_repair.tcl flow/place_checks.tcl flow/config.mk)
+	$(call stamp,cat flow/scan_stitch.tcl flow/scan_enable_ideal.tcl flow/scan_enable_tree.tcl flow/l2_repeaters.tcl flow/scan_held_links.tcl flow/global_place_pre.tcl flow/bank_write.tcl flow/global_place_post.tcl flow/global_place_report.tcl flow/place_repair.tcl flow/place_checks.tcl flow/config.mk)
 
 $(BUILD)/place.done: $(BUILD)/place.stamp $(BUILD)/floorplan.done
 	rm -f $(RESULTS)/3_*
@@ -119,7 +121,7 @@ place: $(BUILD)/place.done
 
 # clock tree, with timing repair against the built tree
 $(BUILD)/cts.stamp: FORCE
-	$(call stamp,cat flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/scan_restitch.tcl flow/route.mk constraints/*.sdc)
+	$(call stamp,cat flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/scan_restitch.tcl flow/scan_held_links.tcl flow/route.mk constraints/*.sdc)
 
 # timing of a saved stage at both corners, with the cells and their area
 STAGE_TIMING = STAGE_SLOW_LIBS="$(SLOW_LIBS)" STAGE_FAST_LIBS="$(FAST_LIBS)" STAGE_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \
@@ -209,38 +211,41 @@ route: $(BUILD)/route.done
 
 # repair of the routed database: the router's markers, then timing and limits on extracted wires,
 # routed again round by round; it reads the filled route and writes the database of the final stage
-ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 2
+# Margins (Specification, section Timing margins): the repair's extraction reads setup about 11 ps worse
+# than sign-off's and hold up to 4.5 ps better at 99% of the endpoints near the limit, so setup keeps
+# 5 ps and hold 10, of which 5 are the block's allowance for flat timing at the cluster.
+REPAIR_SETUP_MARGIN ?= 5
+REPAIR_HOLD_MARGIN ?= 10
 # SLVT share kept 1% under the specification's 28%, each swapped cell keeping 20 ps of setup slack
-ECO_SLVT_TARGET ?= 27
-ECO_VT_SLACK_FLOOR ?= 20
-ECO_FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
+REPAIR_SLVT_TARGET ?= 27
+REPAIR_VT_SLACK_FLOOR ?= 20
+REPAIR_FILL_CELLS := $(foreach flavour,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 
-$(BUILD)/eco.stamp: FORCE
-	$(call stamp,cat tools/eco_route.tcl flow/vt_recover.tcl constraints/*.sdc; echo $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLVT_TARGET) $(ECO_VT_SLACK_FLOOR) $(PNR_DONT_USE))
+$(BUILD)/repair.stamp: FORCE
+	$(call stamp,cat tools/repair_route.tcl flow/vt_recover.tcl constraints/*.sdc; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_HOLD_MARGIN) $(REPAIR_SLVT_TARGET) $(REPAIR_VT_SLACK_FLOOR) $(PNR_DONT_USE))
 
-$(BUILD)/eco.done: $(BUILD)/eco.stamp $(BUILD)/route.done
+$(BUILD)/repair.done: $(BUILD)/repair.stamp $(BUILD)/route.done
 	rm -f $(RESULTS)/5_route.odb
-	mkdir -p $(BUILD)/eco
-	ECO_INPUT_ODB=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$(RESULTS)/5_route.odb ECO_REPORTS=$(abspath $(BUILD)/eco) \
-	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \
-	ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE="$(PNR_DONT_USE)" \
-	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SLVT_TARGET=$(ECO_SLVT_TARGET) ECO_VT_SLACK_FLOOR=$(ECO_VT_SLACK_FLOOR) ECO_VT_RECOVER=$(PROJECT_ROOT)/flow/vt_recover.tcl \
-	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/eco_route.tcl > $(BUILD)/eco/eco.log 2>&1 \
-		|| { tail -20 $(BUILD)/eco/eco.log; exit 1; }
-	cat $(BUILD)/eco/summary.txt
-	$(call stage_summary_kept,eco_checks,5_route.odb,extraction)
+	mkdir -p $(BUILD)/repair
+	REPAIR_INPUT_ODB=$(RESULTS)/5_3_fillcell.odb REPAIR_OUTPUT_ODB=$(RESULTS)/5_route.odb REPAIR_REPORTS=$(abspath $(BUILD)/repair) \
+	REPAIR_SLOW_LIBS="$(SLOW_LIBS)" REPAIR_FAST_LIBS="$(FAST_LIBS)" REPAIR_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \
+	REPAIR_RC=$(PLATFORM_DIR)/setRC.tcl REPAIR_RCX=$(PLATFORM_DIR)/rcx_patterns.rules REPAIR_DONT_USE="$(PNR_DONT_USE)" \
+	REPAIR_FILL_CELLS="$(REPAIR_FILL_CELLS)" \
+	REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	REPAIR_SLVT_TARGET=$(REPAIR_SLVT_TARGET) REPAIR_VT_SLACK_FLOOR=$(REPAIR_VT_SLACK_FLOOR) REPAIR_VT_RECOVER=$(PROJECT_ROOT)/flow/vt_recover.tcl \
+	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/repair_route.tcl > $(BUILD)/repair/repair.log 2>&1 \
+		|| { tail -20 $(BUILD)/repair/repair.log; exit 1; }
+	cat $(BUILD)/repair/summary.txt
+	$(call stage_summary_kept,repair_checks,5_route.odb,extraction)
 	touch $@
 
-eco: $(BUILD)/eco.done
+repair: $(BUILD)/repair.done
 
 # final database, its DEF and netlist
 $(BUILD)/final.stamp: FORCE
 	$(call stamp,cat flow/final_report_pre.tcl flow/route.mk)
 
-$(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/eco.done
+$(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/repair.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish || test -f $(RESULTS)/6_final.def
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
@@ -248,6 +253,29 @@ $(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/eco.done
 	touch $@
 
 final: $(BUILD)/final.done
+
+# timing of the final layout on sign-off's extraction, in each mode at the slow and the fast corner
+# The repair extracts its own way, which read hold up to 9 ps better and setup about 11 ps worse than
+# sign-off on signoff-6's layout; this extraction is sign-off's, so its figures are what sign-off reads.
+RC_ENV = RC_LEFS="$(TECH_LEFS)" RC_DEF=$(abspath $(FINAL_DEF)) RC_SPEF=$(abspath $(BUILD)/rc_timing/svu.spef) \
+	RC_REPORTS=$(abspath $(BUILD)/rc_timing)
+rc_timing = $(RC_ENV) RC_NAME=$(1)_$(2) RC_SDC=$(PROJECT_ROOT)/constraints/svu_$(1).sdc RC_LIBS="$(3)" \
+	openroad -no_splash -threads 2 -exit flow/rc_timing.tcl > $(BUILD)/rc_timing/$(1)_$(2).log 2>&1
+
+$(BUILD)/rc_timing.done: $(BUILD)/final.done
+	rm -rf $(BUILD)/rc_timing
+	mkdir -p $(BUILD)/rc_timing
+	$(RC_ENV) RC_LIBS="$(SLOW_LIBS)" RC_LAYERS=$(PLATFORM_DIR)/setRC.tcl RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		openroad -no_splash -threads $(NUM_CORES) -exit flow/extract_rc.tcl > $(BUILD)/rc_timing/extract.log 2>&1 \
+		|| { tail -20 $(BUILD)/rc_timing/extract.log; exit 1; }
+	$(call rc_timing,func,SS,$(SLOW_LIBS)) & $(call rc_timing,func,FF,$(FAST_LIBS)) & \
+	$(call rc_timing,shift,SS,$(SLOW_LIBS)) & $(call rc_timing,shift,FF,$(FAST_LIBS)) & wait
+	@for run in func_SS func_FF shift_SS shift_FF; do \
+		test -s $(BUILD)/rc_timing/$$run.txt || { tail -20 $(BUILD)/rc_timing/$$run.log; exit 1; }; done
+	cat $(BUILD)/rc_timing/*.txt
+	touch $@
+
+rc-timing: $(BUILD)/rc_timing.done
 
 # GDS merge
 $(BUILD)/gds.done: $(BUILD)/final.done
@@ -298,6 +326,15 @@ image-route: $(BUILD)/final.done
 	LEFS="$(TECH_LEFS)" $(VIEWER_EXE) -no_splash -exit flow/render.tcl > $(BUILD)/image_route.log 2>&1
 	@test -s runs/images/svu_routed.png || { tail -20 $(BUILD)/image_route.log; echo "no picture was written"; exit 1; }
 
+# picture of the routed layout, cells coloured by unit under a tint of the M7 signal wires
+image-units: $(BUILD)/final.done
+	mkdir -p runs/images
+	rm -f runs/images/svu_units.png
+	$(PYTHON_EXE) flow/render_units.py --def $(FINAL_DEF) --lef $(TECH_LEFS) \
+		--out runs/images/svu_units.png > $(BUILD)/image_units.log 2>&1 || { tail -20 $(BUILD)/image_units.log; exit 1; }
+	@test -s runs/images/svu_units.png || { tail -20 $(BUILD)/image_units.log; echo "no picture was written"; exit 1; }
+	@sed -n '/^legend/,/^wrote/p' $(BUILD)/image_units.log
+
 # the project's floorplan check on the placed design
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(TECH_LEFS)
 
@@ -313,6 +350,11 @@ test-check-floorplan:
 	fi
 	@grep -q "mac_op_valid is not on the east edge" $(BUILD)/bad_floorplan.log || { cat $(BUILD)/bad_floorplan.log; exit 1; }
 	@echo "the floorplan check failed on the pin on the wrong edge, as it must"
+	@if $(CHECK_FLOORPLAN) --def tests/cases/scan_held_link.def.txt --only scan > $(BUILD)/bad_scan_link.log 2>&1; then \
+		echo "the floorplan check passed a scan link on a held net"; exit 1; \
+	fi
+	@grep -q "rides the held output net of u_l2_stage1" $(BUILD)/bad_scan_link.log || { cat $(BUILD)/bad_scan_link.log; exit 1; }
+	@echo "the floorplan check failed on the scan link on a held net, as it must"
 
 # CI: synthesis through global placement, failing on the faults of the flow check
 ci-flow: $(BUILD)/place.done
@@ -329,9 +371,43 @@ test-ci-flow:
 		|| { cat $(BUILD)/bad_flow.log; exit 1; }
 	@echo "the flow check failed on the bad summary, as it must"
 
-# early sign-off on the placed design
+# early sign-off on the placed design, and on the final one with its chains stitched
 early: $(BUILD)/place.done
 	signoff run signoff/svu.toml --early $(PLACED_DEF) --out build/signoff/svu.early
+
+early-final: $(BUILD)/final.done
+	signoff run signoff/svu.toml --early $(FINAL_DEF) --out build/signoff/svu.early-final
+
+# clock-pin slew at the typical corner and the port registers' clock arrival at every corner, on the
+# final database with sign-off's parasitics of each corner
+CHECK_SPEF_DIR ?= build/signoff/svu/parasitics
+CHECK_CLOCK_WINDOW_PS ?= 30
+CHECK_CLOCK_SLEW_PS ?= 60
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+check_clocks = CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SDC=constraints/svu_func.sdc CHECK_WINDOW_PS=$(CHECK_CLOCK_WINDOW_PS) \
+	CHECK_CORNER=$(1) CHECK_LIBS="$(2)" CHECK_SPEF=$(CHECK_SPEF_DIR)/$(1).spef CHECK_SLEW_PS=$(3) CHECK_EXTRA=$(4) \
+	CHECK_REPORT=$(BUILD)/clock_check_$(1)$(5).txt $(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit scripts/check_clocks.tcl \
+	> $(BUILD)/clock_check_$(1)$(5).log 2>&1
+
+check-clocks: $(BUILD)/final.done
+	@for corner in SS TT FF; do test -f $(CHECK_SPEF_DIR)/$$corner.spef || { echo "no $(CHECK_SPEF_DIR)/$$corner.spef"; exit 1; }; done
+	@failed=0; \
+	$(call check_clocks,SS,$(SLOW_LIBS),,,) || failed=1; cat $(BUILD)/clock_check_SS.txt; \
+	$(call check_clocks,TT,$(TYPICAL_LIBS),$(CHECK_CLOCK_SLEW_PS),,) || failed=1; cat $(BUILD)/clock_check_TT.txt; \
+	$(call check_clocks,FF,$(FAST_LIBS),,,) || failed=1; cat $(BUILD)/clock_check_FF.txt; \
+	exit $$failed
+
+test-check-clocks: $(BUILD)/final.done
+	@if $(call check_clocks,SS,$(SLOW_LIBS),,tests/cases/clock_port_register_late.tcl,_bad); then \
+		echo "the clock check passed a port register clocked 60 ps late"; exit 1; \
+	fi
+	@grep -q "FAIL SS port register u_mac_port/mac_op_a\[0\]" $(BUILD)/clock_check_SS_bad.txt \
+		|| { tail -5 $(BUILD)/clock_check_SS_bad.log; exit 1; }
+	@echo "the clock check failed on the port register clocked 60 ps late, as it must"
+
+# cells of the placed and the final design by the step that put them there
+cell-makeup: $(BUILD)/final.done
+	$(PYTHON) scripts/cell_makeup.py placed=$(PLACED_DEF) routed=$(FINAL_DEF)
 
 # SLVT share of the placed design, and the same check failing on a DEF over the limit
 check-vt-share: $(BUILD)/place.done
@@ -362,3 +438,6 @@ FORCE:
 
 include tools/equiv.mk
 include tools/sim.mk
+include eco/fp8.mk
+include tools/fp8_sim.mk
+include tools/fp8_bench.mk
