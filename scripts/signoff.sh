@@ -28,7 +28,7 @@ step() {
 }
 
 # layout from the sources to GDS, and its picture
-step layout make gds image-route BUILD="$build"
+step layout make gds image-route image-units rc-timing BUILD="$build"
 
 # global routing without overflow, which the layout step does not wait for
 step grt-overflow make check-grt-overflow BUILD="$build"
@@ -45,6 +45,13 @@ step scan-shift make scan-netlist scan-shift SCAN_PLACED_DB="$build/orfs/results
     SCAN_DIR=build/sim/scan_routed
 step four-state-start make xstart
 step clock-report make clock-report BUILD="$build"
+
+# stand-ins for the checks behind sign-off's timing audit: the early sign-off on the final layout (sdc,
+# constrained, exceptions, in both modes, with the chains stitched), and the project's own clock check
+step early-final make early-final BUILD="$build"
+step clocks make check-clocks BUILD="$build"
+step clocks-check-fails make test-check-clocks BUILD="$build"
+step cell-makeup make cell-makeup BUILD="$build"
 
 echo
 for name in "${failures[@]}"; do
