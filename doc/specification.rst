@@ -162,9 +162,9 @@ The multiply-add row returns each result exactly MAC_LATENCY cycles (4) after it
 A beat issued in cycle u reads its banks in cycle u+2 and, for a pipe op, writes its result in u+5. A multiply-add beat's operands are at the pins in u+4, its result is at the pins in u+8 and in the result port register in u+9, and it is offered for writing in u+10. A bank takes two writes in a cycle with neither a read nor a pipe write, one write with either, and none with both. No credit is taken at issue for multiply-add results, so their round trip does not limit throughput. A result that its bank cannot take waits in a write-back buffer of four beats, whose entries drain in any order, at most two per cycle. The bound of four follows from the bank rotation (*derived*):
 
 1. One pipe write per cycle means that at most one bank refuses results in any cycle. Every other bank takes at least one result per cycle.
-2. Each op writes a given bank in exactly one of its four beats. With at most two ops in flight, one bank receives pipe writes in at most four consecutive cycles, and only when beat 3 of the two ops in flight and beat 0 of the two ops that follow them all write that bank (for example two ops writing z5 followed by two ops writing z0, all four writing bank 0). A result therefore waits at most four cycles for its bank. A multiply-add beat for bank 0 issued five cycles before the first of those pipe beats, with readers of bank 0 in the cycles concerned, waits exactly four.
+2. Each op writes a given bank in at most one of its four beats (an op writing z4 never writes bank 0). With at most two ops in flight, one bank receives pipe writes in at most four consecutive cycles, and only when beat 3 of the two ops in flight and beat 0 of the two ops that follow them all write that bank (for example two ops writing z5 followed by two ops writing z0, all four writing bank 0). A result therefore waits at most four cycles for its bank. A multiply-add beat for bank 0 issued five cycles before the first of those pipe beats, with readers of bank 0 in the cycles concerned, waits exactly four.
 3. A result offered in cycle t was issued in t-10 and is refused by the pipe beat issued in t-5. Results offered to one bank in consecutive cycles come from different ops. In a run of four refusing cycles, the two ops that end and the two that start leave room in the cycles five earlier for only one multiply-add op with a beat for that bank, and in a run of two or three at most two such ops fit. One run therefore refuses at most two results.
-4. After its run the bank takes at least one result per cycle, so those two results drain within two cycles. Each op writes the bank once, so every further refused result needs a new multiply-add op and a new pipe op for that bank, with the multiply-add beat issued five cycles before the pipe beat. With at most two ops in flight, these enter issue only as the ops of the earlier run leave it, and the next refusal comes after the earlier results have drained.
+4. After its run the bank takes at least one result per cycle, so those two results drain within two cycles. Each op writes the bank at most once, so every further refused result needs a new multiply-add op and a new pipe op for that bank, with the multiply-add beat issued five cycles before the pipe beat. With at most two ops in flight, these enter issue only as the ops of the earlier run leave it, and the next refusal comes after the earlier results have drained.
 5. Results for other banks wait only while the two-per-cycle limit or a bank with one free port holds them behind older results, which is at most two cycles while the two refused results drain, so at most two of them wait.
 
 At most two refused results and two held results wait at once, four beats. The RTL checks this bound with an assertion that no result is pushed into a full buffer, in every testbench run. A reader of a buffered result waits until the result is written, as for any multiply-add result.
@@ -220,7 +220,7 @@ Latency is counted in core_clk cycles from the edge at which an op is accepted t
      - 5
      - 6
      - at most 8
-   * - as above, with one op mid-issue (alternation adds at most 2)
+   * - as above, with one op mid-issue (alternation adds at most 1, a dependency on that op at most 2)
      - at most 7
      - at most 8
      - at most 8
@@ -228,6 +228,8 @@ Latency is counted in core_clk cycles from the edge at which an op is accepted t
      - about one more cycle for each beat ahead
      - same
      - not part of the goal
+
+At its worst the second case meets the goal in `svu_fp8` with no margin. Count edges from the accept edge of a multiply-add C as 0, and let cycle n end at edge n, so that an idle op issues in cycle 2. A permute P of the same context, accepted one edge earlier, issues its first beat in cycle 1. C reads P's destination, and beat k of a reader of a permute result issues three cycles behind beat k of the permute (section `Scoreboard and bypass`_), so C's first beat issues in cycle 4 rather than 2 and is launched at edge 8 (edge 7 in `svu`). Alternation alone, with no dependency on the op in issue, delays the first beat by at most one cycle.
 
 The goal `bench_max_accept_to_array_cycles` is measured by the directed latency cases, not over the sustained run, because an op queued behind the ops of three other contexts reaches the array well after 8 cycles by design.
 
@@ -264,14 +266,41 @@ core_clk has a period of 909 ps. After the 30 ps setup uncertainty, 879 ps remai
      - stage 2 to the l2_out\_ pins (410 ps output delay)
      - 909 - 410 - 30 = 469 ps
      - pins and stage 2 abut
+   * - slot to CV (`svu_fp8`)
+     - slot flop clock to Q, slot read select, select of the two scale exponents k, 125 to 200 um of wire to CV at the east edge, setup and OCV
+     - 879 ps
+     - about 400 ps (*estimate*)
    * - CV (`svu_fp8`)
      - CV register to the mac_op\_ and chain\_ port registers through the conversion (section `Final drop`_)
      - 879 ps
-     - about 545 ps in LVT (*estimate*)
+     - 744 ps to the port register in the synthesized netlist at SS, with ideal clocks and no wire delay (estimated at 545 to 575 ps)
 
-The RD path keeps about 160 ps of margin. The EX1 path keeps about 64 ps only in LVT, so the integer lanes are LVT with SLVT on the adder and bypass cone, counted against the SLVT share. Min, max and shift results are taken in EX2 to keep them off this path.
+The RD path keeps about 160 ps of margin. The EX1 path keeps about 64 ps only in LVT, so the integer lanes are LVT with SLVT on the adder and bypass cone, counted against the SLVT share. Min, max and shift results are taken in EX2 to keep them off this path. The path from the slot to CV is the base's path from the slot to the port registers with the select of k added, and keeps about 480 ps of margin. The CV path keeps only 106 ps before wires in the synthesized netlist (section `Final drop`_).
 
 Every port is registered next to its pin. The port budgets follow from the delays in the locked limits. The tightest input is disp\_ (909 - 500 - 30 = 379 ps inside the block), and the AXI4-Lite ports have 1,818 - 900 - 30 = 888 ps on cfg_clk.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Sign-off requires setup met at SS and hold met at SS and FF, in both modes. The block keeps more hold than that, because it is timed at the cluster through its Liberty view while its registers are timed flat, and flat timing across the edge of such a block read hold inside it 4 to 6 ps worse than the block alone. The goal at sign-off is therefore hold of at least +5 ps at FF in both modes, with setup met at SS.
+
+The repair of the routed database times the block on its own extraction, which differs from sign-off's. On signoff-6's layout, with the same libraries, derates, SRAM derate and constraints, and with one corner or both loaded, it read setup about 11 ps worse than sign-off (median of the endpoints within 60 ps, and worse at 99 of 100 of them) and hold 0.6 ps better at the median, 4.5 ps better at the first percentile and 9 ps better at worst, over the endpoints within 20 ps (runs/timing-correlation.rst). The flow therefore times the final layout again on sign-off's extraction (``make rc-timing``), which reads what sign-off reads, and the repair keeps these margins on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - margin
+     - ps
+     - made of
+   * - setup
+     - 5
+     - the repair's reading is already pessimistic by about 11 ps, so 5 ps only keeps the repair from stopping at zero (*derived*)
+   * - hold
+     - 10
+     - 5 ps of the goal at sign-off, and 5 ps for the repair's optimism at the first percentile (4.5 ps) (*derived*)
+
+The margins are the same as those of the hold repair after the clock tree and after global routing, which work on estimated wires.
 
 Clocks, resets and modes
 ------------------------
@@ -584,6 +613,60 @@ Power
 
 The macro figures are the values assumed in the locked limits for the static IR-drop analysis. The power grid has M1 and M2 followpins, straps on M5 and M6 tied to each macro's M4 rails, M7 straps that join M6 to the M8 mesh, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. The M7 straps stand in pairs (0.288 um wide) at a quarter, a half and three quarters of each macro column, over the gap between the two middle columns, and at a third and two thirds of the west and east strips, 17 pairs in all, clear of the bank channels. M8 and M9 carry no signals, so their straps (1.6 um wide) stand at a pitch of 10 um, set by the drop alone. M6 is not joined to M8 by stacked vias from M5, because the M6 pad of such a stack takes the M8 strap's width, over the 640 nm width limit of M6. The cluster's grid feeds the block at those pins, and its own drop, from the pins to any cell or macro, must stay within 2.5% of 0.7 V, 17.5 mV, on each rail. The drop in the cluster's grid is the cluster's share and is not part of this figure.
 
+Cell count
+~~~~~~~~~~
+
+The first estimate was 47,000 synthesized and 50,000 placed cells. It counted about 12,000 registers and the logic of the units at a typical ASAP7 cell size, and no repair. The first synthesis at three collector slots, the smallest setting that meets one beat per cycle (two slots give 667 beats per 1,000 cycles, runs/collector-slots.rst), gave about 74,000 cells (73,704 at freeze) with 15,413 registers, because the store buffer, the three slots of three operands and the queues hold more state than the estimate counted, and because every register is kept. The planned size is therefore about 74,000 synthesized, 92,000 placed and 100,000 routed cells, the locked limits' planned 100,000 (108,000 with the drop). The make-up of signoff-6's layout, counted by scripts/cell_makeup.py (``make cell-makeup``), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - cells
+     - placed
+     - routed
+   * - registers
+     - 15,412
+     - 15,412
+   * - clock gates
+     - 83
+     - 83
+   * - synthesized logic
+     - 56,621
+     - 54,879
+   * - logic rebuilt by timing repair
+     - 1,151
+     - 3,715
+   * - repair buffers
+     - 14,476
+     - 14,277
+   * - port buffers
+     - 3,193
+     - 3,189
+   * - hold buffers
+     - 0
+     - 5,100
+   * - clock tree buffers
+     - 0
+     - 1,408
+   * - L2 bus repeaters
+     - 576
+     - 576
+   * - scan enable tree
+     - 973
+     - 970
+   * - scan lockup latches
+     - 0
+     - 14
+   * - total, as the sign-off size check counts
+     - 92,485
+     - 99,623
+   * - taps and end caps, not counted
+     - 12,460
+     - 12,460
+
+The synthesized count gains about 18,000 cells of buffering and repair by placement and 7,000 more of hold and tree buffers by routing. The synthesis of the final drop's RTL has 8.3% more cells (section `Final drop`_).
+
 Cell mix
 ~~~~~~~~
 
@@ -597,9 +680,9 @@ The base revision `svu` is signed off first and is the one that ships in the fir
 Final drop
 ~~~~~~~~~~
 
-The new module `svu_fp8_widen` sits between the collector's EX1 output and the mac_op\_ and chain\_ port registers. It holds one register stage, CV, placed at the east edge beside those port registers, and the conversion logic between CV and the port registers. Every multiply-add and chain beat takes CV, converted or not, so all of them have the same latency. At the end of EX1, CV captures the beat's a, b and c operands, func, tag and class, cvt_fmt, cvt_half and the two scale exponents, each an 8-bit k resolved from cvt_scale, imm and bits 15:0 of the c operand. CV holds one beat, because EX1 sends at most one multiply-add or chain beat per cycle, and chain data is taken from its a operand, so the a converters serve both ports. Its valid bit is cleared by the core reset like the other stages, and its data registers are gated like the port registers. The port registers, the expected-tag pipeline and MAC_LATENCY are those of the base. The expected tags are still taken from the operand port register, so their pipeline is one stage longer counted from EX1 and unchanged counted from the pins. The queue entries and the stages from IS to CV carry cvt_fmt, cvt_half, cvt_scale and imm for multiply-add and chain ops, and a CHAIN op with cvt_fmt 1 or 2 and cvt_scale 2 reads vs3 through the c operand as a multiply-add does.
+The new module `svu_fp8_widen` sits between the collector's EX1 output and the mac_op\_ and chain\_ port registers. It holds one register stage, CV, placed at the east edge beside those port registers, and the conversion logic between CV and the port registers. Every multiply-add and chain beat takes CV, converted or not, so all of them have the same latency. In EX1 the two scale exponents of a beat, each an 8-bit k, are selected from cvt_scale, imm and bits 15:0 of the c operand (Interface, section FP8 widening), and a count flag is set for cvt_fmt 3 and for cvt_fmt 1 or 2 with cvt_scale 3. At the end of EX1, CV captures the beat's a, b and c operands, func, tag and class, cvt_fmt, cvt_half, the two k and the count flag. cvt_scale itself does not reach CV, so CVT_BEATS is counted from the flag (Interface, section CVT_BEATS). CV holds one beat, because EX1 sends at most one multiply-add or chain beat per cycle, and chain data is taken from its a operand, so the a converters serve both ports. Its valid bit is cleared by the core reset like the other stages, and its data registers are gated like the port registers. The port registers, the expected-tag pipeline and MAC_LATENCY are those of the base. The expected tags are still taken from the operand port register, so their pipeline is one stage longer counted from EX1 and unchanged counted from the pins. The queue entries and the stages from IS to EX1 carry cvt_fmt, cvt_half, cvt_scale and imm for multiply-add and chain ops, and a CHAIN op with cvt_fmt 1 or 2 and cvt_scale 2 reads vs3 through the c operand as a multiply-add does.
 
-The long wire from the collector to the east edge ends in CV, where the base's ended in the port registers, so the EX1 path keeps its length and budget. Cut E carries the same buses in both revisions, because CV sits east of it.
+The long wire from the collector to the east edge ends in CV, where the base's ended in the port registers, and the path from the slot to CV has a budget of its own (section `Timing budgets`_). The beat crosses cut E once, with the chain data in its a operand, about 800 wires in place of the base's 781 multiply-add and 266 chain wires, so the drop lowers the demand at cut E (section `Track demand and supply`_).
 
 Each element is widened by one function of the sign, the unscaled exponent E, the fraction f and k (Interface, section FP8 widening). The scale, saturation and flush rules await the customer's approval. The RTL keeps them in one function in `svu_fp8_widen` and the reference model in one function of its own, so that a change to them is a small patch to each.
 
@@ -633,7 +716,7 @@ The changes to latency and the multiply-add round trip (sections `Performance`_ 
 
 The write-back buffer keeps its four beats (section `Multiply-add write-back`_), and issue and the pipe are unchanged, so throughput stays one beat per cycle.
 
-Budget of the path from CV to the port registers at the slow corner, in LVT (*estimate*):
+The path from CV to the port registers was budgeted at the slow corner, in LVT, as follows (*estimate*):
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +726,7 @@ Budget of the path from CV to the port registers at the slow corner, in LVT (*es
      - delay
    * - CV register clock to Q
      - 60 ps
-   * - half select and class decode, with the leading one of a subnormal (the select of k runs beside it)
+   * - half select and class decode, with the leading one of a subnormal
      - 80 ps
    * - exponent add, B = E + k + 127, 10 bits
      - 150 ps
@@ -660,9 +743,33 @@ Budget of the path from CV to the port registers at the slow corner, in LVT (*es
    * - total, with 30 ps of setup uncertainty
      - about 575 ps of 909 ps, about 330 ps margin
 
-The drop adds about 4,000 cells near the east edge (*estimate*): about 800 registers in CV and about 300 for the wider conversion fields in the queues and stages, 32 element converters of about 70 cells each, and the 512 selects between converted and unconverted a and b. That is about 8% of the planned 50,000 cells and 5% of the 73,704 cells synthesized at freeze, and about 600 um2 of cells, which raises the utilization of the frozen outline from 44.6% to about 45.3%.
+This estimate is low. In the synthesized netlist of the drop's RTL, at the slow corner with ideal clocks and no wire delay, the worst path from CV to a port register arrives at 744 ps, with 106 ps of slack. About 85 ps of it is the cvt_half select, which fans out to 256 multiplexers, and about 200 ps is the exponent adder, which synthesis built as a ripple-carry adder. The layout will show whether the path still meets the period with its wires. If it does not, the half select moves into EX1, whose path from the slot to CV has about 480 ps to spare.
 
-`test=widen` runs every element pattern of both formats, both halves and every scale source, with k at the ends of its range and at the saturation and flush edges of each class, the reserved codes, vs3 scales that differ from beat to beat, and a chain op whose vs3 shares a bank with vs1. `test=macwb` places the multiply-add beat six cycles ahead of the refusing pipe beats in `svu_fp8`.
+The synthesis of the drop's RTL gives 79,812 cells, 6,108 (8.3%) more than the 73,704 of the base at freeze, of which 16,586 are registers (1,173 more), and a synthesized cell area of 36,783.5 um2 against the base's 35,983.8 um2, 800 um2 more. The drop has not yet been laid out. Its synthesized increase, added to the placement of the frozen RTL (44.5%, section `RTL freeze`_), puts the utilization of the frozen outline at about 45.4% (*estimate*, from the synthesized area).
+
+`test=widen` runs every element code of both formats, both halves and every scale source, the reserved codes, vs3 scales that differ from beat to beat, and a chain op whose vs3 shares a bank with vs1. With k from vs3 every element is run at every k from -128 to 127, which takes in the ends of the range and those of its two edges that the range reaches. An element of exponent E saturates from k = 128 - E and is flushed from k = -127 - E, so within -128 to 127 only E of 1 and above can saturate and only E of 1 and below can be flushed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - class
+     - saturated from k (128 - E)
+     - flushed up to k (-127 - E)
+   * - E4M3 subnormal (E -9 to -7)
+     - out of range (137 to 135)
+     - -118 to -120
+   * - E4M3 normal (E -6 to 8)
+     - 127 to 120 for E 1 to 8 (448 at 120), out of range below E 1
+     - -121 to -128 for E -6 to 1, out of range above E 1
+   * - E5M2 subnormal (E -16 and -15)
+     - out of range (144 and 143)
+     - -111 and -112
+   * - E5M2 normal (E -14 to 15)
+     - 127 to 113 for E 1 to 15 (57,344 at 113), out of range below E 1
+     - -113 to -128 for E -14 to 1, out of range above E 1
+
+The largest finite values cannot be flushed (that would take k of -135 or less in E4M3 and -142 or less in E5M2). An element whose edge lies outside the range is run at that end of the range, and its result is checked to be exact. With imm (k from -16 to 15) no element saturates or is flushed. `test=macwb` places the multiply-add beat six cycles ahead of the refusing pipe beats in `svu_fp8`.
 
 The final drop is a change to the frozen base revision. Its RTL, model and testbench changes are patches in eco/ that make applies to a copy of the frozen sources, so the base revision builds exactly as frozen. The drop is placed and routed afresh inside the base revision's outline, with the same pins, pin order, macro places and power grid. Its sign-off configuration has the same limits as the base's and a [frozen] table for the pins, pin order and outline.
 
