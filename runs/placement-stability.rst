@@ -55,3 +55,29 @@ reaches the write muxes of eight or more bank copies (768 nets: the pipe result 
 channels, 256 bits each) are now held in a region at the centre of the middle band
 (flow/bank_write_region.tcl, 49 um2 of cells in a square of 12.8 um at 30% density), from which each
 bank copy is about equally far.
+
+Two layouts were built from the same sources and flow to global routing on four threads each, one
+without the region (region-1, build b8) and one with it (region-2, build b9); both had the scan link
+buffers of the same commit, and neither had the padding of the write muxes:
+
+=====================================  =============  =============
+                                       region-1       region-2
+=====================================  =============  =============
+placed setup at SS (estimated)         -44.7 ps       +30.2 ps
+worst placed path                      permute index  none misses
+                                       from a slot
+after the tree, setup at SS            -50.2 ps       -24.6 ps
+after global routing, setup at SS      -14.9 ps       -12.0 ps
+after global routing, hold at FF       +3.9 ps        +7.5 ps
+gcell edges over their reserve         5              8
+cells after global routing             99,668         99,843
+=====================================  =============  =============
+
+With the region the write data paths left the worst placed paths. Global routing overflowed in both,
+by one track on each edge: in region-1 at the ends of the south mouth blockages (y = 126 to 132 um),
+in region-2 around the predicate macros and the north mouth ends (y = 207 to 233 um), the bands where
+the bank write muxes gather. The whole run that followed (signoff-7) adds a site of padding on each
+side of every write mux, to spread those clusters.
+
+Not done: a second placement with the region and a small change of the floorplan, which would show
+whether the placement is now stable rather than only better.

@@ -57,3 +57,5 @@ pdn-sixths,rtl,repair of the routed database (stopped),-42.7,-592.4,-1.8,12,749,
 signoff-5,rtl,sign-off (setup and hold missed),-9.8,-52.8,-0.1,5,8,14625.8,44.65,98593
 signoff-5-repair,rtl,sign-off slack and electrical of a second repair,-4.5,-4.5,-0.1,5,8,14663.8,44.65,98778
 signoff-6,rtl,sign-off (SIGNOFF OPEN),6.8,0.0,1.4,1,0,14716.1,44.56,99623
+region-1,rtl,global routing (trial without the bank write region),-14.9,-116.5,3.9,5,,14719.7,,99668
+region-2,rtl,global routing (trial with the bank write region),-12.0,-42.1,7.5,8,,14654.5,,99843

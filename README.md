@@ -1,6 +1,6 @@
 # Orpharion-SVU
 
-Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a server CPU cluster. It takes decoded streaming-mode ops from four cores, holds the vector and predicate state of four contexts in 18 SRAM macros, executes integer, compare and permute ops in 256-bit beats at one beat per cycle, feeds one row of the matrix array's multiply-add units and its operand chain, and carries the cluster L2's 576-bit array load bus across the block. It is one flat hard block in ASAP7 at 1.1 GHz. The base revision is sign-off level `svu`; the final drop with FP8 to BF16 widening (`svu_fp8`) is not started. The block is flat, so each revision is one level and its timing is flat timing.
+Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a server CPU cluster. It takes decoded streaming-mode ops from four cores, holds the vector and predicate state of four contexts in 18 SRAM macros, executes integer, compare and permute ops in 256-bit beats at one beat per cycle, feeds one row of the matrix array's multiply-add units and its operand chain, and carries the cluster L2's 576-bit array load bus across the block. It is one flat hard block in ASAP7 at 1.1 GHz. The base revision is sign-off level `svu`; the final drop with FP8 to BF16 widening (`svu_fp8`) is specified, reviewed and written as patches in eco/, and passes its function checks, but is not yet laid out. The block is flat, so each revision is one level and its timing is flat timing.
 
 ![Routed base revision](runs/images/svu_routed.png)
 
@@ -19,7 +19,7 @@ The RTL was frozen at commit `65fa899` and changed once since, at commit `876846
 | utilization (cells and macros over core) | 44% at RTL freeze | 44.6% placed | signoff-6 |
 | outline | rectangle, 1.4:1, east and west long | die 253.10 x 354.24 um (89,657 um2), core 250.94 x 352.08 um, frozen with the RTL | Specification, RTL freeze |
 | SLVT share | <= 28% of cells | 15.3% placed, 21.4% routed (the repair's SLVT recovery had nothing to do) | signoff-6, scripts/check_vt_share.py |
-| placed cells | about 50,000 planned | 92,485 placed, 99,623 routed, 73,911 synthesized; a recorded miss | signoff-6 |
+| cells | first estimate 50,000 placed; planned 92,000 placed, 100,000 routed (Specification, section Cell count) | 92,485 placed, 99,623 routed, 73,911 synthesized | signoff-6, scripts/cell_makeup.py |
 | scan | 16 full-scan chains, balanced | 16 chains of 963 and 964 flops; shift passes through every chain of the routed netlist | signoff-6 |
 | signal layers | M1 to M7 | M2 to M7 | signoff-6 |
 | global-route overflow before detailed routing | 0 | one gcell edge one track over its reserve; a listed miss | signoff-6 |
@@ -35,9 +35,11 @@ The RTL was frozen at commit `65fa899` and changed once since, at commit `876846
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and plan review table (19 findings, each with its fix and test, and the five cases of a second review of the plan, each found already handled); the RTL of every unit at full size; the reference model and the self-checking testbench, whose twelve runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start; coverage and the mutant check (survivors argued in tb/README.rst); the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan (macro rows 0.288 um apart), power grid (17 M7 pairs, M8/M9 at 10 um, static drop within the limit), scan insertion, placement, clock tree, routing, the repair of the routed database as a stage of its own (`make eco`) with the SLVT recovery, fill and GDS; equivalence of the placed netlist with the RTL in CI; the floorplan, scan and SLVT checks; `make signoff`; the hand-off views (`make handoff`, built once from signoff-2's layout). Setup and hold, routing, LVS, DRC and static IR drop at sign-off on one layout (signoff-6).
+Closed: the specification, interface, integration notes and plan review table (19 findings, each with its fix and test, and the five cases of a second review of the plan, each found already handled); the RTL of every unit at full size; the reference model and the self-checking testbench, whose twelve runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start; coverage and the mutant check (survivors argued in tb/README.rst); the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan (macro rows 0.288 um apart), power grid (17 M7 pairs, M8/M9 at 10 um, static drop within the limit), scan insertion, placement, clock tree, routing, the repair of the routed database as a stage of its own (`make repair`) with the SLVT recovery, fill and GDS; equivalence of the placed netlist with the RTL in CI; the floorplan, scan and SLVT checks; `make signoff`; the hand-off views (`make handoff`, built once from signoff-2's layout). Setup and hold, routing, LVS, DRC and static IR drop at sign-off on one layout (signoff-6).
 
-Open: the slew of one scan input, whose link the restitch takes from a held L2 stage 1 output across the block (fix known, not made: a buffer of its own for such a link); the hold margin of the routed-database repair (2 ps), which is about what sign-off reads below the repair's own figure (signoff-5 missed hold by 0.055 ps, signoff-6 met it by 1.4 ps); the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks ('tool:' rows); global routing leaves one gcell edge one track over its reserve; the final drop (`svu_fp8`). The placed cell count is almost twice the planned 50,000 (15,413 registers kept, repair and hold buffers), a recorded miss. The outline is frozen at 44.6% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
+Open: the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks ('tool:' rows; stand-ins below); global routing leaves one gcell edge one track over its reserve; the layout and sign-off of the final drop (`svu_fp8`). The outline is frozen at 44.6% utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze). The run records in runs/ give causes and what was tried.
+
+Made since signoff-6 and not yet judged by a whole sign-off run (run signoff-7 is in progress): every scan link and scan output taken from a held L2 stage 1 net now has a buffer of its own beside the register, and the floorplan check fails on one that has not; the repair stage (`make repair`, formerly `eco`) keeps 10 ps of hold and 5 of setup, derived from the measured difference between its extraction and sign-off's (runs/timing-correlation.rst), and the final layout is timed again on sign-off's own extraction (`make rc-timing`); the drivers of the bank write data are held in a region at the centre of the middle band and the write muxes are padded (runs/placement-stability.rst); `make signoff` also runs the early sign-off on the final layout and the project's clock check as stand-ins for the audited checks.
 
 ## Building and testing
 
@@ -47,7 +49,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each restarted only when its inputs' content changes; `eco` repairs the routed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `final`, `gds` | the flow stages, each restarted only when its inputs' content changes; `repair` repairs the routed database; eco/ holds only the final drop's patch |
 | `make handoff` | GDS, LEF abstract, netlist, func SDC, and Liberty and SPEF at the slow and the fast corner, in build/svu/handoff |
 | `make signoff` | the layout to GDS, the sign-off command and the project's own checks |
 | `make image`, `image-route` | the pictures of the placed and the routed layout |
