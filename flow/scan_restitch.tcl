@@ -203,6 +203,41 @@ proc restitch_arrival {inst} {
 set late_cost [expr {10.0 * [$block getDbUnitsPerMicron]}]
 set late_guard 8.0
 
+# Both ends of a chain are port registers (behind scan_in and ahead of scan_out), which sign-off holds
+# within 30 ps of the mean clock arrival at every corner; in signoff-6 two chain ends were clocked
+# 41.5 ps after it at SS. Each chain therefore starts and ends at the register, among the 32 nearest to
+# its present end, whose clock comes nearest the mean of core_clk.
+set total 0.0
+set counted 0
+foreach inst $flops {
+  if {[dict exists $cfg_domain [$inst getName]]} continue
+  set total [expr {$total + [restitch_arrival $inst]}]
+  incr counted
+}
+set mean_arrival [expr {$total / $counted}]
+
+proc restitch_near_mean {block origin names skip mean} {
+  set at [[$block findInst $origin] getLocation]
+  set ranked {}
+  foreach name $names {
+    if {$name ne $skip} {
+      lappend ranked [list [restitch_distance $at [[$block findInst $name] getLocation]] $name]
+    }
+  }
+  set best {}
+  set best_gap {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 31] {
+    set name [lindex $entry 1]
+    set gap [expr {abs([restitch_arrival [$block findInst $name]] - $mean)}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best $name
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+set end_gaps {}
+
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
 set leaf_changes 0
@@ -210,10 +245,25 @@ set link_length 0
 set new_chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set chain [lindex $chains $k]
+  set ends {}
+  foreach name $chain {
+    if {$name ni $held && ![dict exists $second_stage $name] && ![dict exists $cfg_domain $name]} {
+      lappend ends $name
+    }
+  }
+  set start [restitch_near_mean $block [lindex $chain 0] $ends {} $mean_arrival]
+  set end [restitch_near_mean $block [lindex $chain end] $ends $start $mean_arrival]
+  if {$start eq "" || $end eq ""} {
+    error "scan restitch: chain $k has no register to start or end at"
+  }
+  foreach name [list $start $end] {
+    lappend end_gaps [expr {[restitch_arrival [$block findInst $name]] - $mean_arrival}]
+  }
+
   set leaves {}
   set places {}
   foreach name $chain {
-    if {$name in $held} continue
+    if {$name in $held || $name eq $end} continue
     set inst [$block findInst $name]
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $name
     dict set places $name [$inst getLocation]
@@ -222,7 +272,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   dict for {leaf members} $leaves {
     dict set arrivals $leaf [restitch_arrival [$block findInst [lindex $members 0]]]
   }
-  set here [dict get $places [lindex $chain 0]]
+  set here [dict get $places $start]
   set here_arrival {}
   set order {}
   while {[dict size $leaves]} {
@@ -267,6 +317,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
       }
     }
   }
+  if {[lindex $order 0] ne $start} {
+    error "scan restitch: chain $k starts at [lindex $order 0], not at $start"
+  }
+  lappend order $end
   if {[llength $order] != [llength $chain]} {
     error "scan restitch: chain $k had [llength $chain] flops and now has [llength $order]"
   }
@@ -315,6 +369,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 
 set lengths [lmap chain $new_chains {llength $chain}]
+puts [format "scan restitch: chain ends clocked %.1f to %.1f ps from the mean at this corner" \
+  [tcl::mathfunc::min {*}$end_gaps] [tcl::mathfunc::max {*}$end_gaps]]
 puts "scan restitch: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
   $leaf_changes links between clock leaves, $lockups lockup latches,\
   [format %.0f [expr {$link_length / double([$block getDbUnitsPerMicron])}]] um of links"
