@@ -73,7 +73,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route repair final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route repair final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup place-fp8 layout-fp8 check-frozen-fp8 test-check-frozen check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
 all: place
 
 # synthesis
@@ -334,6 +334,30 @@ image-units: $(BUILD)/final.done
 		--out runs/images/svu_units.png > $(BUILD)/image_units.log 2>&1 || { tail -20 $(BUILD)/image_units.log; exit 1; }
 	@test -s runs/images/svu_units.png || { tail -20 $(BUILD)/image_units.log; echo "no picture was written"; exit 1; }
 	@sed -n '/^legend/,/^wrote/p' $(BUILD)/image_units.log
+
+# final drop: the same flow on the patched copy's netlist, in the base revision's outline with its
+# macros and pins where the base's final DEF has them
+FP8_BUILD ?= build/svu_fp8
+FP8_LAYOUT = BUILD=$(FP8_BUILD) RTL_FILE_LIST=$(FP8_SRC)/rtl/files.f FLOORPLAN_ARGS="--base-def $(abspath $(FINAL_DEF)) --revision svu_fp8"
+
+place-fp8: fp8-src $(BUILD)/final.done
+	$(MAKE) place $(FP8_LAYOUT)
+
+layout-fp8: fp8-src $(BUILD)/final.done
+	$(MAKE) gds image-units rc-timing $(FP8_LAYOUT)
+
+# the drop's placed design against the base revision's outline, macros and pins, and the same check
+# failing on a moved macro
+check-frozen-fp8:
+	$(CHECK_FLOORPLAN) --def $(FP8_BUILD)/svu_placed.def --base-def $(FINAL_DEF) --only frozen
+
+test-check-frozen:
+	@if $(CHECK_FLOORPLAN) --def tests/cases/frozen_moved_macro.def.txt --base-def tests/cases/frozen_base.def.txt \
+		--only frozen > $(BUILD)/bad_frozen.log 2>&1; then \
+		echo "the frozen floorplan check passed a moved macro"; exit 1; \
+	fi
+	@grep -q "frozen: macro u_prf/u_copy0/u_macro stands at" $(BUILD)/bad_frozen.log || { cat $(BUILD)/bad_frozen.log; exit 1; }
+	@echo "the frozen floorplan check failed on the moved macro, as it must"
 
 # the project's floorplan check on the placed design
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(TECH_LEFS)

@@ -17,7 +17,7 @@ LATCH = re.compile(r"^DLL")
 # registers whose output nets the flow holds against repair (the L2 bus into its repeaters)
 HELD_SOURCE = re.compile(r"^u_l2_stage1/bus_q")
 HELD_LINK_REACH = 10.0
-CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "layers"]
+CHECKS = ["utilization", "keepouts", "pins", "macros", "scan", "layers", "frozen"]
 
 
 class Failure(Exception):
@@ -408,6 +408,33 @@ def check_layers(design, settings, check):
                     break
 
 
+def check_frozen(design, base, check):
+    """The final drop keeps the base revision's outline, macro places and orientations, and pins."""
+    if design["die"] != base["die"]:
+        check.fail(f"frozen: the die {design['die']} is not the base revision's {base['die']}")
+    macros = {name: c for name, c in base["components"].items() if c["master"].startswith("fakeram")}
+    if not macros:
+        check.fail("frozen: the base revision has no macro")
+    for name, old in macros.items():
+        new = design["components"].get(name)
+        if not new:
+            check.fail(f"frozen: macro {name} is missing")
+        elif (new["master"], new.get("x"), new.get("y"), new.get("orient")) != (old["master"], old["x"], old["y"], old["orient"]):
+            check.fail(f"frozen: macro {name} stands at ({new.get('x')}, {new.get('y')}) {new.get('orient')}, "
+                       f"the base revision's at ({old['x']}, {old['y']}) {old['orient']}")
+    for name, old in base["pins"].items():
+        new = design["pins"].get(name)
+        if not new:
+            check.fail(f"frozen: pin {name} is missing")
+        elif (new["layer"], new["x"], new["y"]) != (old["layer"], old["x"], old["y"]):
+            check.fail(f"frozen: pin {name} is on {new['layer']} at ({new['x']}, {new['y']}), "
+                       f"the base revision's on {old['layer']} at ({old['x']}, {old['y']})")
+    extra = set(design["pins"]) - set(base["pins"])
+    if extra:
+        check.fail(f"frozen: {len(extra)} pins that the base revision lacks, such as {sorted(extra)[0]}")
+    check.note(f"frozen: {len(macros)} macros and {len(base['pins'])} pins compared with the base revision")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -416,6 +443,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--target-utilization", type=float, help="percent; only reported when left out")
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS, help="run only these checks")
+    parser.add_argument("--base-def", help="final DEF of the base revision, for the frozen check")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -436,6 +464,13 @@ def main():
         trace_chains(design, settings, check)
     if "layers" in args.only:
         check_layers(design, settings, check)
+    if "frozen" in args.only:
+        if args.base_def:
+            check_frozen(design, read_def(args.base_def), check)
+        elif args.only != CHECKS:
+            check.fail("frozen: no --base-def to compare with")
+        else:
+            check.note("frozen: not judged, no --base-def (the base revision itself)")
 
     for note in check.notes:
         print(note)

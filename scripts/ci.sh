@@ -46,6 +46,7 @@ base_lane() {
     # floorplan and scan targets
     step base floorplan make check-floorplan
     step base floorplan-check-fails make test-check-floorplan
+    step base frozen-check-fails make test-check-frozen
     step base vt-share make check-vt-share
     step base vt-share-check-fails make test-check-vt-share
 }
