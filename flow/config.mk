@@ -39,7 +39,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Global placement weights nets by timing but keeps none of its repairs. Their buffers went in while the
 # cells were still far from their places, and they ended as chains of up to 22 buffers (placement-rtl-7).
 export GPL_KEEP_OVERFLOW = 0
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_pre.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SVU_BUILD)/floorplan/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_ideal.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl

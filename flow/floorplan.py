@@ -77,6 +77,10 @@ PORT_REGIONS = [
                     "u_chain/*"], "east", "below"),
 ]
 
+# The final drop's conversion stage registers stand with the multiply-add and chain port registers that
+# they feed, and the conversion logic between them follows.
+FP8_EAST = ["u_fp8_widen/*"]
+
 # Global placement keeps every other cell out of a region, so each is only as wide as its cells need at
 # this density, and at least the minimum width.
 REGION_DENSITY = 0.4
@@ -323,7 +327,7 @@ def write_pins(path, die, core):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_regions(path, core):
+def write_regions(path, core, revision="svu"):
     x0, y0, x1, y1 = core
     north_bottom, south_top = bank_block_edges(core)
     stretches = {"north": (north_bottom, y1), "below": (y0, north_bottom), "middle": (south_top, north_bottom)}
@@ -357,12 +361,64 @@ def write_regions(path, core):
         "",
     ]
     for name, patterns, edge, stretch in PORT_REGIONS:
+        if name == "ports_east" and revision == "svu_fp8":
+            patterns = patterns + FP8_EAST
         bottom, top = stretches[stretch]
         start = x0 if edge == "west" else x1
         lines.append(f"group_region {name} {{{' '.join(patterns)}}} {edge} {start:.3f} {bottom:.3f} {top:.3f}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def read_base(path):
+    """Die, macro places and pin places of a laid-out revision, read from its DEF."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = tuple(int(v) / units for v in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups())
+    components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL).group(1)
+    macros = []
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(fakeram7_\w+)\s+\+\s+FIXED\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
+                             components, re.MULTILINE):
+        macros.append((match.group(1).replace("\\", ""), int(match.group(3)) / units, int(match.group(4)) / units,
+                       match.group(5)))
+    pins = []
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.MULTILINE | re.DOTALL).group(1)
+    for statement in section.split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", statement)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        use = re.search(r"\+\s+USE\s+(\S+)", statement)
+        if not name or (use and use.group(1) in ("POWER", "GROUND")):
+            continue
+        if not layer or not place:
+            sys.exit(f"floorplan: pin {name.group(1)} of {path} has no layer or place")
+        pins.append((name.group(1).replace("\\", ""), layer.group(1), int(place.group(1)) / units,
+                     int(place.group(2)) / units))
+    if len(macros) != 18 or not pins:
+        sys.exit(f"floorplan: {path} has {len(macros)} macros and {len(pins)} pins")
+    return die, macros, pins
+
+
+def write_macros_from_base(path, core, macros):
+    lines = ["# macros where the base revision has them"]
+    for name, x, y, orient in macros:
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x} {y}}} -orientation {orient}")
     lines.append("")
-    lines.append("# centre of the middle band")
-    lines.append(f"set ::middle_band_centre {{{(x0 + x1) / 2:.3f} {(north_bottom + south_top) / 2:.3f}}}")
+    lines.append("# blockages")
+    for kind, density, a, b, c, d in blockages(core):
+        if kind == "hard":
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}}")
+        elif kind == "soft":
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -soft")
+        else:
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -max_density {density}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_pins_from_base(path, pins):
+    lines = ["# pins where the base revision has them, each on its layer"]
+    for name, layer, x, y in pins:
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x} {y}}}")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -375,7 +431,14 @@ def main():
     size.add_argument("--cell-area", type=float, help="standard-cell area of the placed design in um2; the core is "
                       "sized for it and the macros at --utilization")
     parser.add_argument("--utilization", type=float, default=0.44)
+    parser.add_argument("--base-def", help="final DEF of the base revision, whose outline, macros and pins are kept")
+    parser.add_argument("--revision", default="svu", choices=["svu", "svu_fp8"])
     args = parser.parse_args()
+
+    base = None
+    if args.base_def:
+        base = read_base(args.base_def)
+        args.core_width = base[0][2] - 2 * DIE_MARGIN
 
     if args.area_report:
         core_width = core_width_from_area(synthesized_area(args.area_report), args.utilization)
@@ -388,9 +451,15 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_outline(out / "outline.mk", die, core)
-    write_macros(out / "macros.tcl", core)
-    write_pins(out / "pins.tcl", die, core)
-    write_regions(out / "regions.tcl", core)
+    if base:
+        if tuple(round(v, 3) for v in die) != tuple(round(v, 3) for v in base[0]):
+            sys.exit(f"floorplan: the outline {die} is not the base revision's {base[0]}")
+        write_macros_from_base(out / "macros.tcl", core, base[1])
+        write_pins_from_base(out / "pins.tcl", base[2])
+    else:
+        write_macros(out / "macros.tcl", core)
+        write_pins(out / "pins.tcl", die, core)
+    write_regions(out / "regions.tcl", core, args.revision)
     width = core[2] - core[0]
     height = core[3] - core[1]
     print(f"floorplan: die {die[2]} x {die[3]} um, core {width:.2f} x {height:.2f} um, "

@@ -76,8 +76,22 @@ cells after global routing             99,668         99,843
 With the region the write data paths left the worst placed paths. Global routing overflowed in both,
 by one track on each edge: in region-1 at the ends of the south mouth blockages (y = 126 to 132 um),
 in region-2 around the predicate macros and the north mouth ends (y = 207 to 233 um), the bands where
-the bank write muxes gather. The whole run that followed (signoff-7) adds a site of padding on each
-side of every write mux, to spread those clusters.
+the bank write muxes gather.
+
+The whole run that followed (signoff-7, build svu) added a site of padding on each side of every write
+mux, to spread those clusters. It placed at +10.5 ps, reached +1.1 ps after the tree and -18.2 ps after
+global routing (hold -0.6 ps at FF), with 29 gcell edges over at the first global route and 7 at the
+last, all at the ends of the north mouth blockages (y = 228 to 230 um). Detailed routing then left
+6,240 violations after 5 iterations and 2,794 after 10, where signoff-6 had left 1,055 and 422, most
+of them shorts and spacing faults at the three mouth ends around (80 to 100, 220 to 240), (160 to
+180, 220 to 240) and (160 to 180, 120 to 140) um. The write data buses now leave one square at the
+centre for all four mux clusters, so each cluster takes all 768 of them from the same side, and the
+run was stopped in its 13th iteration (2,413 violations). The region and the padding were taken out
+again: they made placement better and routing worse, and the sign-off run was made without them.
+
+The cause of the swing stands as read above, and the fix is not made. A fix that keeps the routing
+must leave the write data where the muxes can take it without crossing at the mouths, for example one
+driver for each bank block half rather than one square for the block.
 
 Not done: a second placement with the region and a small change of the floorplan, which would show
 whether the placement is now stable rather than only better.
