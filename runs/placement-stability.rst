@@ -78,7 +78,7 @@ by one track on each edge: in region-1 at the ends of the south mouth blockages 
 in region-2 around the predicate macros and the north mouth ends (y = 207 to 233 um), the bands where
 the bank write muxes gather.
 
-The whole run that followed (signoff-7, build svu) added a site of padding on each side of every write
+A whole run that followed (region-3, build svu) added a site of padding on each side of every write
 mux, to spread those clusters. It placed at +10.5 ps, reached +1.1 ps after the tree and -18.2 ps after
 global routing (hold -0.6 ps at FF), with 29 gcell edges over at the first global route and 7 at the
 last, all at the ends of the north mouth blockages (y = 228 to 230 um). Detailed routing then left
@@ -87,7 +87,7 @@ of them shorts and spacing faults at the three mouth ends around (80 to 100, 220
 180, 220 to 240) and (160 to 180, 120 to 140) um. The write data buses now leave one square at the
 centre for all four mux clusters, so each cluster takes all 768 of them from the same side, and the
 run was stopped in its 13th iteration (2,413 violations). The region and the padding were taken out
-again: they made placement better and routing worse, and the sign-off run was made without them.
+again: they made placement better and routing worse, and the sign-off run (signoff-7) was made without them.
 
 The cause of the swing stands as read above, and the fix is not made. A fix that keeps the routing
 must leave the write data where the muxes can take it without crossing at the mouths, for example one
