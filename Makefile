@@ -291,9 +291,9 @@ gds: $(BUILD)/gds.done
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_ENV = HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 	HANDOFF_SDC=$(PROJECT_ROOT)/constraints/svu_func.sdc HANDOFF_RC=$(PLATFORM_DIR)/setRC.tcl \
-	HANDOFF_RCX=$(PLATFORM_DIR)/rcx_patterns.rules
+	HANDOFF_SPEF=$(abspath $(BUILD)/rc_timing/svu.spef)
 
-handoff: $(BUILD)/gds.done
+handoff: $(BUILD)/gds.done $(BUILD)/rc_timing.done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_ENV) HANDOFF_CORNER=slow HANDOFF_FIRST=1 HANDOFF_LIBS="$(SLOW_LIBS)" \

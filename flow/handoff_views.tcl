@@ -4,7 +4,10 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 source $::env(HANDOFF_RC)
 set_wire_rc -clock -layer M5
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX)
+
+# The parasitics are sign-off's extraction, written by the stage after the final one, so that the views
+# time the block as sign-off does (runs/timing-correlation.rst).
+read_spef $::env(HANDOFF_SPEF)
 
 # The model is written without the input driver of the constraints, whose delay the neighbours' own
 # cells give; the timing model would otherwise count it into every arc from an input.
@@ -15,7 +18,7 @@ read_sdc $::env(HANDOFF_SDC)
 set corner $::env(HANDOFF_CORNER)
 set folder $::env(HANDOFF_DIR)
 write_timing_model -library_name svu_top_$corner -cell_name svu_top $folder/svu_top_$corner.lib
-write_spef $folder/svu_top_$corner.spef
+file copy -force $::env(HANDOFF_SPEF) $folder/svu_top_$corner.spef
 
 # corner-free views, once
 if {$::env(HANDOFF_FIRST)} {
