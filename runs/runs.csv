@@ -60,3 +60,4 @@ signoff-6,rtl,sign-off (SIGNOFF OPEN),6.8,0.0,1.4,1,0,14716.1,44.56,99623
 region-1,rtl,global routing (trial without the bank write region),-14.9,-116.5,3.9,5,,14719.7,,99668
 region-2,rtl,global routing (trial with the bank write region),-12.0,-42.1,7.5,8,,14654.5,,99843
 region-3,rtl,detailed routing (stopped at iteration 13: 2413 violations),-18.2,-74.6,-0.6,7,2413,14693.1,44.77,101142
+fp8-place-1,rtl (final drop),placement,-158.6,-55487.2,20.7,,,14845.2,45.78,100167
