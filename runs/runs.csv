@@ -61,3 +61,4 @@ region-1,rtl,global routing (trial without the bank write region),-14.9,-116.5,3
 region-2,rtl,global routing (trial with the bank write region),-12.0,-42.1,7.5,8,,14654.5,,99843
 region-3,rtl,detailed routing (stopped at iteration 13: 2413 violations),-18.2,-74.6,-0.6,7,2413,14693.1,44.77,101142
 fp8-place-1,rtl (final drop),placement,-158.6,-55487.2,20.7,,,14845.2,45.78,100167
+signoff-7,rtl,sign-off (SIGNOFF OPEN: tool rows only),12.9,0.0,7.5,6,0,14804.2,45.7,100962
