@@ -92,3 +92,21 @@ floorplan check failed on two of the 576 scan link buffers: ``scan_restitch_held
 ``_387`` stand 28.0 and 35.6 um from their stage 1 registers, because the registers sit in the narrow
 L2 region and their buffers, which join no region, were legalized outside it. Their links meet the
 slew limit at sign-off; the fix is to put each buffer in its register's region.
+
+Stand-ins for the audited checks, on the same layout:
+
+=====================================  =====================================================  ======
+check                                  result                                                 step
+=====================================  =====================================================  ======
+early sign-off on the final DEF,       sdc 22 of 22, constrained 19 of 19, exceptions 3 of    pass
+both modes, chains stitched            3 (74,284 timed endpoints, 11 minutes)
+port registers within 30 ps of the     3,616 core_clk port registers: farthest 16.6 ps at     pass
+mean clock arrival                     SS, 13.9 at TT, 12.0 at FF (u_l2_stage2/valid_q);
+                                       91 cfg_clk ones within 2.1 ps
+clock-pin slew at TT                   15,446 clock pins, worst 38.3 ps (limit 60)           pass
+the clock check on a register          fails at u_mac_port/mac_op_a[0], 55.4 ps at SS        pass
+clocked 60 ps late
+=====================================  =====================================================  ======
+
+``make signoff`` ended ``signoff: 10 passed, 2 failed`` (grt-overflow, floorplan), and the sign-off
+command's own verdict SIGNOFF OPEN with the four 'tool:' rows.

@@ -25,7 +25,7 @@ The RTL was frozen at commit `65fa899` and changed once since, at commit `876846
 | global-route overflow before detailed routing | 0 | six gcell edges one track over their reserve, at the channel mouth ends; a listed miss | signoff-7 |
 | detailed routing | clean | 213 router markers after 24 iterations, none after the repair; sign-off's routing check passes | signoff-7 |
 | slew, capacitance | Liberty's and the SDC's limits | met (13 of 13) | signoff-7 |
-| clocks at the port registers | within 30 ps of the mean at every corner; clock-pin slew at TT within 60 ps | audit open ('tool:'); the project's clock check stands in (below) | signoff-7 |
+| clocks at the port registers | within 30 ps of the mean at every corner; clock-pin slew at TT within 60 ps | 16.6 ps at SS, 13.9 at TT, 12.0 at FF; slew 38.3 ps at TT, by the project's clock check (sign-off's audit open, 'tool:') | signoff-7 |
 | function of the routed netlist | equal to the RTL | proved (sign-off's rtl and equiv checks); gate-level runs pass from every start | signoff-7 |
 | power on the sustained workload | no limit, about 0.19 W planned | 233.8 mW at TT (estimate: the SRAMs' power is the locked 8 and 2 mW each) | signoff-7 |
 | static IR drop per rail | <= 2.5% | VDD 13.9 mV (1.99%), VSS 13.4 mV (1.91%) | signoff-7 |
@@ -34,7 +34,7 @@ The RTL was frozen at commit `65fa899` and changed once since, at commit `876846
 | coverage | 90% lines and branches | 100% and 100% (base and final drop) | signoff-7; CI |
 | mutants | 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20); the final drop passes too | signoff-7; CI |
 
-The stand-ins for the audited checks, on signoff-7's layout: `make early-final` runs the sign-off command's early checks (sdc, constrained, exceptions, in both modes) on the final layout with its chains stitched; `make check-clocks` holds every port register's clock arrival within 30 ps of the mean at SS, TT and FF and the clock-pin slew at TT within 60 ps, on sign-off's SPEF, and fails on a register clocked 60 ps late (`make test-check-clocks`). Their results on signoff-7 stand in runs/signoff-7.rst.
+The stand-ins for the audited checks, on signoff-7's layout: `make early-final` runs the sign-off command's early checks (sdc, constrained, exceptions, in both modes) on the final layout with its chains stitched; `make check-clocks` holds every port register's clock arrival within 30 ps of the mean at SS, TT and FF and the clock-pin slew at TT within 60 ps, on sign-off's SPEF, and fails on a register clocked 60 ps late (`make test-check-clocks`). On signoff-7 both pass: the early checks 22 of 22 (sdc), 19 of 19 (constrained) and 3 of 3 (exceptions); the port registers within 16.6 ps of the mean at SS, 13.9 at TT and 12.0 at FF, and clock-pin slew at most 38.3 ps at TT (runs/signoff-7.rst).
 
 ## What is closed and what is open
 
