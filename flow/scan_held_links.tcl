@@ -32,6 +32,12 @@ proc buffer_held_scan_links {block prefix} {
       [$buffer findITerm Y] connect $link_net
       $buffer setLocation {*}[$driver getLocation]
       $buffer setPlacementStatus PLACED
+      # The buffer joins its register's region, or legalization puts it outside the narrow L2 strip,
+      # up to 35.6 um away (signoff-7).
+      set group [$driver getGroup]
+      if {$group ne "NULL"} {
+        $group addInst $buffer
+      }
       incr added
     }
     $net setDoNotTouch 1
