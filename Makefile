@@ -73,7 +73,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route repair final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup place-fp8 layout-fp8 check-frozen-fp8 test-check-frozen check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route repair final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup compare-port-timing place-fp8 layout-fp8 check-frozen-fp8 test-check-frozen check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
 all: place
 
 # synthesis
@@ -307,6 +307,23 @@ handoff: $(BUILD)/gds.done $(BUILD)/rc_timing.done
 		svu_top_slow.spef svu_top_fast.spef; do \
 		test -s $(HANDOFF_DIR)/$$view || { echo "no $$view was written"; exit 1; }; done
 	ls -l $(HANDOFF_DIR)
+
+# port slacks through the Liberty views against sign-off's flat timing of the same layout
+SIGNOFF_TIMING ?= build/signoff/svu/timing/func
+compare_port_timing = PORT_CHECK=$(1) PORT_LIB=$(abspath $(HANDOFF_DIR))/svu_top_$(2).lib \
+	PORT_SDC=$(PROJECT_ROOT)/constraints/svu_func.sdc PORT_SIGNOFF=$(SIGNOFF_TIMING)/$(3)/sta.tsv \
+	PORT_TABLE=$(HANDOFF_DIR)/port_timing_$(1).txt \
+	openroad -no_splash -threads 1 -exit scripts/compare_port_timing.tcl > $(HANDOFF_DIR)/port_timing_$(1).log 2>&1
+
+compare-port-timing:
+	@for view in svu_top_slow.lib svu_top_fast.lib; do test -s $(HANDOFF_DIR)/$$view || { echo "no $(HANDOFF_DIR)/$$view: run make handoff"; exit 1; }; done
+	rm -f $(HANDOFF_DIR)/port_timing*.txt
+	failed=0; \
+	$(call compare_port_timing,setup,slow,SS) || failed=1; \
+	$(call compare_port_timing,hold,fast,FF) || failed=1; \
+	cat $(HANDOFF_DIR)/port_timing_setup.txt $(HANDOFF_DIR)/port_timing_hold.txt > $(HANDOFF_DIR)/port_timing.txt || failed=1; \
+	sed -n "/slack by port group/,/^port /{/^port /!p}" $(HANDOFF_DIR)/port_timing.txt; \
+	if [ $$failed = 1 ]; then tail -n 3 $(HANDOFF_DIR)/port_timing_setup.log $(HANDOFF_DIR)/port_timing_hold.log; exit 1; fi
 
 # picture of the placed layout
 image: $(BUILD)/place.done

@@ -207,7 +207,7 @@ Views
 
 Each Liberty view is written in a session of its own that loads only its corner's libraries. With several corners loaded, the fast view takes the slow corner's clock-to-output delays, which hides hold violations at the top level. The block's functional SDC is read without its set_driving_cell, because the model would otherwise count the driver's delay into every arc from an input, where the cluster's own driving cells give that delay. The SDC view is written in the same session and carries no driving cell either. No view is written for the typical corner or for shift mode.
 
-For the base revision the views were built once, from signoff-2's layout, and have not yet been built from signoff-6's. For the final drop no view exists, because its layout has not been run. Neither revision is signed off, and neither are its views.
+For the base revision the views were built from signoff-7's layout (``make handoff``), with the Liberty views and SPEF taken from sign-off's extraction of that layout. For the final drop no view exists, because its layout has not been routed. Neither revision is signed off, and neither are its views.
 
 Revisions
 ---------
@@ -258,7 +258,7 @@ Both revisions have the same pins and pin order, outline, macro places and power
      - 44.6% placed (signoff-6)
      - about 45.4%, estimated from the synthesized area, not measured
    * - layout, sign-off and views
-     - signoff-6, verdict open, views from signoff-2's layout
+     - signoff-7, verdict open ('tool:' rows only), views from signoff-7's layout
      - not yet run
 
 Throughput is one beat per cycle in both revisions. The multiply-add row and the chain see the same protocol in both, and only the contents of the widened operands and the cycle in which beats leave the block change.
@@ -271,6 +271,6 @@ The block is not signed off. The following are open:
 * The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks cannot end on this design. It traces each of the 3,214 signal ports on its own at about 5 s each, against a 60-minute time-out. The four checks stand as 'tool:' rows, with the early sign-off on the placed design standing in for sdc, constrained and exceptions, and ``make clock-report`` with the slack check standing in for clocks.
 * Global routing in signoff-6 left one gcell edge one track over its reserve.
 * Hold at FF in signoff-6 (+1.4 ps) is below the +5 ps goal of section `Flat timing at the cluster`_. The changes made since signoff-6, among them the repair's hold margin and a buffer of its own for every scan link taken from a held L2 net (the cause of signoff-6's one slew miss, 367 ps against 320 ps on a scan input), have not yet been judged by a whole sign-off run.
-* The base revision's views come from signoff-2's layout and have not been rebuilt from a later one.
+* Port paths timed through the base's Liberty views read setup 73 to 126 ps and hold 18 to 93 ps better than sign-off's flat timing of the same layout, at every core_clk port group (runs/port-timing-views.rst). The cause is not yet found, so the views must not close the cluster's port paths alone.
 * The port paths of the Liberty views have not been compared with sign-off's slack at the ports. How closely the views agree with sign-off is therefore not measured.
 * The final drop's layout, sign-off and views have not been run. Its timing with wires, utilization, power and IR drop are therefore not measured. Its path from CV to the port registers had 106 ps of slack in the synthesized netlist at SS without wires, and the layout will show whether it still meets the period. Its scale, saturation and flush rules await the customer's approval.

@@ -36,3 +36,25 @@ Sign-off's facts give an input port's slack only through the worst path of each 
 ports at setup (58 axi\_ inputs and disp_valid) and 29 at hold have no sign-off figure, and the axi\_
 setup difference compares the view's worst path with a path that only happens to start at the port.
 The script fails on such ports, so it ends with exit 1 on this layout: the comparison is not complete.
+
+The same comparison on signoff-7's layout (views from ``make handoff``, sign-off's facts of signoff-7):
+
+=========  =====  ===========  ===========  ===========  ==========  ===========  ===========
+group      ports  setup view   setup        difference   hold view   hold         difference
+                  (SS)         sign-off                  (FF)        sign-off
+=========  =====  ===========  ===========  ===========  ==========  ===========  ===========
+disp\_     57     102.3        51.4         +117.6       77.4        15.2         +93.1
+ld\_       263    136.2        77.0         +120.7       103.7       11.7         +92.8
+st\_       270    106.3        37.1         +123.3       77.3        36.9         +88.7
+axi\_      45     249.8        446.4        -214.3       79.3        34.2         +78.0
+cfg_clken  1      312.9        194.3        +118.6       97.0        79.1         +17.8
+l2_in\_    577    229.6        170.1        +73.1        96.8        8.5          +92.5
+l2_out\_   577    273.8        151.0        +122.8       81.0        63.9         +20.2
+mac_op\_   781    297.9        171.6        +126.3       80.2        63.2         +21.5
+mac_res\_  266    316.4        239.9        +76.5        105.0       12.6         +92.7
+chain\_    266    332.1        207.7        +124.4       84.8        67.6         +21.3
+scan\_     32     132.4        62.7         +125.1       97.3        12.7         +92.8
+=========  =====  ===========  ===========  ===========  ==========  ===========  ===========
+
+62 input ports at setup and 26 at hold have no sign-off figure, so ``make compare-port-timing`` ends
+with exit 1 here too.

@@ -43,10 +43,10 @@ Closed: the specification, interface, integration notes and the plan review tabl
 Open:
 - the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks ('tool:' rows in signoff/pending), with the stand-ins above;
 - global routing leaves six gcell edges one track over their reserve, at the ends of the channel mouth blockages, where the bank write muxes gather (runs/placement-stability.rst; a bank write region and padding of the muxes were tried and made routing worse);
-- two scan link buffers stand 28 and 35.6 um from their registers, outside the L2 region (fix known: put each buffer in its register's region);
+- two scan link buffers stand 28 and 35.6 um from their registers, outside the L2 region (fix made at commit `4321082`, after signoff-7, not yet run: each buffer joins its register's region);
 - placement timing still swings with the tree that repair builds for the bank write data (runs/placement-stability.rst gives the cause; no fix kept);
-- the final drop: its conversion path misses by 0.4 ps at placement (the half select belongs in EX1), and its routing, sign-off and hand-off views are not done; the port paths through the Liberty views read 85 to 115 ps better than sign-off's flat timing, not yet explained (runs/port-timing-views.rst);
-- the hand-off views of the base were last built from signoff-2's layout.
+- the final drop: its conversion path misses by 0.4 ps at placement (the half select belongs in EX1), and its routing, sign-off and hand-off views are not done; 
+- the hand-off views of the base are built from signoff-7's layout, but port paths through its Liberty views read 73 to 126 ps better for setup and 18 to 93 ps for hold than sign-off's flat timing, not yet explained (runs/port-timing-views.rst).
 
 The outline is frozen at 44.8% placed utilization rather than 44%: sized for the frozen RTL's own area, it placed 315 ps short (Specification, section RTL freeze).
 
