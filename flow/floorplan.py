@@ -211,6 +211,18 @@ def blockages(core):
     return [(kind, density, round(a, 3), round(b, 3), round(c, 3), round(d, 3)) for kind, density, a, b, c, d in regions]
 
 
+def blockage_lines(core):
+    lines = []
+    for kind, density, a, b, c, d in blockages(core):
+        if kind == "hard":
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}}")
+        elif kind == "soft":
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -soft")
+        else:
+            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -max_density {density}")
+    return lines
+
+
 def bank_block_edges(core):
     x0, y0, x1, y1 = core
     height = BANK_SIZE[1]
@@ -285,13 +297,7 @@ def write_macros(path, core):
     lines.append("}")
     lines.append("")
     lines.append("# blockages")
-    for kind, density, a, b, c, d in blockages(core):
-        if kind == "hard":
-            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}}")
-        elif kind == "soft":
-            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -soft")
-        else:
-            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -max_density {density}")
+    lines += blockage_lines(core)
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -405,13 +411,7 @@ def write_macros_from_base(path, core, macros):
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x} {y}}} -orientation {orient}")
     lines.append("")
     lines.append("# blockages")
-    for kind, density, a, b, c, d in blockages(core):
-        if kind == "hard":
-            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}}")
-        elif kind == "soft":
-            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -soft")
-        else:
-            lines.append(f"create_blockage -region {{{a} {b} {c} {d}}} -max_density {density}")
+    lines += blockage_lines(core)
     path.write_text("\n".join(lines) + "\n")
 
 

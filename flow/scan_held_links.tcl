@@ -22,12 +22,12 @@ proc buffer_held_scan_links {block prefix} {
     }
     if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]] || ![llength $links]} continue
     $net setDoNotTouch 0
-    foreach iterm $links {
+    foreach load $links {
       set name "${prefix}_$added"
       set buffer [odb::dbInst_create $block $master $name]
       set link_net [odb::dbNet_create $block "${name}_net"]
-      $iterm disconnect
-      $iterm connect $link_net
+      $load disconnect
+      $load connect $link_net
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $link_net
       $buffer setLocation {*}[$driver getLocation]
