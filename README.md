@@ -8,7 +8,7 @@ The picture is the routed base revision of run signoff-7, drawn by `make image-u
 
 **The base revision is not signed off.** Run signoff-7 (flow of commit `c81eed3`, layout built from an empty folder by `make signoff`) ends SIGNOFF OPEN: 24 checks pass, and only the four checks behind sign-off's timing audit (clocks, sdc, constrained, exceptions) stay open, as 'tool:' rows in signoff/pending, because the audit traces each of the 3,214 ports on its own and cannot end within its 60-minute time-out on this design (runs/power-grid-and-slvt.rst). Setup is met at SS by 12.9 ps and hold at FF by 7.5 ps in both modes, with extracted parasitics; routing, LVS, DRC, static IR drop (1.99% on VDD), electrical limits and power pass; the routed netlist is proved equal to the RTL and passes the gate-level runs from every start. The project's own checks on that layout leave two misses: global routing ends with six gcell edges one track over their reserve, and two of the 576 scan link buffers stand 28 and 35.6 um from their registers (runs/signoff-7.rst). Each miss stands in signoff/pending.
 
-The RTL was frozen at commit `65fa899` and changed once since, at commit `8768466` (Specification, section RTL freeze). The figures below come from run signoff-7 (runs/signoff-7.rst, runs/signoff.csv) unless the row names another run. Since signoff-7 the flow has changed once, at commit `4321082` (the scan link buffers join their registers' region), which no whole run has yet built.
+The RTL was frozen at commit `65fa899` and changed once since, at commit `8768466` (Specification, section RTL freeze). The figures below come from run signoff-7 (runs/signoff-7.rst, runs/signoff.csv) unless the row names another run. Since signoff-7 the flow has changed once in what it builds, at commit `4321082` (the scan link buffers join their registers' region), which no whole run has yet built; commit `7c161a7` only restructures the floorplan script, whose files for signoff-7's layout it writes unchanged.
 
 | target | limit | measured | run |
 |---|---|---|---|
