@@ -267,15 +267,15 @@ core_clk has a period of 909 ps. After the 30 ps setup uncertainty, 879 ps remai
      - 909 - 410 - 30 = 469 ps
      - pins and stage 2 abut
    * - slot to CV (`svu_fp8`)
-     - slot flop clock to Q, slot read select, select of the two scale exponents k, 125 to 200 um of wire to CV at the east edge, setup and OCV
+     - slot flop clock to Q, slot read select, select of the two scale exponents k, 125 to 200 um of wire to CV at the east edge, exchange of the halves, setup and OCV
      - 879 ps
      - about 400 ps (*estimate*)
    * - CV (`svu_fp8`)
      - CV register to the mac_op\_ and chain\_ port registers through the conversion (section `Final drop`_)
      - 879 ps
-     - 744 ps to the port register in the synthesized netlist at SS, with ideal clocks and no wire delay (estimated at 545 to 575 ps)
+     - 744 ps to the port register in the synthesized netlist of the first RTL at SS, with ideal clocks and no wire delay (estimated at 545 to 575 ps), before the half select moved into EX1
 
-The RD path keeps about 160 ps of margin. The EX1 path keeps about 64 ps only in LVT, so the integer lanes are LVT with SLVT on the adder and bypass cone, counted against the SLVT share. Min, max and shift results are taken in EX2 to keep them off this path. The path from the slot to CV is the base's path from the slot to the port registers with the select of k added, and keeps about 480 ps of margin. The CV path keeps only 106 ps before wires in the synthesized netlist (section `Final drop`_).
+The RD path keeps about 160 ps of margin. The EX1 path keeps about 64 ps only in LVT, so the integer lanes are LVT with SLVT on the adder and bypass cone, counted against the SLVT share. Min, max and shift results are taken in EX2 to keep them off this path. The path from the slot to CV is the base's path from the slot to the port registers with the select of k and the exchange of halves added, and keeps about 480 ps of margin. The CV path kept only 106 ps before wires in the first RTL's synthesized netlist, so its half select was moved into EX1 (section `Final drop`_).
 
 Every port is registered next to its pin. The port budgets follow from the delays in the locked limits. The tightest input is disp\_ (909 - 500 - 30 = 379 ps inside the block), and the AXI4-Lite ports have 1,818 - 900 - 30 = 888 ps on cfg_clk.
 
@@ -680,7 +680,7 @@ The base revision `svu` is signed off first and is the one that ships in the fir
 Final drop
 ~~~~~~~~~~
 
-The new module `svu_fp8_widen` sits between the collector's EX1 output and the mac_op\_ and chain\_ port registers. It holds one register stage, CV, placed at the east edge beside those port registers, and the conversion logic between CV and the port registers. Every multiply-add and chain beat takes CV, converted or not, so all of them have the same latency. In EX1 the two scale exponents of a beat, each an 8-bit k, are selected from cvt_scale, imm and bits 15:0 of the c operand (Interface, section FP8 widening), and a count flag is set for cvt_fmt 3 and for cvt_fmt 1 or 2 with cvt_scale 3. At the end of EX1, CV captures the beat's a, b and c operands, func, tag and class, cvt_fmt, cvt_half, the two k and the count flag. cvt_scale itself does not reach CV, so CVT_BEATS is counted from the flag (Interface, section CVT_BEATS). CV holds one beat, because EX1 sends at most one multiply-add or chain beat per cycle, and chain data is taken from its a operand, so the a converters serve both ports. Its valid bit is cleared by the core reset like the other stages, and its data registers are gated like the port registers. The port registers, the expected-tag pipeline and MAC_LATENCY are those of the base. The expected tags are still taken from the operand port register, so their pipeline is one stage longer counted from EX1 and unchanged counted from the pins. The queue entries and the stages from IS to EX1 carry cvt_fmt, cvt_half, cvt_scale and imm for multiply-add and chain ops, and a CHAIN op with cvt_fmt 1 or 2 and cvt_scale 2 reads vs3 through the c operand as a multiply-add does.
+The new module `svu_fp8_widen` sits between the collector's EX1 output and the mac_op\_ and chain\_ port registers. It holds one register stage, CV, placed at the east edge beside those port registers, and the conversion logic between CV and the port registers. Every multiply-add and chain beat takes CV, converted or not, so all of them have the same latency. In EX1 the two scale exponents of a beat, each an 8-bit k, are selected from cvt_scale, imm and bits 15:0 of the c operand (Interface, section FP8 widening), and a count flag is set for cvt_fmt 3 and for cvt_fmt 1 or 2 with cvt_scale 3. For cvt_fmt 1 or 2 with cvt_half 1, the two halves of the a and b operands are also exchanged in EX1, so that the half to be widened always reaches CV in bits 127:0. At the end of EX1, CV captures the beat's a, b and c operands, func, tag and class, cvt_fmt, the two k and the count flag. cvt_scale itself does not reach CV, so CVT_BEATS is counted from the flag (Interface, section CVT_BEATS). CV holds one beat, because EX1 sends at most one multiply-add or chain beat per cycle, and chain data is taken from its a operand, so the a converters serve both ports. Its valid bit is cleared by the core reset like the other stages, and its data registers are gated like the port registers. The port registers, the expected-tag pipeline and MAC_LATENCY are those of the base. The expected tags are still taken from the operand port register, so their pipeline is one stage longer counted from EX1 and unchanged counted from the pins. The queue entries and the stages from IS to EX1 carry cvt_fmt, cvt_half, cvt_scale and imm for multiply-add and chain ops, and a CHAIN op with cvt_fmt 1 or 2 and cvt_scale 2 reads vs3 through the c operand as a multiply-add does.
 
 The long wire from the collector to the east edge ends in CV, where the base's ended in the port registers, and the path from the slot to CV has a budget of its own (section `Timing budgets`_). The beat crosses cut E once, with the chain data in its a operand, about 800 wires in place of the base's 781 multiply-add and 266 chain wires, so the drop lowers the demand at cut E (section `Track demand and supply`_).
 
@@ -726,7 +726,7 @@ The path from CV to the port registers was budgeted at the slow corner, in LVT, 
      - delay
    * - CV register clock to Q
      - 60 ps
-   * - half select and class decode, with the leading one of a subnormal
+   * - class decode, with the leading one of a subnormal
      - 80 ps
    * - exponent add, B = E + k + 127, 10 bits
      - 150 ps
@@ -743,7 +743,7 @@ The path from CV to the port registers was budgeted at the slow corner, in LVT, 
    * - total, with 30 ps of setup uncertainty
      - about 575 ps of 909 ps, about 330 ps margin
 
-This estimate is low. In the synthesized netlist of the drop's RTL, at the slow corner with ideal clocks and no wire delay, the worst path from CV to a port register arrives at 744 ps, with 106 ps of slack. About 85 ps of it is the cvt_half select, which fans out to 256 multiplexers, and about 200 ps is the exponent adder, which synthesis built as a ripple-carry adder. The layout will show whether the path still meets the period with its wires. If it does not, the half select moves into EX1, whose path from the slot to CV has about 480 ps to spare.
+This estimate is low. In the synthesized netlist of the first RTL of the drop, which selected the half after CV, the worst path from CV to a port register arrived at 744 ps at the slow corner with ideal clocks and no wire delay, with 106 ps of slack. About 85 ps of it was the cvt_half select, which fanned out to 256 multiplexers, and about 200 ps the exponent adder, which synthesis built as a ripple-carry adder. Its first placement (run fp8-place-1) missed this path by 0.4 ps, so the half is now selected in EX1, whose path from the slot to CV had 209 ps to spare in that placement, and CV no longer holds cvt_half.
 
 The synthesis of the drop's RTL gives 79,812 cells, 6,108 (8.3%) more than the 73,704 of the base at freeze, of which 16,586 are registers (1,173 more), and a synthesized cell area of 36,783.5 um2 against the base's 35,983.8 um2, 800 um2 more. The drop has not yet been laid out. Its synthesized increase, added to the placement of the frozen RTL (44.5%, section `RTL freeze`_), puts the utilization of the frozen outline at about 45.4% (*estimate*, from the synthesized area).
 

@@ -119,11 +119,14 @@ module svu_fp8_widen
     return widen_rule(element[7], kind, exponent, fraction, scale);
   endfunction
 
-  // scale exponents, resolved in EX1
-  logic [7:0] scale_a;
-  logic [7:0] scale_b;
-  logic       widened;
-  logic       counted;
+  // scale exponents and the half, resolved in EX1
+  logic [7:0]   scale_a;
+  logic [7:0]   scale_b;
+  logic         widened;
+  logic         counted;
+  logic         swap;
+  logic [255:0] steered_a;
+  logic [255:0] steered_b;
 
   always_comb begin
     case (beat_cvt.scale)
@@ -146,6 +149,12 @@ module svu_fp8_widen
   assign widened = (beat_cvt.fmt == CVT_E4M3) || (beat_cvt.fmt == CVT_E5M2);
   assign counted = (beat_cvt.fmt == 2'd3) || (widened && (beat_cvt.scale == 2'd3));
 
+  // The selected half is moved to the low 128 bits here, in EX1, so that CV's select line does not
+  // fan out to 256 multiplexers ahead of the conversion. A beat that is not widened keeps its order.
+  assign swap = widened && beat_cvt.half;
+  assign steered_a = swap ? {beat_a[127:0], beat_a[255:128]} : beat_a;
+  assign steered_b = swap ? {beat_b[127:0], beat_b[255:128]} : beat_b;
+
   // CV register
   logic         cv_clk;
   logic         cv_valid;
@@ -156,7 +165,6 @@ module svu_fp8_widen
   logic [2:0]   cv_func_q;
   beat_tag_t    cv_tag_q;
   logic [1:0]   cv_fmt;
-  logic         cv_half;
   logic [7:0]   cv_scale_a;
   logic [7:0]   cv_scale_b;
   logic         cv_counted;
@@ -179,32 +187,27 @@ module svu_fp8_widen
 
   always_ff @(posedge cv_clk) begin
     cv_chain <= chain_valid;
-    cv_a_q <= beat_a;
-    cv_b_q <= beat_b;
+    cv_a_q <= steered_a;
+    cv_b_q <= steered_b;
     cv_c_q <= beat_c;
     cv_func_q <= beat_func;
     cv_tag_q <= beat_tag;
     cv_fmt <= beat_cvt.fmt;
-    cv_half <= beat_cvt.half;
     cv_scale_a <= scale_a;
     cv_scale_b <= scale_b;
     cv_counted <= counted;
   end
 
-  // conversion of the selected half of a and b
+  // conversion of the selected half of a and b, held in their low 128 bits
   logic         cv_widen;
-  logic [127:0] half_a;
-  logic [127:0] half_b;
   logic [255:0] widened_a;
   logic [255:0] widened_b;
 
   assign cv_widen = (cv_fmt == CVT_E4M3) || (cv_fmt == CVT_E5M2);
-  assign half_a = cv_half ? cv_a_q[255:128] : cv_a_q[127:0];
-  assign half_b = cv_half ? cv_b_q[255:128] : cv_b_q[127:0];
 
   for (genvar j = 0; j < 16; j++) begin : element
-    assign widened_a[16 * j +: 16] = widen_element(cv_fmt, half_a[8 * j +: 8], cv_scale_a);
-    assign widened_b[16 * j +: 16] = widen_element(cv_fmt, half_b[8 * j +: 8], cv_scale_b);
+    assign widened_a[16 * j +: 16] = widen_element(cv_fmt, cv_a_q[8 * j +: 8], cv_scale_a);
+    assign widened_b[16 * j +: 16] = widen_element(cv_fmt, cv_b_q[8 * j +: 8], cv_scale_b);
   end
 
   // chain data is the a operand, so the a converters serve both ports
