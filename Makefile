@@ -90,7 +90,7 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan
 $(FLOORPLAN_DIR)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,cat $(SYNTH_NETLIST) flow/floorplan.py flow/pdn.tcl flow/floorplan_dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/config.mk constraints/*.sdc tools/tools.mk; echo $(FLOORPLAN_ARGS) $(PNR_DONT_USE))
+	$(call stamp,cat $(SYNTH_NETLIST) flow/floorplan.py flow/pdn.tcl flow/floorplan_dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/config.mk constraints/*.sdc tools/tools.mk; $(FLOORPLAN_FROZEN) echo $(FLOORPLAN_ARGS) $(PNR_DONT_USE))
 
 $(BUILD)/floorplan.done: $(FLOORPLAN_DIR)/floorplan.stamp $(SYNTH_NETLIST)
 	$(PYTHON) flow/floorplan.py --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
@@ -344,18 +344,24 @@ image-route: $(BUILD)/final.done
 	@test -s runs/images/svu_routed.png || { tail -20 $(BUILD)/image_route.log; echo "no picture was written"; exit 1; }
 
 # picture of the routed layout, cells coloured by unit under a tint of the M7 signal wires
+UNITS_IMAGE ?= runs/images/svu_units.png
+
 image-units: $(BUILD)/final.done
 	mkdir -p runs/images
-	rm -f runs/images/svu_units.png
+	rm -f $(UNITS_IMAGE)
 	$(PYTHON_EXE) flow/render_units.py --def $(FINAL_DEF) --lef $(TECH_LEFS) \
-		--out runs/images/svu_units.png > $(BUILD)/image_units.log 2>&1 || { tail -20 $(BUILD)/image_units.log; exit 1; }
-	@test -s runs/images/svu_units.png || { tail -20 $(BUILD)/image_units.log; echo "no picture was written"; exit 1; }
+		--out $(UNITS_IMAGE) > $(BUILD)/image_units.log 2>&1 || { tail -20 $(BUILD)/image_units.log; exit 1; }
+	@test -s $(UNITS_IMAGE) || { tail -20 $(BUILD)/image_units.log; echo "no picture was written"; exit 1; }
 	@sed -n '/^legend/,/^wrote/p' $(BUILD)/image_units.log
 
 # final drop: the same flow on the patched copy's netlist, in the base revision's outline with its
-# macros and pins where the base's final DEF has them
+# macros and pins where the base's final DEF has them; its floorplan reruns when those change, not
+# when the rest of the base's layout does
 FP8_BUILD ?= build/svu_fp8
-FP8_LAYOUT = BUILD=$(FP8_BUILD) RTL_FILE_LIST=$(FP8_SRC)/rtl/files.f FLOORPLAN_ARGS="--base-def $(abspath $(FINAL_DEF)) --revision svu_fp8"
+# seven threads, because make signoff lays the drop out beside the base's sign-off
+FP8_CORES ?= 7
+FP8_LAYOUT = BUILD=$(FP8_BUILD) NUM_CORES=$(FP8_CORES) RTL_FILE_LIST=$(FP8_SRC)/rtl/files.f FLOORPLAN_ARGS="--base-def $(FINAL_DEF) --revision svu_fp8" \
+	FLOORPLAN_FROZEN="$(PYTHON) flow/frozen_floorplan.py $(FINAL_DEF);" UNITS_IMAGE=runs/images/svu_fp8_units.png
 
 place-fp8: fp8-src $(BUILD)/final.done
 	$(MAKE) place $(FP8_LAYOUT)
@@ -413,11 +419,13 @@ test-ci-flow:
 	@echo "the flow check failed on the bad summary, as it must"
 
 # early sign-off on the placed design, and on the final one with its chains stitched
+SIGNOFF_NAME ?= svu
+
 early: $(BUILD)/place.done
-	signoff run signoff/svu.toml --early $(PLACED_DEF) --out build/signoff/svu.early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACED_DEF) --out build/signoff/$(SIGNOFF_NAME).early
 
 early-final: $(BUILD)/final.done
-	signoff run signoff/svu.toml --early $(FINAL_DEF) --out build/signoff/svu.early-final
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(FINAL_DEF) --out build/signoff/$(SIGNOFF_NAME).early-final
 
 # clock-pin slew at the typical corner and the port registers' clock arrival at every corner, on the
 # final database with sign-off's parasitics of each corner

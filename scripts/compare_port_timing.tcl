@@ -147,9 +147,17 @@ foreach {at_port slack end start} $lines {
 }
 
 # both sides
+# An input whose paths are nowhere an endpoint's worst has no figure in sign-off's facts. It is listed
+# with its slack through the view and left out of the comparison; any other port missing on one side fails.
 set missing {}
+set unjudged {}
 foreach name [dict keys $model] {
-  if {![dict exists $signoff $name]} { lappend missing "$name: no $side path in sign-off's facts" }
+  if {[dict exists $signoff $name]} continue
+  if {[dict exists $directions $name] && [dict get $directions $name] eq "input"} {
+    lappend unjudged [format "%s %.1f" $name [dict get $model $name]]
+  } else {
+    lappend missing "$name: no $side path in sign-off's facts"
+  }
 }
 foreach name [dict keys $signoff] {
   if {![dict exists $model $name]} { lappend missing "$name: no $check slack through the view" }
@@ -196,6 +204,7 @@ set untimed [lmap name $model_ports {
   set name
 }]
 lappend table "ports timed on neither side: [llength $untimed] ([join $untimed { }])"
+lappend table "inputs that start no endpoint's worst path at sign-off, not compared: [llength $unjudged]"
 lappend table "ports on one side only: [llength $missing]"
 puts [join $table \n]
 
@@ -205,6 +214,11 @@ puts $table_file ""
 if {[llength $missing]} {
   puts [join [lsort -dictionary $missing] \n]
   puts $table_file [join [lsort -dictionary $missing] \n]
+  puts $table_file ""
+}
+if {[llength $unjudged]} {
+  puts $table_file "inputs not compared, with their slack through the view (ps):"
+  puts $table_file [join [lsort -dictionary $unjudged] \n]
   puts $table_file ""
 }
 puts $table_file [format "%-22s %-10s %10s %10s %10s" port group view sign-off difference]

@@ -1,62 +1,125 @@
 #!/usr/bin/env bash
-# every step runs even after an earlier one fails; the summary line counts them
+# Both revisions from the sources to GDS, the sign-off command on each, and the project's own checks.
+# The base revision's layout comes first, because the final drop takes its outline, macros and pins from
+# it; after that the two lanes run side by side. Every step runs even after an earlier one fails, and
+# the summary line counts the steps of both lanes.
 set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/svu}
+drop=${FP8_BUILD:-build/svu_fp8}
 out=$build/signoff-steps
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
 step() {
-    local name=$1
-    shift
+    local lane=$1 name=$2
+    shift 2
     local log="$out/$name.log"
     local start=$SECONDS
-    echo "== $name: $*"
+    echo "== $lane $name: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "pass $name ($((SECONDS - start)) s)" >>"$out/$lane.results"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/   | /'
+        echo "FAIL $name ($((SECONDS - start)) s), log $log" >>"$out/$lane.results"
     fi
 }
 
-# layout from the sources to GDS, and its picture
-step layout make gds image-route image-units rc-timing BUILD="$build"
+verdict() {
+    grep -h "^SIGNOFF" "$out/$1.log" | tail -n 1
+}
 
-# global routing without overflow, which the layout step does not wait for
-step grt-overflow make check-grt-overflow BUILD="$build"
+# the drop's patched sources and synthesis, beside the base's layout
+drop_sources() {
+    step drop fp8-sources make fp8-src
+    step drop fp8-synthesis make synth BUILD="$drop" RTL_FILE_LIST=build/fp8/src/rtl/files.f SYNTH_THREADS=4
+}
 
-# the sign-off command, every check; SIGNOFF OPEN, with every miss listed as pending, exits 0 as well,
-# so the verdict line decides
-step signoff signoff run signoff/svu.toml -D build="$build" --out build/signoff/svu ${SIGNOFF_ARGS:-}
-grep -h "^SIGNOFF" "$out/signoff.log" | tail -n 1
+base_lane() {
+    # global routing without overflow, which the layout step does not wait for
+    step base grt-overflow make check-grt-overflow BUILD="$build"
 
-# the project's own checks on the final layout and netlist
-step floorplan make check-floorplan-final BUILD="$build"
-step vt-share make check-vt-share-final BUILD="$build"
-step scan-shift make scan-netlist scan-shift SCAN_PLACED_DB="$build/orfs/results/asap7/svu/base/6_final.odb" \
-    SCAN_DIR=build/sim/scan_routed
-step four-state-start make xstart
-step clock-report make clock-report BUILD="$build"
+    # the sign-off command, every check; SIGNOFF OPEN, with every miss listed as pending, exits 0 as
+    # well, so the verdict line decides
+    step base signoff signoff run signoff/svu.toml -D build="$build" --out build/signoff/svu ${SIGNOFF_ARGS:-}
 
-# stand-ins for the checks behind sign-off's timing audit: the early sign-off on the final layout (sdc,
-# constrained, exceptions, in both modes, with the chains stitched), and the project's own clock check
-step early-final make early-final BUILD="$build"
-step clocks make check-clocks BUILD="$build"
-step clocks-check-fails make test-check-clocks BUILD="$build"
-step cell-makeup make cell-makeup BUILD="$build"
+    # the project's own checks on the final layout and netlist
+    step base floorplan make check-floorplan-final BUILD="$build"
+    step base vt-share make check-vt-share-final BUILD="$build"
+    step base scan-shift make scan-netlist scan-shift SCAN_PLACED_DB="$build/orfs/results/asap7/svu/base/6_final.odb" \
+        SCAN_DIR=build/sim/scan_routed
+    step base four-state-start make xstart
+    step base clock-report make clock-report BUILD="$build"
+
+    # stand-ins for the checks behind sign-off's timing audit: the early sign-off on the final layout
+    # (sdc, constrained, exceptions, in both modes, with the chains stitched), and the project's own
+    # clock check
+    step base early-final make early-final BUILD="$build"
+    step base clocks make check-clocks BUILD="$build"
+    step base clocks-check-fails make test-check-clocks BUILD="$build"
+    step base cell-makeup make cell-makeup BUILD="$build"
+
+    # hand-off views, and the port timing through them against sign-off's
+    step base handoff make handoff BUILD="$build"
+    step base port-timing make compare-port-timing BUILD="$build"
+}
+
+drop_lane() {
+    # layout of the patched netlist in the base's outline, with its macros and pins where the base has them
+    step drop fp8-layout make layout-fp8 BUILD="$build" FP8_BUILD="$drop"
+    step drop fp8-frozen make check-frozen-fp8 BUILD="$build" FP8_BUILD="$drop"
+    step drop fp8-grt-overflow make check-grt-overflow BUILD="$drop"
+
+    step drop fp8-signoff signoff run signoff/svu_fp8.toml -D build="$drop" -D base="$build" \
+        --out build/signoff/svu_fp8 ${SIGNOFF_ARGS:-}
+
+    step drop fp8-floorplan make check-floorplan-final BUILD="$drop" FLOORPLAN_TARGET=
+    step drop fp8-vt-share make check-vt-share-final BUILD="$drop"
+    step drop fp8-scan-shift make scan-netlist scan-shift SCAN_PLACED_DB="$drop/orfs/results/asap7/svu/base/6_final.odb" \
+        SCAN_DIR=build/sim/scan_routed_fp8
+    step drop fp8-four-state-start make fp8-xstart
+    step drop fp8-clock-report make clock-report BUILD="$drop"
+    step drop fp8-early-final make early-final BUILD="$drop" SIGNOFF_NAME=svu_fp8
+    step drop fp8-clocks make check-clocks BUILD="$drop" CHECK_SPEF_DIR=build/signoff/svu_fp8/parasitics
+    step drop fp8-cell-makeup make cell-makeup BUILD="$drop"
+    step drop fp8-handoff make handoff BUILD="$drop"
+    step drop fp8-port-timing make compare-port-timing BUILD="$drop" SIGNOFF_TIMING=build/signoff/svu_fp8/timing/func
+}
+
+drop_sources &
+sources=$!
+
+# base layout from the sources to GDS, its pictures and its timing on sign-off's extraction
+step base layout make gds image-route image-units rc-timing BUILD="$build"
+wait $sources
+
+base_lane &
+base=$!
+drop_lane &
+wait $base $!
+
+passed=0
+failed=0
+for lane in base drop; do
+    while read -r result name rest; do
+        echo "$result $name $rest"
+        if [ "$result" = pass ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            echo "   last lines:"
+            tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+        fi
+    done <"$out/$lane.results"
+done
 
 echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
+echo "svu: $(verdict signoff)"
+echo "svu_fp8: $(verdict fp8-signoff)"
 echo "signoff: $passed passed, $failed failed"
-grep -q "^SIGNOFF PASS" "$out/signoff.log" || echo "signoff: the design is not signed off"
-[ "$failed" -eq 0 ] && grep -q "^SIGNOFF PASS" "$out/signoff.log"
+signed=1
+for name in signoff fp8-signoff; do
+    grep -q "^SIGNOFF PASS" "$out/$name.log" 2>/dev/null || signed=0
+done
+[ $signed -eq 1 ] || echo "signoff: the design is not signed off at every level"
+[ "$failed" -eq 0 ] && [ $signed -eq 1 ]
