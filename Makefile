@@ -73,7 +73,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route repair final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup compare-port-timing place-fp8 layout-fp8 check-frozen-fp8 test-check-frozen check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route repair final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup compare-port-timing place-fp8 layout-fp8 conversion-paths check-frozen-fp8 test-check-frozen check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
 all: place
 
 # synthesis
@@ -90,7 +90,7 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan
 $(FLOORPLAN_DIR)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,cat $(SYNTH_NETLIST) flow/floorplan.py flow/pdn.tcl flow/floorplan_dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/config.mk constraints/*.sdc tools/tools.mk; $(FLOORPLAN_FROZEN) echo $(FLOORPLAN_ARGS) $(PNR_DONT_USE))
+	$(call stamp,cat $(SYNTH_NETLIST) flow/floorplan.py flow/pdn.tcl flow/floorplan_dont_use.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/config.mk constraints/*.sdc tools/tools.mk; $(if $(FLOORPLAN_BASE),$(PYTHON) flow/frozen_floorplan.py $(FLOORPLAN_BASE);) echo $(FLOORPLAN_ARGS) $(PNR_DONT_USE))
 
 $(BUILD)/floorplan.done: $(FLOORPLAN_DIR)/floorplan.stamp $(SYNTH_NETLIST)
 	$(PYTHON) flow/floorplan.py --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
@@ -304,13 +304,13 @@ handoff: $(BUILD)/gds.done $(BUILD)/rc_timing.done
 		|| { tail -20 $(HANDOFF_DIR)/fast.log; exit 1; }
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/svu_top.gds
 	@for view in svu_top.gds svu_top.lef svu_top.v svu_top_func.sdc svu_top_slow.lib svu_top_fast.lib \
-		svu_top_slow.spef svu_top_fast.spef; do \
+		svu_top_slow.spef svu_top_fast.spef svu_top_slow.arrival svu_top_fast.arrival; do \
 		test -s $(HANDOFF_DIR)/$$view || { echo "no $$view was written"; exit 1; }; done
 	ls -l $(HANDOFF_DIR)
 
 # port slacks through the Liberty views against sign-off's flat timing of the same layout
 SIGNOFF_TIMING ?= build/signoff/svu/timing/func
-compare_port_timing = PORT_CHECK=$(1) PORT_LIB=$(abspath $(HANDOFF_DIR))/svu_top_$(2).lib \
+compare_port_timing = PORT_CHECK=$(1) PORT_LIB=$(abspath $(HANDOFF_DIR))/svu_top_$(2).lib PORT_ARRIVAL=$(abspath $(HANDOFF_DIR))/svu_top_$(2).arrival \
 	PORT_SDC=$(PROJECT_ROOT)/constraints/svu_func.sdc PORT_SIGNOFF=$(SIGNOFF_TIMING)/$(3)/sta.tsv \
 	PORT_TABLE=$(HANDOFF_DIR)/port_timing_$(1).txt \
 	openroad -no_splash -threads 1 -exit scripts/compare_port_timing.tcl > $(HANDOFF_DIR)/port_timing_$(1).log 2>&1
@@ -361,13 +361,26 @@ FP8_BUILD ?= build/svu_fp8
 # seven threads, because make signoff lays the drop out beside the base's sign-off
 FP8_CORES ?= 7
 FP8_LAYOUT = BUILD=$(FP8_BUILD) NUM_CORES=$(FP8_CORES) RTL_FILE_LIST=$(FP8_SRC)/rtl/files.f FLOORPLAN_ARGS="--base-def $(FINAL_DEF) --revision svu_fp8" \
-	FLOORPLAN_FROZEN="$(PYTHON) flow/frozen_floorplan.py $(FINAL_DEF);" UNITS_IMAGE=runs/images/svu_fp8_units.png
+	FLOORPLAN_BASE=$(FINAL_DEF) UNITS_IMAGE=runs/images/svu_fp8_units.png
 
 place-fp8: fp8-src $(BUILD)/final.done
 	$(MAKE) place $(FP8_LAYOUT)
 
 layout-fp8: fp8-src $(BUILD)/final.done
 	$(MAKE) gds image-units rc-timing $(FP8_LAYOUT)
+
+# the drop's conversion paths at the slow corner, into CV and from CV to the port registers: on the
+# placed design with estimated wires, and on the final one with sign-off's extraction
+conversion_paths = PATHS_ODB=$(FP8_BUILD)/orfs/results/asap7/svu/base/$(1) PATHS_SPEF=$(2) PATHS_LIBS="$(SLOW_LIBS)" \
+	PATHS_RC=$(PLATFORM_DIR)/setRC.tcl PATHS_SDC=$(PROJECT_ROOT)/constraints/svu_func.sdc PATHS_REPORT=$(FP8_BUILD)/conversion_$(3).txt \
+	$(PNR_EXE) -no_splash -threads 2 -exit scripts/conversion_paths.tcl > $(FP8_BUILD)/conversion_$(3).log 2>&1 \
+	|| { tail -5 $(FP8_BUILD)/conversion_$(3).log; exit 1; }; cat $(FP8_BUILD)/conversion_$(3).txt
+
+conversion-paths:
+	@test -f $(FP8_BUILD)/place.done || { echo "no placed drop in $(FP8_BUILD)"; exit 1; }
+	$(call conversion_paths,3_place.odb,,placed)
+	@if [ -f $(FP8_BUILD)/rc_timing.done ]; then $(call conversion_paths,6_final.odb,$(abspath $(FP8_BUILD))/rc_timing/svu.spef,final); \
+	else echo "no final drop with sign-off's extraction in $(FP8_BUILD)"; fi
 
 # the drop's placed design against the base revision's outline, macros and pins, and the same check
 # failing on a moved macro

@@ -20,6 +20,14 @@ set folder $::env(HANDOFF_DIR)
 write_timing_model -library_name svu_top_$corner -cell_name svu_top $folder/svu_top_$corner.lib
 file copy -force $::env(HANDOFF_SPEF) $folder/svu_top_$corner.spef
 
+# mean clock arrival at the registers, from which the port budgets count; the view holds only its own
+# clock tree delay, so the cluster balances its tree to these
+set arrival_file [open $folder/svu_top_$corner.arrival w]
+foreach clock {core_clk cfg_clk} {
+  puts $arrival_file [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $arrival_file
+
 # corner-free views, once
 if {$::env(HANDOFF_FIRST)} {
   write_abstract_lef -bloat_occupied_layers $folder/svu_top.lef

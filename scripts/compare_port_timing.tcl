@@ -64,7 +64,9 @@ link_design svu_top_wrapper
 # port budgets of the mode
 # The clocks of the mode hang on the block's inner clock gate, which the view hides, so cfg_clk is made
 # on the clock port. The view relates every arc to core_clk; the port paths in the block do not cross
-# between the two clocks, so their crossings are cut.
+# between the two clocks, so their crossings are cut. The clocks are propagated, so that the view adds
+# its own clock tree delay to its arcs; with ideal clocks it leaves it out of the output arcs and the
+# outputs read the insertion delay too well.
 set constraints [file dirname $::env(PORT_SDC)]
 set mode_file [open $::env(PORT_SDC)]
 set mode_text [read $mode_file]
@@ -75,9 +77,31 @@ foreach {-> name value} [regexp -all -inline -line {^set (\w+) (\S+)$} $mode_tex
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk \
   -divide_by $cfg_divide -add [get_ports core_clk]
+set_propagated_clock [get_clocks {core_clk cfg_clk}]
+
+# The budgets count from the block's mean clock arrival at its registers, which the view does not hold.
+# The hand-off step writes it for the view's corner, and the neighbours' registers are clocked then.
+set arrival {}
+set arrival_file [open $::env(PORT_ARRIVAL)]
+foreach {-> clock time} [regexp -all -inline -line {^(\w+) (-?[0-9.]+)$} [read $arrival_file]] {
+  dict set arrival $clock $time
+}
+close $arrival_file
+foreach clock {core_clk cfg_clk} {
+  if {![dict exists $arrival $clock]} {
+    error "port timing: no mean arrival of $clock in $::env(PORT_ARRIVAL)"
+  }
+}
+create_clock -name core_clk_outside -period $core_period
+create_clock -name cfg_clk_outside -period [expr {$core_period * $cfg_divide}]
+set_clock_latency [dict get $arrival core_clk] [get_clocks core_clk_outside]
+set_clock_latency [dict get $arrival cfg_clk] [get_clocks cfg_clk_outside]
+
+# uncertainty and the derates of every cell and net of the mode, applied to the view's arcs as to the
+# block's cells at sign-off (the SRAMs' own derates name cells that the view hides)
 set clocks_file [open $constraints/svu_clocks.sdc]
 foreach line [split [read $clocks_file] \n] {
-  if {[string match set_clock_uncertainty* $line]} {
+  if {[string match set_clock_uncertainty* $line] || ([string match set_timing_derate* $line] && ![string match {*\[*} $line])} {
     eval $line
   }
 }
@@ -87,12 +111,21 @@ foreach line [split $mode_text \n] {
     eval $line
   }
 }
-set_false_path -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -from [get_clocks {core_clk core_clk_outside}] -to [get_clocks {cfg_clk cfg_clk_outside}]
+set_false_path -from [get_clocks {cfg_clk cfg_clk_outside}] -to [get_clocks {core_clk core_clk_outside}]
 
-# The view was written without the input driver, so it is left out here too.
+# The view was written without the input driver, so it is left out here too. The port delays name the
+# outside clocks in place of sign-off's reference pins.
 proc set_driving_cell {args} {}
-source $constraints/svu_ports.sdc
+set ports_file [open $constraints/svu_ports.sdc]
+set ports_text [read $ports_file]
+close $ports_file
+regsub -all -line {^source .*sdc\.tcl$} $ports_text {} ports_text
+set outside_count [regsub -all {\[at_mean_arrival (\w+)\]} $ports_text {[list -clock \1_outside]} ports_text]
+if {$outside_count != 2} {
+  error "port timing: expected two at_mean_arrival calls in svu_ports.sdc, found $outside_count"
+}
+eval $ports_text
 
 # slack through the view
 # The paths of each port are found, since the slack of a pin reads 0 where a case value stops its paths.
