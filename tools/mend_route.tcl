@@ -1,0 +1,57 @@
+read_db $::env(MEND_INPUT_ODB)
+set reports $::env(MEND_REPORTS)
+file mkdir $reports
+set summary [open $reports/summary.txt w]
+set block [ord::get_db_block]
+
+# markers that the repair's last route left
+remove_fillers
+set_routing_layers -signal $::env(MEND_LAYERS)
+lassign [split $::env(MEND_LAYERS) -] bottom_layer top_layer
+set left [finish_route]
+puts $summary "markers_before $left"
+flush $summary
+
+# The markers left by the repair are shorts where more nets meet than there are tracks, and another call
+# of the router's mending leaves them as they are. The nets of each marker therefore lose their wires
+# and are routed again from a new guide; each round starts from what the one before left.
+set round 0
+while {$left > 0 && $round < $::env(MEND_ROUNDS)} {
+  incr round
+  set report $reports/markers_$round.rpt
+  drt::check_drc -output_file $report
+  set report_file [open $report]
+  set names [lsort -unique [lmap {-> name} [regexp -all -inline {net:(\S+)} [read $report_file]] { set name }]]
+  close $report_file
+  if {![llength $names]} {
+    error "mend: $left markers, but no net named in $report"
+  }
+
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "mend: no net $name, named in $report"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -droute_end_iter 10
+  set left [finish_route]
+  puts $summary "markers_after_round_$round $left ([llength $names] nets routed again: [join $names { }])"
+  flush $summary
+}
+
+# fill and supplies
+filler_placement $::env(MEND_FILL_CELLS)
+global_connect
+check_placement -verbose
+puts $summary "wiring_faults [check_wiring]"
+drt::check_drc -output_file $reports/drc.rpt
+puts $summary "markers_left $left"
+close $summary
+
+write_db $::env(MEND_OUTPUT_ODB)
