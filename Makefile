@@ -73,7 +73,7 @@ endef
 RTL_DIR := $(dir $(RTL_FILE_LIST))
 RTL_SOURCES = find $(RTL_DIR) -type f \( -name '*.sv' -o -name '*.v' -o -name '*.svh' -o -name '*.vh' -o -name '*.f' \) | sort | xargs cat
 
-.PHONY: all synth floorplan place cts grt route repair final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup compare-port-timing place-fp8 layout-fp8 conversion-paths check-frozen-fp8 test-check-frozen check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route repair mend final rc-timing gds handoff clock-report test-check-congestion image image-route image-units ci ci-flow check-floorplan check-floorplan-final test-check-floorplan test-ci-flow early early-final check-clocks test-check-clocks cell-makeup compare-port-timing place-fp8 layout-fp8 conversion-paths check-frozen-fp8 test-check-frozen check-vt-share check-vt-share-final check-grt-overflow signoff clean FORCE
 all: place
 
 # synthesis
@@ -225,9 +225,9 @@ $(BUILD)/repair.stamp: FORCE
 	$(call stamp,cat tools/repair_route.tcl flow/vt_recover.tcl constraints/*.sdc; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_HOLD_MARGIN) $(REPAIR_SLVT_TARGET) $(REPAIR_VT_SLACK_FLOOR) $(PNR_DONT_USE))
 
 $(BUILD)/repair.done: $(BUILD)/repair.stamp $(BUILD)/route.done
-	rm -f $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_4_repair.odb
 	mkdir -p $(BUILD)/repair
-	REPAIR_INPUT_ODB=$(RESULTS)/5_3_fillcell.odb REPAIR_OUTPUT_ODB=$(RESULTS)/5_route.odb REPAIR_REPORTS=$(abspath $(BUILD)/repair) \
+	REPAIR_INPUT_ODB=$(RESULTS)/5_3_fillcell.odb REPAIR_OUTPUT_ODB=$(RESULTS)/5_4_repair.odb REPAIR_REPORTS=$(abspath $(BUILD)/repair) \
 	REPAIR_SLOW_LIBS="$(SLOW_LIBS)" REPAIR_FAST_LIBS="$(FAST_LIBS)" REPAIR_SDC=$(PROJECT_ROOT)/constraints/svu_flow.sdc \
 	REPAIR_RC=$(PLATFORM_DIR)/setRC.tcl REPAIR_RCX=$(PLATFORM_DIR)/rcx_patterns.rules REPAIR_DONT_USE="$(PNR_DONT_USE)" \
 	REPAIR_FILL_CELLS="$(REPAIR_FILL_CELLS)" \
@@ -236,16 +236,34 @@ $(BUILD)/repair.done: $(BUILD)/repair.stamp $(BUILD)/route.done
 	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/repair_route.tcl > $(BUILD)/repair/repair.log 2>&1 \
 		|| { tail -20 $(BUILD)/repair/repair.log; exit 1; }
 	cat $(BUILD)/repair/summary.txt
-	$(call stage_summary_kept,repair_checks,5_route.odb,extraction)
+	$(call stage_summary_kept,repair_checks,5_4_repair.odb,extraction)
 	touch $@
 
 repair: $(BUILD)/repair.done
+
+# router markers that the repair's last route left, whose nets are routed again; it writes the
+# database of the final stage
+$(BUILD)/mend.stamp: FORCE
+	$(call stamp,cat tools/mend_route.tcl; echo $(REPAIR_FILL_CELLS))
+
+$(BUILD)/mend.done: $(BUILD)/mend.stamp $(BUILD)/repair.done
+	rm -f $(RESULTS)/5_route.odb
+	mkdir -p $(BUILD)/mend
+	MEND_INPUT_ODB=$(RESULTS)/5_4_repair.odb MEND_OUTPUT_ODB=$(RESULTS)/5_route.odb MEND_REPORTS=$(abspath $(BUILD)/mend) \
+	MEND_LAYERS=M2-M7 MEND_ROUNDS=3 MEND_FILL_CELLS="$(REPAIR_FILL_CELLS)" \
+	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/mend_route.tcl > $(BUILD)/mend/mend.log 2>&1 \
+		|| { tail -20 $(BUILD)/mend/mend.log; exit 1; }
+	cat $(BUILD)/mend/summary.txt
+	$(call stage_summary_kept,mend_checks,5_route.odb,extraction)
+	touch $@
+
+mend: $(BUILD)/mend.done
 
 # final database, its DEF and netlist
 $(BUILD)/final.stamp: FORCE
 	$(call stamp,cat flow/final_report_pre.tcl flow/route.mk)
 
-$(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/repair.done
+$(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/mend.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish || test -f $(RESULTS)/6_final.def
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)

@@ -76,12 +76,13 @@ drop_lane() {
     step drop fp8-floorplan make check-floorplan-final BUILD="$drop" FLOORPLAN_TARGET=
     step drop fp8-vt-share make check-vt-share-final BUILD="$drop"
     step drop fp8-scan-shift make scan-netlist scan-shift SCAN_PLACED_DB="$drop/orfs/results/asap7/svu/base/6_final.odb" \
-        SCAN_DIR=build/sim/scan_routed_fp8
+        SIM_DIR=build/sim_fp8 SCAN_DIR=build/sim_fp8/scan_routed
     step drop fp8-four-state-start make fp8-xstart
     step drop fp8-clock-report make clock-report BUILD="$drop"
     step drop fp8-early-final make early-final BUILD="$drop" SIGNOFF_NAME=svu_fp8
     step drop fp8-clocks make check-clocks BUILD="$drop" CHECK_SPEF_DIR=build/signoff/svu_fp8/parasitics
     step drop fp8-cell-makeup make cell-makeup BUILD="$drop"
+    step drop fp8-conversion-paths make conversion-paths FP8_BUILD="$drop"
     step drop fp8-handoff make handoff BUILD="$drop"
     step drop fp8-port-timing make compare-port-timing BUILD="$drop" SIGNOFF_TIMING=build/signoff/svu_fp8/timing/func
 }
