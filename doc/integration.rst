@@ -204,8 +204,14 @@ Views
      - svu_top_func.sdc
      - --
      - the functional mode's constraints, with propagated clocks
+   * - clock arrival
+     - svu_top_slow.arrival, svu_top_fast.arrival
+     - SS, FF
+     - the mean clock arrival of core_clk and cfg_clk at the block's registers, in ps from the clock pin
 
 Each Liberty view is written in a session of its own that loads only its corner's libraries. With several corners loaded, the fast view takes the slow corner's clock-to-output delays, which hides hold violations at the top level. The block's functional SDC is read without its set_driving_cell, because the model would otherwise count the driver's delay into every arc from an input, where the cluster's own driving cells give that delay. The SDC view is written in the same session and carries no driving cell either. No view is written for the typical corner or for shift mode.
+
+The port budgets count from the block's mean clock arrival at its registers, which a Liberty view does not hold, so it is written beside each view. The cluster's tree must clock the block's clock pin that much earlier than its own registers, and the views must be timed with propagated clocks. With ideal clocks the timer leaves the view's clock tree delay out of its output arcs, and the outputs then read several hundred picoseconds too well. ``make compare-port-timing`` times every port through the views in this way, with the outside registers clocked at the mean arrival and sign-off's 5% derates on the view's arcs, and compares each with sign-off's flat slack at the port (runs/port-timing-views.rst). The view reads outputs about 21 ps worse and inputs about 33 ps better than sign-off for setup, and outputs about 13 ps worse and inputs about 10 ps better for hold. The cluster should therefore keep 60 ps of setup and 11 ps of hold margin on the block's input paths when it closes them on the views, or time them flat. The axi\_ ports, whose view arcs are related to the core_clk pin, differ by up to 229 ps and must be timed flat.
 
 For the base revision the views were built from signoff-7's layout (``make handoff``), with the Liberty views and SPEF taken from sign-off's extraction of that layout. For the final drop no view exists, because its layout has not been routed. Neither revision is signed off, and neither are its views.
 

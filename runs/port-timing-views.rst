@@ -58,3 +58,70 @@ scan\_     32     132.4        62.7         +125.1       97.3        12.7       
 
 62 input ports at setup and 26 at hold have no sign-off figure, so ``make compare-port-timing`` ends
 with exit 1 here too.
+
+Cause and fix
+-------------
+
+One port of each direction was timed in the wrapper with the full clock path shown, and in the router's
+timer on signoff-7's flat layout with sign-off's SPEF (SS):
+
+=================================  ==========================  ==========================
+                                   ``mac_op_a[121]`` (output)  ``ld_data[121]`` (input)
+=================================  ==========================  ==========================
+flat, sign-off's extraction        arrival 730.4 ps (launch    required 1,146.4 ps (capture
+                                   clock 338.9 ps), required   clock 289.0 ps), arrival
+                                   901.9 ps, slack +171.6      943.9 ps, slack +202.5
+view, ideal clocks                 arc 261.2 ps, slack +297.9  -282.3 ps of the view's clock
+                                                               tree, setup arc +112.3 ps,
+                                                               slack +259.0
+view, propagated clocks            arc 681.9 ps                setup arc +112.3 ps
+=================================  ==========================  ==========================
+
+With ideal clocks at the wrapper the timer takes the view's clock tree delay out of its output arcs
+(681.9 ps became 261.2 ps), so every output read about the block's insertion delay too well, and the
+input delays counted from the ideal edge rather than from the block's mean register clock arrival,
+from which the budgets count (about 343 ps at SS, the reference register's arrival in sign-off's
+timing). The comparison now propagates the clocks, so that the view adds its own tree to every arc,
+clocks the outside registers at the block's mean register clock arrival (a virtual clock with that
+latency, read from a file that ``make handoff`` writes beside each view: 307.3 ps for core_clk at SS
+and 190.8 ps at FF on signoff-7), and applies sign-off's 5% derates to the view's arcs. Inputs that
+start no endpoint's worst path at sign-off are now listed with their view slack instead of failing the
+script. On signoff-7's views (``make handoff`` and ``make compare-port-timing`` of commit aabdcac):
+
+=========  =====  ==================  ==================  ==================  ==================
+group      ports  setup view, SS      setup difference,   hold view, FF       hold difference,
+                  (sign-off)          mean (range)        (sign-off)          mean (range)
+=========  =====  ==================  ==================  ==================  ==================
+disp\_     57     77.3 (51.4)         +17.7 (-88.8,       25.2 (15.2)         +8.9 (-13.0, +11.4)
+                                      +34.2)
+ld\_       263    111.1 (77.0)        +31.7 (-78.9,       22.1 (11.7)         +10.1 (-12.9,
+                                      +39.8)                                  +11.2)
+st\_       270    78.0 (37.1)         -21.2 (-21.9,       43.9 (36.9)         -12.8 (-13.1, +7.1)
+                                      +44.1)
+axi\_      45     235.3 (446.4)       -30.1 (-228.9,      21.0 (34.2)         -13.1 (-25.8,
+                                      +1.1)                                   -11.9)
+cfg_clken  1      172.7 (194.3)       -21.6               66.4 (79.1)         -12.8
+l2_in\_    577    204.5 (170.1)       +34.6 (+32.1,       15.2 (8.5)          +9.9 (+4.9, +10.9)
+                                      +48.0)
+l2_out\_   577    129.6 (151.0)       -21.5 (-21.9,       51.2 (63.9)         -12.9 (-13.0,
+                                      -21.1)                                  -12.6)
+mac_op\_   781    150.4 (171.6)       -21.5 (-21.9,       50.4 (63.2)         -12.9 (-13.1,
+                                      -21.0)                                  -12.6)
+mac_res\_  266    291.3 (239.9)       +33.3 (+31.6,       23.4 (12.6)         +10.4 (+4.8, +11.1)
+                                      +51.5)
+chain\_    266    186.3 (207.7)       -21.5 (-22.0,       54.8 (67.6)         -12.9 (-13.1,
+                                      -21.0)                                  -12.7)
+scan\_     32     45.9 (62.7)         +11.2 (-21.7,       15.7 (12.7)         -2.9 (-13.1, +11.1)
+                                      +57.7)
+=========  =====  ==================  ==================  ==================  ==================
+
+Outputs now read about 21.5 ps worse than sign-off for setup and 13 ps worse for hold, and inputs about
+33 ps better for setup and 10 ps better for hold, each within a few picoseconds across a group. Offsets
+of opposite sign at inputs and outputs are what a reference clocked at a different time gives: sign-off
+counts from the arrival at one reference register, taken late at the launch of an input and early at
+the capture of an output under the 5% derates, with common-path credit between that register and the
+port register, whereas the wrapper clocks the outside at the mean of every register's arrival, midway
+between early and late, and the view can carry no common path with an outside register. This was read
+from the paths above and from the size and sign of the offsets; it was not proved path by path. The
+axi\_ inputs differ most, because the view relates their arcs to the core_clk pin and their sign-off
+paths run on cfg_clk. The integration notes give the arrival files and these differences.
