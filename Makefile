@@ -381,6 +381,12 @@ FP8_CORES ?= 7
 FP8_LAYOUT = BUILD=$(FP8_BUILD) NUM_CORES=$(FP8_CORES) RTL_FILE_LIST=$(FP8_SRC)/rtl/files.f FLOORPLAN_ARGS="--base-def $(FINAL_DEF) --revision svu_fp8" \
 	FLOORPLAN_BASE=$(FINAL_DEF) UNITS_IMAGE=runs/images/svu_fp8_units.png
 
+# any target of the flow on the drop's build folder, with the drop's sources and floorplan settings;
+# the base's layout is taken as it stands
+fp8-flow-%: fp8-src
+	@test -f $(FINAL_DEF) || { echo "no final DEF of the base, $(FINAL_DEF)"; exit 1; }
+	$(MAKE) $* $(FP8_LAYOUT)
+
 place-fp8: fp8-src $(BUILD)/final.done
 	$(MAKE) place $(FP8_LAYOUT)
 
@@ -502,10 +508,12 @@ test-check-vt-share:
 	fi
 	@echo "the SLVT check failed on the design over the limit, as it must"
 
-# sign-off: the layout from the sources to GDS, the sign-off command and the project's own checks;
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+# sign-off of both revisions: the layouts from the sources to GDS, the sign-off command and the project's
+# own checks; SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, SIGNOFF_LEVELS=svu_fp8 with
+# SIGNOFF_STEPS=folder runs the drop alone on the base's layout as it stands
 signoff:
-	BUILD="$(BUILD)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
+	BUILD="$(BUILD)" FP8_BUILD="$(FP8_BUILD)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_LEVELS="$(SIGNOFF_LEVELS)" \
+		SIGNOFF_STEPS="$(SIGNOFF_STEPS)" bash scripts/signoff.sh
 
 # what CI runs: function, flow through global placement, equivalence, early sign-off, floorplan check
 ci:

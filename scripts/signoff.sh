@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/svu}
 drop=${FP8_BUILD:-build/svu_fp8}
-out=$build/signoff-steps
+out=${SIGNOFF_STEPS:-$build/signoff-steps}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -65,43 +65,57 @@ base_lane() {
 }
 
 drop_lane() {
-    # layout of the patched netlist in the base's outline, with its macros and pins where the base has them
-    step drop fp8-layout make layout-fp8 BUILD="$build" FP8_BUILD="$drop"
+    # Layout of the patched netlist in the base's outline, with its macros and pins where the base has
+    # them. Every later target is made through fp8-flow-, which passes the drop's sources and floorplan
+    # settings; made plainly on the drop's folder, a target would rebuild it from the base's RTL.
+    step drop fp8-layout make layout-fp8 -o "$build/final.done" BUILD="$build" FP8_BUILD="$drop"
     step drop fp8-frozen make check-frozen-fp8 BUILD="$build" FP8_BUILD="$drop"
-    step drop fp8-grt-overflow make check-grt-overflow BUILD="$drop"
+    step drop fp8-grt-overflow make fp8-flow-check-grt-overflow BUILD="$build" FP8_BUILD="$drop"
 
     step drop fp8-signoff signoff run signoff/svu_fp8.toml -D build="$drop" -D base="$build" \
         --out build/signoff/svu_fp8 ${SIGNOFF_ARGS:-}
 
-    step drop fp8-floorplan make check-floorplan-final BUILD="$drop" FLOORPLAN_TARGET=
-    step drop fp8-vt-share make check-vt-share-final BUILD="$drop"
+    step drop fp8-floorplan make fp8-flow-check-floorplan-final BUILD="$build" FP8_BUILD="$drop" FLOORPLAN_TARGET=
+    step drop fp8-vt-share make fp8-flow-check-vt-share-final BUILD="$build" FP8_BUILD="$drop"
     step drop fp8-scan-shift make scan-netlist scan-shift SCAN_PLACED_DB="$drop/orfs/results/asap7/svu/base/6_final.odb" \
         SIM_DIR=build/sim_fp8 SCAN_DIR=build/sim_fp8/scan_routed
     step drop fp8-four-state-start make fp8-xstart
-    step drop fp8-clock-report make clock-report BUILD="$drop"
-    step drop fp8-early-final make early-final BUILD="$drop" SIGNOFF_NAME=svu_fp8
-    step drop fp8-clocks make check-clocks BUILD="$drop" CHECK_SPEF_DIR=build/signoff/svu_fp8/parasitics
-    step drop fp8-cell-makeup make cell-makeup BUILD="$drop"
+    step drop fp8-clock-report make fp8-flow-clock-report BUILD="$build" FP8_BUILD="$drop"
+    step drop fp8-early-final make fp8-flow-early-final BUILD="$build" FP8_BUILD="$drop" SIGNOFF_NAME=svu_fp8
+    step drop fp8-clocks make fp8-flow-check-clocks BUILD="$build" FP8_BUILD="$drop" \
+        CHECK_SPEF_DIR=build/signoff/svu_fp8/parasitics
+    step drop fp8-cell-makeup make fp8-flow-cell-makeup BUILD="$build" FP8_BUILD="$drop"
     step drop fp8-conversion-paths make conversion-paths FP8_BUILD="$drop"
-    step drop fp8-handoff make handoff BUILD="$drop"
+    step drop fp8-handoff make fp8-flow-handoff BUILD="$build" FP8_BUILD="$drop"
     step drop fp8-port-timing make compare-port-timing BUILD="$drop" SIGNOFF_TIMING=build/signoff/svu_fp8/timing/func
 }
 
+# SIGNOFF_LEVELS=svu_fp8 runs the drop alone on a base layout that is already built
+levels=${SIGNOFF_LEVELS:-svu svu_fp8}
 drop_sources &
 sources=$!
 
 # base layout from the sources to GDS, its pictures and its timing on sign-off's extraction
-step base layout make gds image-route image-units rc-timing BUILD="$build"
+if [[ " $levels " == *" svu "* ]]; then
+    step base layout make gds image-route image-units rc-timing BUILD="$build"
+fi
 wait $sources
 
-base_lane &
-base=$!
-drop_lane &
-wait $base $!
+lanes=()
+if [[ " $levels " == *" svu "* ]]; then
+    base_lane &
+    lanes+=($!)
+fi
+if [[ " $levels " == *" svu_fp8 "* ]]; then
+    drop_lane &
+    lanes+=($!)
+fi
+wait "${lanes[@]}"
 
 passed=0
 failed=0
 for lane in base drop; do
+    [ -f "$out/$lane.results" ] || continue
     while read -r result name rest; do
         echo "$result $name $rest"
         if [ "$result" = pass ]; then
@@ -115,12 +129,13 @@ for lane in base drop; do
 done
 
 echo
-echo "svu: $(verdict signoff)"
-echo "svu_fp8: $(verdict fp8-signoff)"
-echo "signoff: $passed passed, $failed failed"
 signed=1
-for name in signoff fp8-signoff; do
+for level in $levels; do
+    name=signoff
+    [ "$level" = svu_fp8 ] && name=fp8-signoff
+    echo "$level: $(verdict $name 2>/dev/null)"
     grep -q "^SIGNOFF PASS" "$out/$name.log" 2>/dev/null || signed=0
 done
+echo "signoff: $passed passed, $failed failed"
 [ $signed -eq 1 ] || echo "signoff: the design is not signed off at every level"
 [ "$failed" -eq 0 ] && [ $signed -eq 1 ]
