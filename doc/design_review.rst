@@ -138,12 +138,12 @@ Findings 20 to 25 come from the review of the final drop's plan (Specification, 
      - The utilization at freeze was given as 44.6%, where the Specification's own figure is 44.5% ((13,749 + 25,600) / 88,351). The drop was estimated at about 4,000 cells and 600 um2, against 6,108 cells and 800 um2 in the synthesis of its RTL.
      - low
      - The synthesized figures replace the estimate: 79,812 cells against 73,704 (8.3% more), 16,586 registers (1,173 more), and 36,783.5 um2 against 35,983.8 um2 of synthesized cell area. The utilization of the frozen outline is about 45.4% (*estimate*, from the synthesized area).
-     - the synthesis of the drop's RTL; the placed utilization is to be measured by the drop's first layout, not yet run
+     - the synthesis of the drop's RTL; the drop's layout in signoff-8 placed at 46.0% and routed at 46.9% of the frozen outline
    * - 24
      - The plan said that the EX1 path keeps its length and budget, but the EX1 row of Specification, section Timing budgets, is the integer bypass path, and no row covered the path from the slot to the port registers (`svu`) or to CV (`svu_fp8`), which in the drop also selects k. Cut E was said to carry the same buses in both revisions, whereas in `svu_fp8` the chain data come from CV's a operand.
      - low
      - A row for the path from the slot to CV in `svu_fp8` (about 400 ps of 879 ps, *estimate*), k selected in EX1, and about 800 wires across cut E in place of 781 and 266. The CV row gives the 744 ps of the synthesized netlist in place of the estimate of 545 to 575 ps, which was low (106 ps of slack, most of the path being the cvt_half select fanning out to 256 multiplexers and a ripple-carry exponent adder), and the layout will show whether the half select must move into EX1.
-     - the timing of the synthesized netlist of the drop's RTL at SS with ideal clocks and no wire delay, for the CV path; both paths with their wires are to be timed by the drop's first layout, not yet run
+     - the timing of the synthesized netlist of the drop's RTL at SS with ideal clocks and no wire delay, for the CV path; the first placement (fp8-place-1) missed the CV path by 0.4 ps, so the half select moved into EX1, and signoff-8's placement reads +114.5 ps into CV and +22.8 ps out of it (``make conversion-paths``)
    * - 25
      - Specification, section Performance, gave alternation as the reason for up to 2 more cycles with one op mid-issue. Alternation alone adds at most 1, and the 2 come from a dependency. A permute P accepted one edge before a multiply-add C that reads P's destination issues its first beat in cycle 1, C's first beat cannot issue before cycle 4, and C is launched at edge 8 in `svu_fp8`, the goal of 8 with no margin.
      - low

@@ -745,7 +745,7 @@ The path from CV to the port registers was budgeted at the slow corner, in LVT, 
 
 This estimate is low. In the synthesized netlist of the first RTL of the drop, which selected the half after CV, the worst path from CV to a port register arrived at 744 ps at the slow corner with ideal clocks and no wire delay, with 106 ps of slack. About 85 ps of it was the cvt_half select, which fanned out to 256 multiplexers, and about 200 ps the exponent adder, which synthesis built as a ripple-carry adder. Its first placement (run fp8-place-1) missed this path by 0.4 ps, so the half is now selected in EX1, whose path from the slot to CV had 209 ps to spare in that placement, and CV no longer holds cvt_half.
 
-The synthesis of the drop's RTL gives 79,812 cells, 6,108 (8.3%) more than the 73,704 of the base at freeze, of which 16,586 are registers (1,173 more), and a synthesized cell area of 36,783.5 um2 against the base's 35,983.8 um2, 800 um2 more. The drop has not yet been laid out. Its synthesized increase, added to the placement of the frozen RTL (44.5%, section `RTL freeze`_), puts the utilization of the frozen outline at about 45.4% (*estimate*, from the synthesized area).
+The synthesis of the drop's RTL gives 80,741 cells, 7,037 (9.5%) more than the 73,704 of the base at freeze, of which 16,585 are registers (1,172 more), and a synthesized cell area of 36,896.3 um2 against the base's 35,983.8 um2, 912.5 um2 more. In signoff-8 the drop placed at 46.0% utilization of the frozen outline and routed at 46.9%, with 102,199 placed and 107,869 routed cells, against the base's 44.8% and 45.3% in the same run. The conversion stage's cells are held in the east port region beside the mac_op\_ and chain\_ port registers. At placement, with ideal clocks and estimated wires at SS, the path into CV keeps 114.5 ps and the path from CV to the port registers 22.8 ps, the exponent adder being most of the latter (``make conversion-paths``).
 
 `test=widen` runs every element code of both formats, both halves and every scale source, the reserved codes, vs3 scales that differ from beat to beat, and a chain op whose vs3 shares a bank with vs1. With k from vs3 every element is run at every k from -128 to 127, which takes in the ends of the range and those of its two edges that the range reaches. An element of exponent E saturates from k = 128 - E and is flushed from k = -127 - E, so within -128 to 127 only E of 1 and above can saturate and only E of 1 and below can be flushed:
 

@@ -62,3 +62,5 @@ region-2,rtl,global routing (trial with the bank write region),-12.0,-42.1,7.5,8
 region-3,rtl,detailed routing (stopped at iteration 13: 2413 violations),-18.2,-74.6,-0.6,7,2413,14693.1,44.77,101142
 fp8-place-1,rtl (final drop),placement,-158.6,-55487.2,20.7,,,14845.2,45.78,100167
 signoff-7,rtl,sign-off (SIGNOFF OPEN: tool rows only),12.9,0.0,7.5,6,0,14804.2,45.7,100962
+signoff-8,rtl,sign-off (SIGNOFF OPEN: tool rows only),3.1,0.0,6.4,0,0,14404.4,45.7,98216
+signoff-8 drop lane of the first run,rtl (final drop),stopped (a step rebuilt the drop's folder from the base's RTL through global routing),,,,,,,,

@@ -2,12 +2,12 @@ name,figure,value
 svu,bench_accept_to_array_cycles,5
 svu,bench_held_load_beats_per_kcycle,1000
 svu,bench_sustained_beats_per_kcycle,1000
-svu,cell_area_um2,14804.2
+svu,cell_area_um2,14404.4
 svu,core_area_um2,88350.3
 svu,die_area_um2,89657.4
-svu,hold_slack_ns,0.007515
+svu,hold_slack_ns,0.006397
 svu,period_ns,0.909
-svu,power_mw,233.761
-svu,setup_slack_ns,0.01291
+svu,power_mw,233.218
+svu,setup_slack_ns,0.003145
 svu,synth_cells,73911
-svu,wire_length_um,2.47731e+06
+svu,wire_length_um,2.47383e+06
