@@ -108,7 +108,7 @@ The plan was reviewed before any design work, against the requirements and the p
      - None in the RTL (finding 14). The test writes every register and predicate under read traffic, asserts the core reset alone and reads all of them back.
      - `test=core_reset` (every register stored and every predicate read through COMPACT after the reset, against the model)
 
-Findings 20 to 25 come from the review of the final drop's plan (Specification, section Final drop, and the conversion fields, sources, chain, FP8 widening and CVT_BEATS of the Interface specification), made in the same way as the base's. It was made by reading and calculation only, against the requirements and the drop's plan alone, by people who had no part in the plan, and no flow or simulation was run for it. Each fix describes what the drop's RTL does. The review also worked through the CV timing arithmetic, the latency and the multiply-add round trip, the expected tags, the write-back bound with six cycles (a search over issue sequences found at most two beats waiting, against the bound of four), the throughput, CHAIN ops that read vs3, the frozen pins, the conversion rules (all 256 codes of both formats at every k against exact arithmetic, and the 17 worked examples), reset and the reserved codes, and found no fault in them. One wording was corrected as well: steps 2 and 4 of Specification, section Multiply-add write-back, now say that an op writes a given bank in at most one of its four beats, not exactly one, because an op writing z4 never writes bank 0. The drop's testbench runs named below have not yet been run.
+Findings 20 to 25 come from the review of the final drop's plan (Specification, section Final drop, and the conversion fields, sources, chain, FP8 widening and CVT_BEATS of the Interface specification), made in the same way as the base's. It was made by reading and calculation only, against the requirements and the drop's plan alone, by people who had no part in the plan, and no flow or simulation was run for it. Each fix describes what the drop's RTL does. The review also worked through the CV timing arithmetic, the latency and the multiply-add round trip, the expected tags, the write-back bound with six cycles (a search over issue sequences found at most two beats waiting, against the bound of four), the throughput, CHAIN ops that read vs3, the frozen pins, the conversion rules (all 256 codes of both formats at every k against exact arithmetic, and the 17 worked examples), reset and the reserved codes, and found no fault in them. One wording was corrected as well: steps 2 and 4 of Specification, section Multiply-add write-back, now say that an op writes a given bank in at most one of its four beats, not exactly one, because an op writing z4 never writes bank 0. The drop's testbench runs named below pass on the drop's RTL (``make sim-bench-fp8``, thirteen runs, and sign-off's bench check of `svu_fp8`).
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ Findings 20 to 25 come from the review of the final drop's plan (Specification, 
      - CV could not count CVT_BEATS for cvt_scale 3. CV was to capture cvt_fmt, cvt_half and the two 8-bit k resolved from cvt_scale, imm and bits 15:0 of c, with no cvt_scale and no count bit. Two multiply-add ops with cvt_fmt 1, one with cvt_scale 3 and one with cvt_scale 0, leave the same state in CV, but only the first is counted (Interface, section CVT_BEATS).
      - medium
      - The two k are selected in EX1, and CV captures a count flag, set for cvt_fmt 3 and for cvt_fmt 1 or 2 with cvt_scale 3 (Specification, section Final drop).
-     - to be covered by `test=widen` (multiply-add and chain ops with cvt_fmt 1 and 2 at cvt_scale 0 and 3, and with cvt_fmt 0 and 3 at every cvt_scale, CVT_BEATS read against the model at the end of the run); not yet run
+     - `test=widen` (multiply-add and chain ops with cvt_fmt 1 and 2 at cvt_scale 0 and 3, and with cvt_fmt 0 and 3 at every cvt_scale, CVT_BEATS read against the model at the end of the run); passes
    * - 21
      - Interface, section Op word, said that in `svu` cvt_fmt 3 and cvt_scale 3 are passed and counted in the same way, so a multiply-add with cvt_fmt 0 and cvt_scale 3 would be counted. Section CVT_BEATS never counts a beat with cvt_fmt 0, whatever cvt_scale is, and counts only cvt_fmt 1, 2 or 3 in `svu`.
      - low to medium
@@ -133,7 +133,7 @@ Findings 20 to 25 come from the review of the final drop's plan (Specification, 
      - The test plan put k at the saturation and flush edges of each class, but the range of k (-128 to 127) does not reach many of them. E4M3 subnormals (E -9 to -7) would need k of 135 or more to saturate and E5M2 subnormals 143 or more. The largest finite values cannot be flushed (E4M3 448 needs k of -135 or less, E5M2 57,344 -142 or less). With cvt_scale 1 (k -16 to 15) nothing saturates or is flushed.
      - low
      - Specification, section Final drop, lists the edges that each class can reach, and the others are run at the ends of the range with the result checked to be exact.
-     - to be covered by `test=widen` (every code of both formats at every k from -128 to 127 through vs3, chain data at every edge in range, every imm); not yet run
+     - `test=widen` (every code of both formats at every k from -128 to 127 through vs3, chain data at every edge in range, every imm); passes
    * - 23
      - The utilization at freeze was given as 44.6%, where the Specification's own figure is 44.5% ((13,749 + 25,600) / 88,351). The drop was estimated at about 4,000 cells and 600 um2, against 6,108 cells and 800 um2 in the synthesis of its RTL.
      - low

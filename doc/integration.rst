@@ -17,7 +17,7 @@ die     253.10 x 354.24 um  89,657 um2
 core    250.94 x 352.08 um  88,351 um2
 ======  ==================  ==========
 
-Every signal pin is on the west or the east edge, on M4 or M6. The L2 array load bus takes the north end of both edges on M6, beside the north bank block, at the same heights on both edges, which lets the cluster run the bus straight across. The other groups follow southwards in the order below, spread evenly along the rest of the edge and alternating between M4 and M6. Within a group the ports are sorted by name, with the bits of a bus in index order. Heights are counted from the die's south edge, as placed in signoff-6.
+Every signal pin is on the west or the east edge, on M4 or M6. The L2 array load bus takes the north end of both edges on M6, beside the north bank block, at the same heights on both edges, which lets the cluster run the bus straight across. The other groups follow southwards in the order below, spread evenly along the rest of the edge and alternating between M4 and M6. Within a group the ports are sorted by name, with the bits of a bus in index order. Heights are counted from the die's south edge, as placed in signoff-8 (the same in both revisions).
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ The AXI4-Lite master outside the block must run on core_clk with cfg_clken as it
 
 Port budgets are counted from the mean clock arrival at the block's port registers (section `Port timing`_). The cluster's registers at the far end of each port are expected to be clocked at that arrival. On signoff-6's layout ``make clock-report`` gave a core_clk insertion delay of 331.7 to 472.2 ps at SS, the latest at the SRAM clock pins of bank 1. The mean arrival at the port registers was not reported as a figure of its own.
 
-In shift mode core_clk runs at 10 ns, scan_en is held high and every clock gate is open, so cfg_clk runs at the core_clk rate. The 16 chains run from scan_in[i] to scan_out[i], with 963 or 964 flops each in the base revision's signoff-6 layout. The final drop's chains are not yet stitched. In functional mode scan_en must be held low.
+In shift mode core_clk runs at 10 ns, scan_en is held high and every clock gate is open, so cfg_clk runs at the core_clk rate. The 16 chains run from scan_in[i] to scan_out[i], with 963 or 964 flops each in the base revision's signoff-8 layout and 1,036 or 1,037 in the drop's. In functional mode scan_en must be held low.
 
 Resets
 ------
