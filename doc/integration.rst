@@ -154,14 +154,14 @@ In shift mode every other port keeps its functional budget. core_rst_n and cfg_r
 Flat timing at the cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off requires hold of at least 0 ps. The block aims at +5 ps of hold at FF in both modes, because it is timed at the cluster through its Liberty view while its registers are timed flat, and flat timing across the edge of such a block has read hold inside it 4 to 6 ps worse than the block alone (Specification, section Timing margins). A flat run at the cluster can therefore read hold inside the block up to 5 ps worse than the block's sign-off. In signoff-8 hold at FF is met by 6.4 ps in the base and 8.0 ps by the flow's own timing on sign-off's extraction (its sign-off was running at this commit) in the drop, in both modes.
+Sign-off requires hold of at least 0 ps. The block aims at +5 ps of hold at FF in both modes, because it is timed at the cluster through its Liberty view while its registers are timed flat, and flat timing across the edge of such a block has read hold inside it 4 to 6 ps worse than the block alone (Specification, section Timing margins). A flat run at the cluster can therefore read hold inside the block up to 5 ps worse than the block's sign-off. In signoff-8 hold at FF is met by 6.4 ps in the base and 8.0 ps in the drop in the drop, in both modes.
 
 Power
 -----
 
 The supply pins are the block's M9 straps, which run north to south over the full core height (1.07 to 353.17 um). Each rail has 25 straps, 1.6 um wide at a pitch of 10 um, with the VDD and VSS straps of a pair 1.0 um apart. In both revisions the VDD straps are centred at x = 7.68 + 10n um and the VSS straps at x = 5.08 + 10n um, for n = 0 to 24. The cluster's grid feeds the block at these straps and must feed every strap.
 
-The block's own static drop, from its M9 pins to any cell or macro, is held to 2.5% of 0.7 V (17.5 mV) on each rail, with each rail fed over the whole of its M9 pins. The IR drop in the cluster's grid up to and along those pins is the cluster's share. The drops of successive levels add, so the cluster's own limit must leave room for the block's. Run signoff-8 measured 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS for the base revision, and nothing yet for the drop, whose sign-off was running at this commit for the drop. On the sustained workload the base used 233.2 mW at TT and the drop is not yet measured. These figures rest on the SRAM powers assumed in the locked limits (8 mW for each fakeram7_64x256 and 2 mW for each fakeram7_256x32), so they are estimates.
+The block's own static drop, from its M9 pins to any cell or macro, is held to 2.5% of 0.7 V (17.5 mV) on each rail, with each rail fed over the whole of its M9 pins. The IR drop in the cluster's grid up to and along those pins is the cluster's share. The drops of successive levels add, so the cluster's own limit must leave room for the block's. Run signoff-8 measured 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS for the base revision, and 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS for the drop for the drop. On the sustained workload the base used 233.2 mW at TT and the drop 236.0 mW. These figures rest on the SRAM powers assumed in the locked limits (8 mW for each fakeram7_64x256 and 2 mW for each fakeram7_256x32), so they are estimates.
 
 Views
 -----
@@ -211,7 +211,7 @@ Views
 
 Each Liberty view is written in a session of its own that loads only its corner's libraries. With several corners loaded, the fast view takes the slow corner's clock-to-output delays, which hides hold violations at the top level. The block's functional SDC is read without its set_driving_cell, because the model would otherwise count the driver's delay into every arc from an input, where the cluster's own driving cells give that delay. The SDC view is written in the same session and carries no driving cell either. No view is written for the typical corner or for shift mode.
 
-The port budgets count from the block's mean clock arrival at its registers, which a Liberty view does not hold, so it is written beside each view. The cluster's tree must clock the block's clock pin that much earlier than its own registers, and the views must be timed with propagated clocks. With ideal clocks the timer leaves the view's clock tree delay out of its output arcs, and the outputs then read several hundred picoseconds too well. ``make compare-port-timing`` times every port through the views in this way, with the outside registers clocked at the mean arrival and sign-off's 5% derates on the view's arcs, and compares each with sign-off's flat slack at the port (runs/port-timing-views.rst). On signoff-8's base views the view reads outputs 21 to 22 ps worse and most inputs 32 to 60 ps better than sign-off for setup, and outputs about 13 ps worse and inputs up to 11 ps better for hold. The cluster should therefore keep 60 ps of setup and 11 ps of hold margin on the block's input paths when it closes them on the views, or time them flat. The axi\_ ports, whose view arcs are related to the core_clk pin, differ by up to 271 ps and must be timed flat. The mean clock arrival is 308.9 ps at SS and 192.2 ps at FF in the base (the drop's views were not yet built at this commit).
+The port budgets count from the block's mean clock arrival at its registers, which a Liberty view does not hold, so it is written beside each view. The cluster's tree must clock the block's clock pin that much earlier than its own registers, and the views must be timed with propagated clocks. With ideal clocks the timer leaves the view's clock tree delay out of its output arcs, and the outputs then read several hundred picoseconds too well. ``make compare-port-timing`` times every port through the views in this way, with the outside registers clocked at the mean arrival and sign-off's 5% derates on the view's arcs, and compares each with sign-off's flat slack at the port (runs/port-timing-views.rst). On signoff-8's base views the view reads outputs 21 to 22 ps worse and most inputs 32 to 60 ps better than sign-off for setup, and outputs about 13 ps worse and inputs up to 11 ps better for hold. The drop's views read the same way within 3 ps (inputs up to 61 ps better for setup and 13 ps for hold). The cluster should therefore keep 61 ps of setup and 13 ps of hold margin on the block's input paths when it closes them on the views, or time them flat. The axi\_ ports, whose view arcs are related to the core_clk pin, differ by up to 271 ps and must be timed flat. The mean clock arrival is 308.9 ps at SS and 192.2 ps at FF in the base and 334.6 ps and 207.4 ps in the drop.
 
 The views of both revisions were built from signoff-8's layouts by ``make signoff`` (``make handoff``), with the Liberty views and SPEF taken from sign-off's extraction of each layout. Neither revision is signed off, and neither are its views.
 
@@ -268,7 +268,7 @@ Both revisions have the same pins and pin order, outline, macro places and power
      - 16 of 1,036 and 1,037 flops
    * - layout, sign-off and views
      - signoff-8: SIGNOFF OPEN, 'tool:' rows only; views from its layout
-     - signoff-8: sign-off running at this commit; views from its layout
+     - signoff-8: SIGNOFF OPEN, 'tool:' rows only; views from its layout
    * - global routing
      - no gcell edge over its reserve
      - six gcell edges one track over their reserve
@@ -282,7 +282,7 @@ Neither revision is signed off. The following are open:
 
 * The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks cannot end on this design. It traces each of the 3,214 signal ports on its own at about 5 s each, against a 60-minute time-out. The four checks stand as 'tool:' rows for both revisions. The early sign-off on the final layout (``make early-final``) stands in for sdc, constrained and exceptions, and the project's clock check (``make check-clocks``) for the clock arrival at the port registers and the clock-pin slew.
 * The drop's global routing leaves six gcell edges one track over their reserve, at the ends of the south channel mouth blockages. The base's global routing in the same run leaves none. Detailed routing and the mend clear both layouts.
-* Port paths through the Liberty views read outputs about 21 ps worse and inputs up to 58 ps better than sign-off for setup, and inputs up to 11 ps better for hold (section `Views`_), so the cluster keeps those margins on the block's input paths or times them flat. The axi\_ ports must be timed flat.
+* Port paths through the Liberty views read outputs 21 to 24 ps worse and inputs up to 61 ps better than sign-off for setup, and inputs up to 13 ps better for hold (section `Views`_), so the cluster keeps those margins on the block's input paths or times them flat. The axi\_ ports must be timed flat.
 * Four mutants survive the testbench in both revisions (the scoreboard's bypass select, the collector's bank read enable, the permute's compact, and issue's slot check), above the limits of 85% and 70% but not yet covered by better tests.
 * The drop's scale, saturation and flush rules await the customer's approval.
-* The drop's sign-off, its own checks on the final layout and its views were still running at this commit.
+

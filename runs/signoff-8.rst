@@ -149,4 +149,46 @@ six edges).
 Sign-off of the drop
 --------------------
 
-The drop's sign-off was still running at this commit.
+Lines of the run (``make signoff SIGNOFF_LEVELS=svu_fp8``, report lines shortened)::
+
+    PASS  size, structure, placement, design, bench, coverage, grid, crossings, mutants, equiv,
+          frozen (3 of 3), gatesim (24 of 24), rtl, macros, lvs (7 of 7), parasitics, corners,
+          drc, power, ir, routing (5 of 5), goals
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    OPEN  sdc, exceptions, clocks, constrained
+            error run: openroad had not finished after 60 minutes [open: tool: ...]
+    figures: synth_cells=80723 cell_area_um2=15812 power_mw=236.03 setup_slack_ns=0.017165
+             hold_slack_ns=0.007956
+    SIGNOFF OPEN svu_fp8 (not signed off): 24 passed; open: clocks, sdc, constrained, exceptions
+
+The frozen check found 0 changes of pins, pin order and outline against the base's final DEF.
+
+Worst slack by mode and corner (ns)::
+
+    func  SS setup 0.0172 hold 0.0246    shift SS setup 0.4533 hold 0.0246
+    func  TT setup 0.1347 hold 0.0158    shift TT setup 0.5761 hold 0.0158
+    func  FF setup 0.1920 hold 0.0080    shift FF setup 0.6414 hold 0.0080
+
+Static IR drop is 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS, the same places as the base's
+(bank 6 and the predicate file), and power on the sustained workload 236.0 mW at TT, 2.8 mW more than
+the base; both are estimates on the locked SRAM powers. Coverage is 100% of lines and branches, and
+27 of 30 mutants (19 of 20 control) were caught, with the base's four survivors.
+
+The project's checks on the drop's final layout (build/svu_fp8/signoff-steps): global routing fails
+(six edges, listed), and the rest pass: the floorplan check without a utilization target (46.9%
+routed, 576 held links buffered, 16 chains of 1,036 and 1,037 flops), the SLVT share (21.0%), the
+scan shift through all 16 chains of the routed netlist, the drop's four-state start and the clock
+report. The stand-ins for the audited checks pass: the early sign-off on the final
+DEF (sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3, 12 minutes), and the clock check, with
+the 3,614 core_clk port registers within 24.5 ps of the mean at SS (``u_l2_stage1/valid_q``), 22.0 ps
+at TT and 20.6 ps at FF, the 91 cfg_clk ones within 2.0 ps, and clock-pin slew at most 38.1 ps at TT.
+The conversion stage on sign-off's extraction (``make conversion-paths``, SS): EX1 to CV +91.4 ps,
+CV to the port registers +32.1 ps. Port paths through the drop's views read outputs 22 to 24 ps worse
+and most inputs 34 to 61 ps better than sign-off for setup, inputs up to 12.6 ps better for hold, and
+the axi\_ inputs up to 232.6 ps worse; the mean clock arrival beside the views is 334.6 ps at SS and
+207.4 ps at FF.
+
+``make signoff`` ended ``signoff: 16 passed, 1 failed`` for the drop's lane, the failure being its global
+routing.
+

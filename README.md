@@ -6,37 +6,37 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 The picture is the routed base revision of run signoff-8, drawn by `make image-units`: the SRAM macros in cream (bank blocks at the north and south edges, the predicate pair under the north block), the cells coloured by the unit whose registers they serve (legend below the die), and the M7 signal wires as a grey tint. The operand collector, lanes and permute crossbar fill the east of the middle band, the issue logic, queues, write-back queue and load path its west, and the L2 stages and port registers the strips along both edges. The final drop's picture from the same run is runs/images/svu_fp8_units.png.
 
-**Release 1.0 is commit `d50e8f9`, with run signoff-8 (runs/signoff-8.rst). Neither revision is signed off.** The base revision ends SIGNOFF OPEN: 23 checks pass, and only the four checks behind sign-off's timing audit (clocks, sdc, constrained, exceptions) stay open as 'tool:' rows in signoff/pending, because the audit traces each of the 3,214 ports on its own and cannot end within its 60-minute time-out on a design of this size (runs/power-grid-and-slvt.rst). The final drop's sign-off was still running at this commit: its layout reads setup +17.2 ps at SS and hold +8.0 ps at FF on sign-off's extraction by the flow's own timing (`make rc-timing`), and its function checks (bench, coverage, mutants) pass. Both layouts were built from an empty build folder on this machine. The base was signed off by `make signoff` on a fresh clone of commit `bb331e8`, which found its layout stages up to date by their inputs' content. That run's drop lane rebuilt the drop's folder from the base's RTL in a faulty step and was stopped, so the drop was laid out again and signed off by `make signoff SIGNOFF_LEVELS=svu_fp8` at commit `d50e8f9`, whose flow inputs are those of `bb331e8`. No single `make signoff` has yet built and judged both revisions together.
+**Release 1.0 is commit `d50e8f9`, with run signoff-8 (runs/signoff-8.rst). Neither revision is signed off.** The base revision ends SIGNOFF OPEN: 23 checks pass, and only the four checks behind sign-off's timing audit (clocks, sdc, constrained, exceptions) stay open as 'tool:' rows in signoff/pending, because the audit traces each of the 3,214 ports on its own and cannot end within its 60-minute time-out on a design of this size (runs/power-grid-and-slvt.rst). The final drop ends SIGNOFF OPEN as well: 24 checks pass, the frozen check among them (pins, pin order and outline unchanged from the base's final layout), and only the same four 'tool:' rows stay open. The project's own checks pass on both, except the drop's global routing, which leaves six gcell edges one track over their reserve (listed in signoff/pending). Both layouts were built from an empty build folder on this machine. The base was signed off by `make signoff` on a fresh clone of commit `bb331e8`, which found its layout stages up to date by their inputs' content. That run's drop lane rebuilt the drop's folder from the base's RTL in a faulty step and was stopped, so the drop was laid out again and signed off by `make signoff SIGNOFF_LEVELS=svu_fp8` at commit `d50e8f9`, whose flow inputs are those of `bb331e8`. No single `make signoff` has yet built and judged both revisions together.
 
 | target | limit | `svu` | `svu_fp8` |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off, every mode and corner | +3.1 ps (func SS); shift +481.6 ps | +17.2 ps (func SS, the flow's timing on sign-off's extraction; sign-off running) |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0; the block's goal +5 ps at FF (Specification, section Timing margins) | +6.4 ps at FF, both modes | +8.0 ps at FF (the same) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off, every mode and corner | +3.1 ps (func SS); shift +481.6 ps | +17.2 ps (func SS); shift +453.3 ps |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0; the block's goal +5 ps at FF (Specification, section Timing margins) | +6.4 ps at FF, both modes | +8.0 ps at FF, both modes |
 | sustained throughput, sources in different banks | >= 1,000 beats per 1,000 cycles | 1,000 | 1,000 |
 | op accepted to first beat at the array pins | <= 8 cycles | 5 | 6 |
-| utilization (cells and macros over core) | 44% for the base at RTL freeze; the drop's is reported | 44.8% placed, 45.3% routed (sign-off's count 45.7% with taps) | 46.0% placed, 46.9% routed |
+| utilization (cells and macros over core) | 44% for the base at RTL freeze; the drop's is reported | 44.8% placed, 45.3% routed (sign-off's count 45.7% with taps) | 46.0% placed, 46.9% routed (sign-off's count 47.3%) |
 | outline | rectangle, 1.4:1, east and west long; die at most 89,658 um2 | die 253.10 x 354.24 um (89,657 um2), core 250.94 x 352.08 um | the same, with every macro and pin where the base has them (frozen check) |
 | SLVT share | <= 28% of cells | 23.2% | 21.0% |
 | cells | planned 100,000 routed (108,000 for the drop), first estimate 50,000 placed (Specification, section Cell count) | 73,929 synthesized, 93,999 placed, 98,216 routed | 80,741 synthesized, 102,199 placed, 107,869 routed |
-| scan | 16 full-scan chains, balanced | 16 chains of 963 and 964 flops; shift passes through every chain of the routed netlist | 16 chains of 1,036 and 1,037 flops; shift not yet run on the routed netlist |
+| scan | 16 full-scan chains, balanced | 16 chains of 963 and 964 flops; shift passes through every chain of the routed netlist | 16 chains of 1,036 and 1,037 flops; shift passes through every chain of the routed netlist |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | global-route overflow | 0 | 0 | six gcell edges one track over their reserve; a listed miss |
-| detailed routing | clean | 455 router markers after 24 iterations, 2 after the repair, 0 after the mend; sign-off's routing check passes | 292, 2, 0; sign-off running |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met (13 of 13) | sign-off running |
-| clocks at the port registers | within 30 ps of the mean at every corner; clock-pin slew at TT within 60 ps | 18.4 ps at SS, 15.6 at TT, 13.5 at FF; slew 34.3 ps at TT (project's clock check; sign-off's audit open, 'tool:') | not yet run |
-| function of the routed netlist | equal to the RTL | proved (sign-off's rtl and equiv); gate-level runs pass from every start | sign-off running |
-| power on the sustained workload | no limit, about 0.19 W planned | 233.2 mW at TT (estimate: the SRAMs' power is the locked 8 and 2 mW each) | sign-off running |
-| static IR drop per rail | <= 2.5% | VDD 13.9 mV (1.99%), VSS 13.4 mV (1.91%) | sign-off running |
-| DRC | no rule beyond a stock block's | none on the deck's windows | sign-off running |
-| LVS | clean | clean | sign-off running |
+| detailed routing | clean | 455 router markers after 24 iterations, 2 after the repair, 0 after the mend; sign-off's routing check passes | 292, 2, 0; sign-off's routing check passes |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met (13 of 13) | met (13 of 13) |
+| clocks at the port registers | within 30 ps of the mean at every corner; clock-pin slew at TT within 60 ps | 18.4 ps at SS, 15.6 at TT, 13.5 at FF; slew 34.3 ps at TT (project's clock check; sign-off's audit open, 'tool:') | 24.5 ps at SS, 22.0 at TT, 20.6 at FF; slew 38.1 ps at TT (the same check) |
+| function of the routed netlist | equal to the RTL | proved (sign-off's rtl and equiv); gate-level runs pass from every start | proved (sign-off's rtl and equiv, against the patched RTL); gate-level runs pass from every start |
+| power on the sustained workload | no limit, about 0.19 W planned | 233.2 mW at TT (estimate: the SRAMs' power is the locked 8 and 2 mW each) | 236.0 mW at TT (estimate, as for the base) |
+| static IR drop per rail | <= 2.5% | VDD 13.9 mV (1.99%), VSS 13.4 mV (1.91%) | VDD 13.9 mV (1.99%), VSS 13.4 mV (1.91%) |
+| DRC | no rule beyond a stock block's | none on the deck's windows | none on the deck's windows |
+| LVS | clean | clean | clean |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20) | 90% (27 of 30) and 95% (19 of 20) |
 
-The stand-ins for the audited checks run on each final layout: `make early-final` runs the sign-off command's early checks (sdc, constrained, exceptions, in both modes) on the final layout with its chains stitched, and `make check-clocks` holds every port register's clock arrival within 30 ps of the mean at SS, TT and FF and the clock-pin slew at TT within 60 ps, on sign-off's SPEF, and fails on a register clocked 60 ps late (`make test-check-clocks`). On the base both pass: the early checks 22 of 22 (sdc), 19 of 19 (constrained) and 3 of 3 (exceptions), and the clock figures in the table. On the drop they had not yet run at this commit.
+The stand-ins for the audited checks run on each final layout: `make early-final` runs the sign-off command's early checks (sdc, constrained, exceptions, in both modes) on the final layout with its chains stitched, and `make check-clocks` holds every port register's clock arrival within 30 ps of the mean at SS, TT and FF and the clock-pin slew at TT within 60 ps, on sign-off's SPEF, and fails on a register clocked 60 ps late (`make test-check-clocks`). On the base both pass: the early checks 22 of 22 (sdc), 19 of 19 (constrained) and 3 of 3 (exceptions), and the clock figures in the table. On the drop both pass as well: the early checks 22 of 22, 19 of 19 and 3 of 3.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and the plan review table (19 findings of the base's plan and 6 of the final drop's, each with its fix and test); the RTL of every unit at full size; the final drop's RTL, model and testbench as patches on the frozen base; the reference model and the self-checking testbench, whose runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start, thirteen of them on the drop; coverage and the mutant check on both revisions; the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan, power grid, scan, placement, clock tree, routing, the repair of the routed database (`make repair`) and the mend of its last markers (`make mend`); the floorplan, scan, SLVT, clock and frozen-floorplan checks, each with its failing case; `make signoff` for both revisions and the hand-off views of each, with the port timing through them compared with sign-off (runs/port-timing-views.rst). For the base: setup, hold with the block's +5 ps goal, electrical limits, routing, global routing without overflow, LVS, DRC, IR drop, power and the routed netlist's function at sign-off. For the drop: its specification and review, its layout in the base's outline with every macro and pin unmoved (frozen check), and its function checks.
+Closed: the specification, interface, integration notes and the plan review table (19 findings of the base's plan and 6 of the final drop's, each with its fix and test); the RTL of every unit at full size; the final drop's RTL, model and testbench as patches on the frozen base; the reference model and the self-checking testbench, whose runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start, thirteen of them on the drop; coverage and the mutant check on both revisions; the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan, power grid, scan, placement, clock tree, routing, the repair of the routed database (`make repair`) and the mend of its last markers (`make mend`); the floorplan, scan, SLVT, clock and frozen-floorplan checks, each with its failing case; `make signoff` for both revisions and the hand-off views of each, with the port timing through them compared with sign-off (runs/port-timing-views.rst). For the base: setup, hold with the block's +5 ps goal, electrical limits, routing, global routing without overflow, LVS, DRC, IR drop, power and the routed netlist's function at sign-off. For the drop: its specification and review, its layout in the base's outline with every macro and pin unmoved (sign-off's frozen check and the project's), its conversion stage with the half select moved into EX1, and at sign-off the same list as the base's except global routing.
 
 Open:
 - the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks, for both revisions ('tool:' rows in signoff/pending), with the stand-ins above;
@@ -44,9 +44,8 @@ Open:
 - placement timing still swings with the tree that repair builds for the bank write data (runs/placement-stability.rst gives the cause; no fix kept): the drop's first placement read -158.6 ps and signoff-8's -23.2 ps;
 - the mend reroutes without timing: in the base it cost 16 ps on one bank write path, which ends at +3.1 ps;
 - four mutants survive in both revisions (the scoreboard's bypass select, the collector's bank read enable, the permute's compact and issue's slot check) and want better tests;
-- port paths through the Liberty views read inputs up to 60 ps better for setup and 11 ps for hold than sign-off, and the axi\_ ports up to 271 ps worse, so the cluster keeps margins or times them flat (doc/integration.rst);
-- no single `make signoff` has yet built and judged both revisions together (see above);
-- the drop's sign-off, its own checks on the final layout and its views were still running at this commit.
+- port paths through the Liberty views read inputs up to 61 ps better for setup and 13 ps for hold than sign-off, and the axi\_ ports up to 271 ps worse, so the cluster keeps margins or times them flat (doc/integration.rst);
+- no single `make signoff` has yet built and judged both revisions together (see above).
 
 ## Building and testing
 
@@ -57,7 +56,7 @@ The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `mend`, `final`, `gds` | the flow stages, each restarted only when its inputs' content changes; `repair` repairs the routed database and `mend` routes again the nets of any marker that it left; eco/ holds only the final drop's patch |
-| `make handoff` | GDS, LEF abstract, netlist, func SDC, Liberty and SPEF at the slow and the fast corner, and the mean clock arrival at each, in build/svu/handoff (`BUILD=build/svu_fp8` for the drop) |
+| `make handoff` | GDS, LEF abstract, netlist, func SDC, Liberty and SPEF at the slow and the fast corner, and the mean clock arrival at each, in build/svu/handoff (`make fp8-flow-handoff` for the drop's, in build/svu_fp8/handoff) |
 | `make compare-port-timing` | every port path through the Liberty views against sign-off's flat slack |
 | `make signoff` | both revisions to GDS, the sign-off command and the project's own checks on each |
 | `make image`, `image-route`, `image-units` | the pictures of the placed and the routed layout, and of the routed cells by unit |
@@ -65,6 +64,7 @@ The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two 
 | `make early-final`, `check-clocks`, `test-check-clocks` | stand-ins for the audited checks: the early sign-off on the final layout, the project's clock check and its failing case |
 | `make cell-makeup` | the placed and routed cells by the step that put them there |
 | `make fp8-src`, `sim-bench-fp8`, `test-sim-bench-fp8`, `fp8-xstart`, `fp8-lint` | the final drop's patched copy and its simulations |
+| `make fp8-flow-TARGET` | any flow target on the drop's build folder, with the drop's sources and floorplan settings |
 | `make place-fp8`, `layout-fp8`, `conversion-paths`, `check-frozen-fp8`, `test-check-frozen` | the final drop's placement or layout in the base's floorplan, its paths into and out of the conversion stage, and the check that it keeps the base's outline, macros and pins |
 | `make ci-flow`, `test-ci-flow` | the flow's own checks, and the same check failing on a bad summary |
 | `make check-floorplan`, `check-floorplan-final`, `test-check-floorplan` | the floorplan and scan check on the placed and the final layout, and the check failing on a pin on the wrong edge and on a scan link that rides a held net |
