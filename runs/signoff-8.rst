@@ -140,7 +140,8 @@ In the first ``make signoff`` of both revisions the drop's steps after its layou
 make targets on the drop's folder with BUILD alone. Those targets depend on the stages of that folder,
 whose inputs then read as the base's RTL and floorplan, so ``make check-grt-overflow`` rebuilt the
 drop's folder from the base's RTL through global routing (1,014 s) and passed on that. The lane was
-stopped before its sign-off could judge the mixed folder. Every drop step after the layout now goes
+stopped before its sign-off could judge the mixed folder, and the run ended ``signoff: 19 passed, 0
+failed``, counting the base's fourteen steps and the five drop steps made before the stop. Every drop step after the layout now goes
 through ``make fp8-flow-TARGET``, which passes the drop's sources and floorplan settings (commit
 d50e8f9). The drop's layout was then built again from its synthesis, at the same thread count, and
 repeated the first one: the same placed setup (-23.2 ps), tree (+7.4 ps) and global route (-12.6 ps,
