@@ -64,7 +64,7 @@ Lines of the run (report lines shortened)::
     OPEN  sdc, exceptions, clocks, constrained
             error run: openroad had not finished after 60 minutes (patience = 3 triples every
             time-out) [open: tool: ...]
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock copy beside a standalone clone, so nothing was compared)
     figures: synth_cells=73911 cell_area_um2=14404 power_mw=233.22 setup_slack_ns=0.003145
              hold_slack_ns=0.006397
     SIGNOFF OPEN svu (not signed off): 23 passed; open: clocks, sdc, constrained, exceptions
