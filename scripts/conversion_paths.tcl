@@ -25,12 +25,8 @@ if {![llength $ports]} {
 }
 
 set table [open $::env(PATHS_REPORT) w]
-foreach {label from to} [list "EX1 to CV" {} $stage_pins "CV to the port registers" $stage $ports] {
-  if {$from eq ""} {
-    set paths [find_timing_paths -path_delay max -to $to -group_path_count 1]
-  } else {
-    set paths [find_timing_paths -path_delay max -from $from -to $ports -group_path_count 1]
-  }
+proc worst_path {table label args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
   if {![llength $paths]} {
     error "conversion paths: no path $label"
   }
@@ -38,6 +34,8 @@ foreach {label from to} [list "EX1 to CV" {} $stage_pins "CV to the port registe
   puts $table [format "%-26s %8.1f ps  %s to %s" $label [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+worst_path $table "EX1 to CV" -to $stage_pins
+worst_path $table "CV to the port registers" -from $stage -to $ports
 close $table
 report_checks -path_delay max -through $stage_pins -digits 1 > $::env(PATHS_REPORT).into.rpt
 report_checks -path_delay max -from $stage -to $ports -digits 1 > $::env(PATHS_REPORT).out.rpt

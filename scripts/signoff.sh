@@ -64,49 +64,56 @@ base_lane() {
     step base port-timing make compare-port-timing BUILD="$build"
 }
 
+# a flow target on the drop's folder, with the drop's sources and floorplan settings
+fp8_make() {
+    make "fp8-flow-$1" BUILD="$build" FP8_BUILD="$drop" "${@:2}"
+}
+
 drop_lane() {
     # Layout of the patched netlist in the base's outline, with its macros and pins where the base has
-    # them. Every later target is made through fp8-flow-, which passes the drop's sources and floorplan
+    # them. Every later flow target is made through fp8_make, which passes the drop's sources and floorplan
     # settings; made plainly on the drop's folder, a target would rebuild it from the base's RTL.
     step drop fp8-layout make layout-fp8 -o "$build/final.done" BUILD="$build" FP8_BUILD="$drop"
     step drop fp8-frozen make check-frozen-fp8 BUILD="$build" FP8_BUILD="$drop"
-    step drop fp8-grt-overflow make fp8-flow-check-grt-overflow BUILD="$build" FP8_BUILD="$drop"
+    step drop fp8-grt-overflow fp8_make check-grt-overflow
 
     step drop fp8-signoff signoff run signoff/svu_fp8.toml -D build="$drop" -D base="$build" \
         --out build/signoff/svu_fp8 ${SIGNOFF_ARGS:-}
 
-    step drop fp8-floorplan make fp8-flow-check-floorplan-final BUILD="$build" FP8_BUILD="$drop" FLOORPLAN_TARGET=
-    step drop fp8-vt-share make fp8-flow-check-vt-share-final BUILD="$build" FP8_BUILD="$drop"
+    step drop fp8-floorplan fp8_make check-floorplan-final FLOORPLAN_TARGET=
+    step drop fp8-vt-share fp8_make check-vt-share-final
     step drop fp8-scan-shift make scan-netlist scan-shift SCAN_PLACED_DB="$drop/orfs/results/asap7/svu/base/6_final.odb" \
         SIM_DIR=build/sim_fp8 SCAN_DIR=build/sim_fp8/scan_routed
     step drop fp8-four-state-start make fp8-xstart
-    step drop fp8-clock-report make fp8-flow-clock-report BUILD="$build" FP8_BUILD="$drop"
-    step drop fp8-early-final make fp8-flow-early-final BUILD="$build" FP8_BUILD="$drop" SIGNOFF_NAME=svu_fp8
-    step drop fp8-clocks make fp8-flow-check-clocks BUILD="$build" FP8_BUILD="$drop" \
-        CHECK_SPEF_DIR=build/signoff/svu_fp8/parasitics
-    step drop fp8-cell-makeup make fp8-flow-cell-makeup BUILD="$build" FP8_BUILD="$drop"
+    step drop fp8-clock-report fp8_make clock-report
+    step drop fp8-early-final fp8_make early-final SIGNOFF_NAME=svu_fp8
+    step drop fp8-clocks fp8_make check-clocks CHECK_SPEF_DIR=build/signoff/svu_fp8/parasitics
+    step drop fp8-cell-makeup fp8_make cell-makeup
     step drop fp8-conversion-paths make conversion-paths FP8_BUILD="$drop"
-    step drop fp8-handoff make fp8-flow-handoff BUILD="$build" FP8_BUILD="$drop"
+    step drop fp8-handoff fp8_make handoff
     step drop fp8-port-timing make compare-port-timing BUILD="$drop" SIGNOFF_TIMING=build/signoff/svu_fp8/timing/func
 }
 
 # SIGNOFF_LEVELS=svu_fp8 runs the drop alone on a base layout that is already built
 levels=${SIGNOFF_LEVELS:-svu svu_fp8}
+wants() {
+    [[ " $levels " == *" $1 "* ]]
+}
 drop_sources &
 sources=$!
 
 # base layout from the sources to GDS, its pictures and its timing on sign-off's extraction
-if [[ " $levels " == *" svu "* ]]; then
+if wants svu; then
     step base layout make gds image-route image-units rc-timing BUILD="$build"
 fi
 wait $sources
 
 lanes=()
-if [[ " $levels " == *" svu "* ]]; then
+if wants svu; then
     base_lane &
     lanes+=($!)
 fi
-if [[ " $levels " == *" svu_fp8 "* ]]; then
+if wants svu_fp8; then
     drop_lane &
     lanes+=($!)
 fi
