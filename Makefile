@@ -490,6 +490,12 @@ test-check-clocks: $(BUILD)/final.done
 	@grep -q "FAIL SS port register u_mac_port/mac_op_a\[0\]" $(BUILD)/clock_check_SS_bad.txt \
 		|| { tail -5 $(BUILD)/clock_check_SS_bad.log; exit 1; }
 	@echo "the clock check failed on the port register clocked 60 ps late, as it must"
+	@if $(call check_clocks,TT,$(TYPICAL_LIBS),$(CHECK_CLOCK_SLEW_PS),tests/cases/clock_pin_unconnected.tcl,_bad); then \
+		echo "the clock check passed a register whose clock pin is unconnected"; exit 1; \
+	fi
+	@grep -q "FAIL TT clock pin u_store/buffer\[1\].value\[221\]\$$_DFF_P_/CLK has no clock" $(BUILD)/clock_check_TT_bad.txt \
+		|| { tail -5 $(BUILD)/clock_check_TT_bad.log; exit 1; }
+	@echo "the clock check failed on the register without a clock, as it must"
 
 # cells of the placed and the final design by the step that put them there
 cell-makeup: $(BUILD)/final.done

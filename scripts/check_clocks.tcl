@@ -81,10 +81,19 @@ if {$slew_limit ne ""} {
   set worst 0.0
   set worst_pin {}
   set count 0
+  set unjudged 0
   foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin clocks] eq ""} {
+      incr unjudged
+      puts $report [format "FAIL %s clock pin %s has no clock" $corner [get_full_name $pin]]
+    }
     foreach transition {slew_max_rise slew_max_fall} {
       set slew [get_property $pin $transition]
-      if {$slew eq ""} continue
+      if {$slew eq ""} {
+        incr unjudged
+        puts $report [format "FAIL %s clock pin %s has no %s" $corner [get_full_name $pin] $transition]
+        continue
+      }
       if {$slew > $worst} {
         set worst $slew
         set worst_pin [get_full_name $pin]
@@ -97,7 +106,9 @@ if {$slew_limit ne ""} {
     }
     incr count
   }
-  puts $report [format "%s: %d clock pins, worst slew %.1f ps (%s), limit %.0f ps" $corner $count $worst $worst_pin $slew_limit]
+  set failures [expr {$failures + $unjudged}]
+  puts $report [format "%s: %d clock pins, worst slew %.1f ps (%s), limit %.0f ps, %d without a clock or a slew" \
+    $corner $count $worst $worst_pin $slew_limit $unjudged]
 }
 
 puts $report "$corner: $failures failures"
