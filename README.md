@@ -49,7 +49,7 @@ Open:
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit d50e8f9 with an empty home folder it ended 22 of 22 in 43 minutes, beside a sign-off run on the same 15 cores (about 30 minutes alone).
+The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit 56e6754 with an empty home folder it ended 22 of 22 in 28 minutes, beside the base's layout in a `make signoff` run on the same 15 cores.
 
 `make signoff` (scripts/signoff.sh) builds both revisions from the sources to GDS and runs the sign-off command and the project's own checks on each. The base's layout comes first, because the drop takes its outline, macros and pins from the base's final DEF; then the base's sign-off and checks run beside the drop's layout (seven threads), sign-off and checks, and each revision's hand-off views are built and compared with sign-off. Every step runs even when an earlier one fails, and the run ends with each level's verdict and `signoff: N passed, N failed`. From an empty build folder it takes about five hours on 15 cores and up to 36 GB; a stage whose inputs' content is unchanged is not built again. `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
