@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-20 22:14:30.000000000 +0000
-+++ b/tb/README.rst	2026-12-20 22:31:16.026570001 +0000
+--- a/tb/README.rst	2026-12-21 12:18:44.427359844 +0000
++++ b/tb/README.rst	2026-12-21 12:18:44.430248511 +0000
 @@ -92,7 +92,7 @@
  
  The runs are selected with ``+test=NAME`` and, for the random runs, ``+seed=N``. The clock period is taken from ``+period_ns`` (default 0.909 ns). A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` followed by the simulator's own error line at the first mismatch. ``+trace`` adds a line for every accepted op, every port beat, every AXI cycle and every cycle around a reset, and in the ``cfg_reset`` run a line for each reset with the cycles of C1, C2, C3 and R1.
@@ -85,8 +85,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * Which copy of its bank holds a row is not visible either. The ``core_reset`` run's fill makes writes meet reads of other rows of their banks, but the number of rows in the second copy at the reset is not checked.
  * The ``progress`` run measures throughput while the load data of one context is held, for about 450 cycles. Throughput with holds on two or three contexts at once, and with longer holds, is not measured.
 diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
---- a/tb/svu_tb.sv	2026-12-20 22:14:30.000000000 +0000
-+++ b/tb/svu_tb.sv	2026-12-20 22:23:28.894050745 +0000
+--- a/tb/svu_tb.sv	2026-12-21 12:18:44.427461539 +0000
++++ b/tb/svu_tb.sv	2026-12-21 12:36:17.253450946 +0000
 @@ -1298,7 +1298,10 @@
      int pg = $urandom_range(7);
      int pd = 8 + $urandom_range(7);
@@ -183,15 +183,16 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
                         source + 1, gap));
        drain();
      end
-@@ -1865,6 +1885,7 @@
+@@ -1865,6 +1885,8 @@
      end
      drain();
  
 +    refused_results();
++    second_source_reads();
      side_writes();
      two_write_rows();
  
-@@ -1872,6 +1893,32 @@
+@@ -1872,6 +1894,69 @@
      check_counters();
    endtask
  
@@ -221,10 +222,47 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
 +    end
 +  endtask
 +
++  // The same run of four pipe writes to bank 0 around the arrival of M's beat 3, now with no
++  // read of bank 0: the pipe ops read z1 alone, in banks 1 to 4, so bank 0 has a pipe write and
++  // no read and takes the result as it arrives. In one pass the ops add z1 to itself, which reads
++  // it as both sources, and in the other they move it, which reads it as the first only. The
++  // bank activity of the two passes is the same, so the chain op reading z13 right behind M
++  // must leave equally late after M's last beat in both. Each pass starts after a lone op of
++  // context 0, which leaves dispatch and issue in one state.
++  task automatic second_source_reads();
++    int mark = 900;
++    int gap[2];
++    for (int d = 0; d < 9; d++) begin
++      for (int pass = 0; pass < 2; pass++) begin
++        int func = (pass == 0) ? 0 : 6;
++        int vs2 = (pass == 0) ? 1 : 0;
++        push_op(0, encode(CLASS_CHAIN, 0, 1, 2));
++        drain();
++        push_op(3, encode(CLASS_MAC, d % 8, 13, 1, 2, 4), mark);
++        push_op(3, encode(CLASS_CHAIN, 0, 13, 13), mark + 1);
++        wait_mark(mark);
++        wait_cycles(d);
++        push_op(1, encode(CLASS_INT, func, 5, 1, vs2));
++        push_op(2, encode(CLASS_INT, func, 5, 1, vs2));
++        push_op(1, encode(CLASS_INT, func, 0, 1, vs2));
++        push_op(2, encode(CLASS_INT, func, 0, 1, vs2));
++        wait_port(mark + 1, 0);
++        gap[pass] = beat_delay(mark + 1, 0, mark) - beat_delay(mark, 3, mark);
++        drain();
++        mark += 2;
++      end
++      $display("macwb: offset %0d, the reader of a bank 0 result leaves %0d cycles after the multiply-add with adds beside it and %0d with moves",
++               d, gap[0], gap[1]);
++      if (gap[0] != gap[1])
++        fail($sformatf("offset %0d: the reader of a bank 0 result left %0d cycles after the multiply-add beside adds of z1 and z1, and %0d beside moves of z1",
++                       d, gap[0], gap[1]));
++    end
++  endtask
++
    // multiply-add results and load beats at the bank write ports in one cycle, swept over their
    // offset, while a chain op waits for the last two beats of a load of another context
    task automatic side_writes();
-@@ -2614,6 +2661,285 @@
+@@ -2614,6 +2699,285 @@
      check_idle_status();
    endtask
  
@@ -510,7 +548,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
    int run_index = -1;
    int seed = 1;
  
-@@ -2629,8 +2955,8 @@
+@@ -2629,8 +2993,8 @@
    endtask
  
    initial begin
@@ -521,7 +559,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
-@@ -2655,5 +2981,6 @@
+@@ -2655,5 +3019,6 @@
    initial begin wait (running && run_index == 8); run_csr(); finish_run(); end
    initial begin wait (running && run_index == 9); run_random(seed); finish_run(); end
    initial begin wait (running && run_index == 10); run_progress(); finish_run(); end
