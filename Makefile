@@ -535,3 +535,4 @@ include tools/sim.mk
 include eco/fp8.mk
 include tools/fp8_sim.mk
 include tools/fp8_bench.mk
+include tests/mutants/proofs.mk
