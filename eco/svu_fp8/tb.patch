@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-21 12:18:44.427359844 +0000
-+++ b/tb/README.rst	2026-12-21 12:18:44.430248511 +0000
++++ b/tb/README.rst	2026-12-21 13:54:45.645396942 +0000
 @@ -92,7 +92,7 @@
  
  The runs are selected with ``+test=NAME`` and, for the random runs, ``+seed=N``. The clock period is taken from ``+period_ns`` (default 0.909 ns). A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` followed by the simulator's own error line at the first mismatch. ``+trace`` adds a line for every accepted op, every port beat, every AXI cycle and every cycle around a reset, and in the ``cfg_reset`` run a line for each reset with the cycles of C1, C2, C3 and R1.
@@ -43,17 +43,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                         multiply-add's last beat, because the op enters issue only once all four result beats are written;
                         an add feeding a chain op in context 1 at the same spacing while context 0 holds three loads
                         awaiting beats, a chain op and two more loads, so that the fourth load takes the last load room
-@@ -136,6 +138,9 @@
+@@ -136,6 +138,11 @@
                         behind
  ``macwb``              a stream in which half the ops are multiply-adds at 1,000 beats per 1,000 cycles, their
                         results read again by chain and store ops, and readers right behind a multiply-add;
 +                       a multiply-add whose beat 3 writes bank 0 beside and ahead of two ops writing z5 and two
 +                       writing z0 that read bank 0, swept over nine offsets so that the result meets four refusing
-+                       cycles six cycles after its issue, each case stored;
++                       cycles six cycles after its issue, each case stored; the same with ops that read z1 alone,
++                       so that bank 0 has pipe writes and no read: at each offset the reader of the result must
++                       leave as late beside adds of z1 and z1 as beside moves of z1;
                         multiply-add results and load beats of another context arriving together, swept over
                         12 offsets and two load registers so that both reach one bank or two banks in one cycle,
                         each pair stored at once, while a chain op waits for the last two beats of a held load;
-@@ -185,6 +190,17 @@
+@@ -185,6 +192,17 @@
                         that read it while contexts 1 to 3 stream independent ops with sources in different banks: prints
                         ``FIGURE held_load_beats_per_kcycle`` from their ops accepted in a window of 400 cycles and fails
                         below 990, which is one beat per cycle less one op for the ends of the window
@@ -71,19 +73,76 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  =====================  ==================================================================================================
  
  Every run starts by loading all vector registers and writing all predicates, and waits until STATUS shows every context idle, since the compares leave nothing at the ports; most end by storing every register and, through COMPACT, every predicate, so that results of ops that leave no beat at a port are checked as well. The ``conflicts`` and ``dependent`` runs pass one op through the pipe before they time anything, so that their spacing checks do not depend on the idle latency, which the ``latency`` run checks.
-@@ -205,7 +221,11 @@
+@@ -195,35 +213,57 @@
+ * BEATS_ISSUED, CONFLICTS and CVT_BEATS count events that the pins do not show at a known edge, so they are checked only when the block is idle.
+ * The ready outputs may fall before F3 for other reasons (a full queue, a load without room), so only their level from F4 on is checked.
+ * The case of a multiply-add result whose bank has a read and a pipe write in its arrival cycle is produced by the dense stream of the ``macwb`` run, not aimed at a cycle, since the bank activity is not visible at the pins. The results and load beats written together in that run are aimed by sweeping their offset, not by observing the cycle.
+-* Four changes to the RTL that the mutant check draws are not caught:
++* Three changes to the RTL that the mutant check draws are not caught. No run can show them, and the check's own proof does not settle them in its time, so ``make prove-mutants-fp8`` proves them with the open formal tools on copies of the drop's RTL, each beside a case that must fail (results under Coverage and mutants):
+ 
+-  - an EX2 bypass of the first source taken when the beat does not read that source, in a later read group of a bank-conflict beat or in a load: in the first case a pipe writer of that source in EX1 then was in RD when the first group issued, so the first group took the same value through the EX1 bypass, and a load uses no source operand;
+-  - COMPACT with exactly 25 bits set in its predicate word: compares are the only writers of predicates and set only bit 4\ *i* for lane *i* (Interface, section Op classes), so a written word has at most eight bits set, and a predicate never written holds an undefined value;
+-  - a read of bank 0 enabled in RA whenever a beat reads its second source: the data read is not used, and bank 0 then takes one write fewer in that cycle, so a multiply-add result or load beat for bank 0 can be written a cycle or more later. At the pins this shows only as a later issue of an op that reads the register, and the bench has no cycle-exact model of the bank write ports to predict that issue;
+-  - a read group after the first of a bank-conflict beat also waiting for a free collector slot. Only reasoning, not a proof, says that with three slots such a group always finds one free: the group waits at most two cycles behind the beat's first group, because a pipe writer's bypass is at most three cycles behind the writer's beat and that beat issues before the reader's first group, and middle groups go ahead of other beats, so at most one other slot is given in between.
++  - an EX2 bypass of the first source taken when the beat does not read that source (``u_issue.bypass_a``), in a later read group of a bank-conflict beat or in a load. In the first case a pipe writer of that source in EX1 then was in RD when the first group issued, so the first group took the same value through the EX1 bypass, and a load uses no source operand. The proof shows that wherever the mutant's select differs, the beat is a load or the second read group of a beat whose first group, in the cycle before and in the same slot, took the first source through the EX1 bypass from a writer with an EX1 result. That the slot then already holds the EX2 value, and that a load's first operand reaches no output, is read from the collector and the lanes, not proved;
++  - COMPACT with exactly 25 bits set in its predicate word (``u_permute.compact_zero``): compares are the only writers of predicates and set only bit 4\ *i* for lane *i* (Interface, section Op classes), so a written word has at most eight bits set. The proof shows the mutated permute equal to the design for every such word. A predicate never written holds an undefined value, which can have 25 bits set, so the mutant is not equivalent from every power-up state, and no test can aim at it;
++  - a read group after the first of a bank-conflict beat also waiting for a free collector slot (``u_issue.in_flight[0].slot_ok``). A later group keeps the slot of its first group, and it waits only for a pipe writer that stalls it, one cycle at most, or for a read group of the other op in flight. The proof shows that with three slots one is then always free, for issue, scoreboard and collector with any legal op offered, and its case with two slots fails.
++
++  Both proofs on issue take admission's guarantee as given: no op in issue waits for a pending multiply-add or load write, which the RTL asserts in every run but which is not proved.
+ * The write-back buffer bound and the store buffer depth are internal and are not observed.
  * A CTRL or SCRATCH write taken at C1 cannot be read back, because C3 resets the register before R11, the first edge that can take a read. Only its response is checked, and the effect of a CTRL write at C1 on ``disp_ready`` between C1 and C3 is inside the four cycles that the bench allows after a change of the enables. Counter clears taken at C1 are checked.
  * The bench changes the reset pins at the falling clock edge, so a pin change that the synchronizer takes one edge late is not simulated. A cfg reset overlaps a core reset only at power-up, and an AXI request to a core-domain register is checked at R11 only when the core reset ended at least eight edges before.
  * Scan ports are held at 0 and not checked.
 -* Conversion is checked only as a pass-through with counting, as the base revision defines it.
 +* The ``macwb`` case of a result refused for four cycles is aimed by sweeping the offset of the pipe ops, not
-+  observed, for the same reason.
++  observed, for the same reason, and so is its case without a read of bank 0. That case compares two passes
++  rather than predicting a cycle: it holds the bank activity equal and changes only whether the pipe ops read
++  a second source.
 +* The ``widen`` run first checks the model's conversion against the examples of the Interface document, section
 +  FP8 widening, so a wrong model fails there before any beat is compared. The port beats are then compared with
 +  the model alone.
  * Issue order is not visible at the pins. The ``dependent`` run's newer-writer cases rely on the issue rules (two ops in flight whose beats alternate) for C's first beat to issue before B's last, and the run does not observe it. Under those rules a reader never finds two writers of one beat in the stages that the scoreboard compares, so these cases pass whichever writer the bypass select prefers (a scoreboard in which the older writer wins, with the priority of the bypass select reversed, was simulated in Verilator and passed every run).
  * Which copy of its bank holds a row is not visible either. The ``core_reset`` run's fill makes writes meet reads of other rows of their banks, but the number of rows in the second copy at the reset is not checked.
  * The ``progress`` run measures throughput while the load data of one context is held, for about 450 cycles. Throughput with holds on two or three contexts at once, and with longer holds, is not measured.
+-* Under issue admission no op waits in issue for load data, so the ``conflicts`` run no longer has a conflicting op beside an op that has read its first row and waits for the next. An op in issue now waits between its read groups only for a pipe writer, by the reasoning above at most two cycles, and no run aims at that case.
++* Under issue admission no op waits in issue for load data, so the ``conflicts`` run no longer has a conflicting op beside an op that has read its first row and waits for the next. An op in issue now waits between its read groups only for a pipe writer, one cycle at most, or for a read group of the other op in flight, and no run aims at that case.
+ * The mutant check simulates the RTL without its assertions. A fault in admission that lets an op wait in issue therefore shows at the pins only as timing: another context's dependent spacing, the issue of a reader behind a multiply-add, or the latency of an op taken from the dispatch register. The ``latency`` and ``dependent`` runs check these for the cases listed under Runs. In Verilator the RTL's assertions also stop any run in which an op waits in issue for a pending write, store credit or load room.
+ 
+ Coverage and mutants
+ --------------------
+ 
+-These figures were taken with all twelve runs.
++These figures are those of the drop, taken by the sign-off command's design, bench, coverage and mutant checks on the drop's twelve runs at commit 1f8883e (``signoff run signoff/svu_fp8.toml --only design,bench,coverage,mutants -j 2``).
+ 
+ ==============================  ======================================
+ figure                          value
+ ==============================  ======================================
+-line coverage                   100% (919 of 919)
+-branch coverage                 100% (279 of 279), one arm excluded
+-mutants caught, all             27 of 30 (at least 26)
++line coverage                   100% (1004 of 1004)
++branch coverage                 100% (319 of 319), one arm excluded
++mutants caught, all             28 of 30 (at least 26)
+ mutants caught, control logic   19 of 20 (at least 14)
+ ==============================  ======================================
+ 
+-The four survivors are those listed under Not checked. The excluded arm is the store buffer's index wrap for a pointer at or above the depth, which no input reaches. The exclusion leaves out two coverage points, and coverage without it was not measured.
++Before the ``macwb`` case of bank 0 pipe writes without a read, the same checks caught 27 of 30 and 19 of 20; the bank read enable (``u_collector.ra_bank_read``, bank 0 read whenever a beat reads its second source) now fails that run at its first offset. The three survivors are those listed under Not checked, with these results of ``make prove-mutants-fp8``:
++
++=================  ==================================  ====================================================  ====================================
++proof              mutant                              result                                                case that must fail, and fails
++=================  ==================================  ====================================================  ====================================
++``slot_check``     ``u_issue.in_flight[0].slot_ok``    proved by induction over 8 cycles, with invariants     two slots: a later group finds none
++                                                       of issue and the collector                             free, at cycle 8
++``bypass_check``   ``u_issue.bypass_a``                proved by induction over 8 cycles; the second read     loads not set apart: a load's
++                                                       group case is reached at cycle 16                      select differs, at cycle 11
++``compact_check``  ``u_permute.compact_zero``          proved by induction over 2 cycles, for the constant    any predicate word: a word with 25
++                                                       24 or 25 and every word with bits 4\ *i* alone         bits set differs, at cycle 1
++=================  ==================================  ====================================================  ====================================
++
++The proofs run on one clock with every clock gate open. The gated registers then load in every cycle, which changes only slot operands and predicate words, outside the cones of ``slot_check`` and ``bypass_check``, and the permute stage, which then holds the permute of the last inputs. The run took about a minute and a half.
++
++The excluded arm is the store buffer's index wrap for a pointer at or above the depth, which no input reaches. The exclusion leaves out two coverage points, and coverage without it was not measured.
 diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
 --- a/tb/svu_tb.sv	2026-12-21 12:18:44.427461539 +0000
 +++ b/tb/svu_tb.sv	2026-12-21 12:36:17.253450946 +0000
