@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-21 12:18:44.427359844 +0000
-+++ b/tb/README.rst	2026-12-21 13:54:45.645396942 +0000
++++ b/tb/README.rst	2026-12-21 14:08:17.546928325 +0000
 @@ -92,7 +92,7 @@
  
  The runs are selected with ``+test=NAME`` and, for the random runs, ``+seed=N``. The clock period is taken from ``+period_ns`` (default 0.909 ns). A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` followed by the simulator's own error line at the first mismatch. ``+trace`` adds a line for every accepted op, every port beat, every AXI cycle and every cycle around a reset, and in the ``cfg_reset`` run a line for each reset with the cycles of C1, C2, C3 and R1.
@@ -73,7 +73,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  =====================  ==================================================================================================
  
  Every run starts by loading all vector registers and writing all predicates, and waits until STATUS shows every context idle, since the compares leave nothing at the ports; most end by storing every register and, through COMPACT, every predicate, so that results of ops that leave no beat at a port are checked as well. The ``conflicts`` and ``dependent`` runs pass one op through the pipe before they time anything, so that their spacing checks do not depend on the idle latency, which the ``latency`` run checks.
-@@ -195,35 +213,57 @@
+@@ -195,35 +213,60 @@
  * BEATS_ISSUED, CONFLICTS and CVT_BEATS count events that the pins do not show at a known edge, so they are checked only when the block is idle.
  * The ready outputs may fall before F3 for other reasons (a full queue, a load without room), so only their level from F4 on is checked.
  * The case of a multiply-add result whose bank has a read and a pipe write in its arrival cycle is produced by the dense stream of the ``macwb`` run, not aimed at a cycle, since the bank activity is not visible at the pins. The results and load beats written together in that run are aimed by sweeping their offset, not by observing the cycle.
@@ -97,7 +97,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +* The ``macwb`` case of a result refused for four cycles is aimed by sweeping the offset of the pipe ops, not
 +  observed, for the same reason, and so is its case without a read of bank 0. That case compares two passes
 +  rather than predicting a cycle: it holds the bank activity equal and changes only whether the pipe ops read
-+  a second source.
++  a second source. With the mutant check's bank 0 read applied by hand, only the first of the nine offsets showed
++  it (14 cycles against 13): at the later ones the reader waits behind the pipe ops for longer than the result
++  is held. The same sweep with the two ops writing z5 alone, or with the pipe ops offered up to three cycles
++  before the multiply-add, showed it at no offset, so the case catches that change by one alignment only.
 +* The ``widen`` run first checks the model's conversion against the examples of the Interface document, section
 +  FP8 widening, so a wrong model fails there before any beat is compared. The port beats are then compared with
 +  the model alone.
