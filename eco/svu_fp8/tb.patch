@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst	2026-12-21 12:18:44.427359844 +0000
-+++ b/tb/README.rst	2026-12-21 14:08:17.546928325 +0000
++++ b/tb/README.rst	2026-12-21 14:08:37.462238876 +0000
 @@ -92,7 +92,7 @@
  
  The runs are selected with ``+test=NAME`` and, for the random runs, ``+seed=N``. The clock period is taken from ``+period_ns`` (default 0.909 ns). A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` followed by the simulator's own error line at the first mismatch. ``+trace`` adds a line for every accepted op, every port beat, every AXI cycle and every cycle around a reset, and in the ``cfg_reset`` run a line for each reset with the cycles of C1, C2, C3 and R1.
@@ -86,7 +86,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -  - a read group after the first of a bank-conflict beat also waiting for a free collector slot. Only reasoning, not a proof, says that with three slots such a group always finds one free: the group waits at most two cycles behind the beat's first group, because a pipe writer's bypass is at most three cycles behind the writer's beat and that beat issues before the reader's first group, and middle groups go ahead of other beats, so at most one other slot is given in between.
 +  - an EX2 bypass of the first source taken when the beat does not read that source (``u_issue.bypass_a``), in a later read group of a bank-conflict beat or in a load. In the first case a pipe writer of that source in EX1 then was in RD when the first group issued, so the first group took the same value through the EX1 bypass, and a load uses no source operand. The proof shows that wherever the mutant's select differs, the beat is a load or the second read group of a beat whose first group, in the cycle before and in the same slot, took the first source through the EX1 bypass from a writer with an EX1 result. That the slot then already holds the EX2 value, and that a load's first operand reaches no output, is read from the collector and the lanes, not proved;
 +  - COMPACT with exactly 25 bits set in its predicate word (``u_permute.compact_zero``): compares are the only writers of predicates and set only bit 4\ *i* for lane *i* (Interface, section Op classes), so a written word has at most eight bits set. The proof shows the mutated permute equal to the design for every such word. A predicate never written holds an undefined value, which can have 25 bits set, so the mutant is not equivalent from every power-up state, and no test can aim at it;
-+  - a read group after the first of a bank-conflict beat also waiting for a free collector slot (``u_issue.in_flight[0].slot_ok``). A later group keeps the slot of its first group, and it waits only for a pipe writer that stalls it, one cycle at most, or for a read group of the other op in flight. The proof shows that with three slots one is then always free, for issue, scoreboard and collector with any legal op offered, and its case with two slots fails.
++  - a read group after the first of a bank-conflict beat also waiting for a free collector slot (``u_issue.in_flight[0].slot_ok``). A later group keeps the slot of its first group, and by the issue rules it waits only for a pipe writer that stalls it, one cycle at most, or for a read group of the other op in flight. The proof shows that with three slots one is then always free, for issue, scoreboard and collector with any legal op offered, and its case with two slots fails.
 +
 +  Both proofs on issue take admission's guarantee as given: no op in issue waits for a pending multiply-add or load write, which the RTL asserts in every run but which is not proved.
  * The write-back buffer bound and the store buffer depth are internal and are not observed.
@@ -108,7 +108,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  * Which copy of its bank holds a row is not visible either. The ``core_reset`` run's fill makes writes meet reads of other rows of their banks, but the number of rows in the second copy at the reset is not checked.
  * The ``progress`` run measures throughput while the load data of one context is held, for about 450 cycles. Throughput with holds on two or three contexts at once, and with longer holds, is not measured.
 -* Under issue admission no op waits in issue for load data, so the ``conflicts`` run no longer has a conflicting op beside an op that has read its first row and waits for the next. An op in issue now waits between its read groups only for a pipe writer, by the reasoning above at most two cycles, and no run aims at that case.
-+* Under issue admission no op waits in issue for load data, so the ``conflicts`` run no longer has a conflicting op beside an op that has read its first row and waits for the next. An op in issue now waits between its read groups only for a pipe writer, one cycle at most, or for a read group of the other op in flight, and no run aims at that case.
++* Under issue admission no op waits in issue for load data, so the ``conflicts`` run no longer has a conflicting op beside an op that has read its first row and waits for the next. By the issue rules an op in issue now waits between its read groups only for a pipe writer, one cycle at most, or for a read group of the other op in flight, and no run aims at that case.
  * The mutant check simulates the RTL without its assertions. A fault in admission that lets an op wait in issue therefore shows at the pins only as timing: another context's dependent spacing, the issue of a reader behind a multiply-add, or the latency of an op taken from the dispatch register. The ``latency`` and ``dependent`` runs check these for the cases listed under Runs. In Verilator the RTL's assertions also stop any run in which an op waits in issue for a pending write, store credit or load room.
  
  Coverage and mutants
