@@ -59,6 +59,9 @@ drop_lane() {
     step drop fp8-bench-fails make test-sim-bench-fp8
     step drop fp8-four-state-start make fp8-xstart
 
+    # proofs that three surviving mutants change nothing at the pins, each with a case that must fail
+    step drop fp8-mutant-proofs make prove-mutants-fp8
+
     # constraints of the drop on its synthesized netlist
     step drop fp8-synthesis make synth BUILD=build/svu_fp8 RTL_FILE_LIST=build/fp8/src/rtl/files.f SYNTH_THREADS=4
     step drop fp8-early signoff run signoff/svu_fp8.toml --early build/svu_fp8/synth/svu_top.v --out build/signoff/svu_fp8.early
