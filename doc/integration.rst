@@ -283,6 +283,6 @@ Neither revision is signed off. The following are open:
 * The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks cannot end on this design. It traces each of the 3,214 signal ports on its own at about 5 s each, against a 60-minute time-out. The four checks stand as 'tool:' rows for both revisions. The early sign-off on the final layout (``make early-final``) stands in for sdc, constrained and exceptions, and the project's clock check (``make check-clocks``) for the clock arrival at the port registers and the clock-pin slew.
 * The drop's global routing leaves six gcell edges one track over their reserve, at the ends of the south channel mouth blockages. The base's global routing in the same run leaves none. Detailed routing and the mend clear both layouts.
 * Port paths through the Liberty views read outputs 21 to 24 ps worse and inputs up to 61 ps better than sign-off for setup, and inputs up to 13 ps better for hold (section `Views`_), so the cluster keeps those margins on the block's input paths or times them flat. The axi\_ ports must be timed flat.
-* Four mutants survive the testbench in both revisions (the scoreboard's bypass select, the collector's bank read enable, the permute's compact, and issue's slot check), above the limits of 85% and 70% but not yet covered by better tests.
+* Four mutants survive the base's testbench (the scoreboard's bypass select, the collector's bank read enable, the permute's compact, and issue's slot check), above the limits of 85% and 70%. The drop's testbench catches the bank read enable, and the other three are proved to change nothing at the pins on the drop's RTL under admission's guarantee, which the RTL asserts but no proof covers. The sign-off command still counts those three as survivors.
 * The drop's scale, saturation and flush rules await the customer's approval.
 

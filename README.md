@@ -30,7 +30,7 @@ The picture is the routed base revision of run signoff-8, drawn by `make image-u
 | DRC | no rule beyond a stock block's | none on the deck's windows | none on the deck's windows |
 | LVS | clean | clean | clean |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20) | 90% (27 of 30) and 95% (19 of 20) |
+| mutants | 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20) | 90% (27 of 30) and 95% (19 of 20) in signoff-9; 93% (28 of 30) and 95% with the bank 0 case of the `macwb` run (CI at 3ca1b98), three survivors proved to change nothing at the pins |
 
 The stand-ins for the audited checks run on each final layout: `make early-final` runs the sign-off command's early checks (sdc, constrained, exceptions, in both modes) on the final layout with its chains stitched, and `make check-clocks` holds every port register's clock arrival within 30 ps of the mean at SS, TT and FF and the clock-pin slew at TT within 60 ps, on sign-off's SPEF, and fails on a register clocked 60 ps late (`make test-check-clocks`). On the base both pass: the early checks 22 of 22 (sdc), 19 of 19 (constrained) and 3 of 3 (exceptions), and the clock figures in the table. On the drop both pass as well: the early checks 22 of 22, 19 of 19 and 3 of 3.
 
@@ -43,13 +43,13 @@ Open:
 - the drop's global routing leaves six gcell edges one track over their reserve at the ends of the south channel mouth blockages, where the bank write muxes gather; three attempts at the cause left edges over or made detailed routing worse (runs/placement-stability.rst), and detailed routing and the mend clear the layout;
 - placement timing still swings with the tree that repair builds for the bank write data (runs/placement-stability.rst gives the cause; no fix kept): the drop's first placement read -158.6 ps and signoff-8's -23.2 ps;
 - the mend reroutes without timing: in the base it cost 16 ps on one bank write path, which ends at +3.1 ps;
-- four mutants survive in both revisions (the scoreboard's bypass select, the collector's bank read enable, the permute's compact and issue's slot check) and want better tests;
+- four mutants survive the base's frozen testbench (the scoreboard's bypass select, the collector's bank read enable, the permute's compact and issue's slot check). In the drop a `macwb` case now catches the bank read enable (28 of 30 in the drop's function checks of CI at commit 3ca1b98), and `make prove-mutants-fp8` proves the other three change nothing at the pins on the drop's RTL, taking admission's guarantee (no op in issue waits for a pending write, asserted in every run) as given; the sign-off command does not read these proofs and still counts them as survivors, and the bank read case catches its mutant at one of nine offsets only (tb/README.rst of the drop, section Not checked);
 - port paths through the Liberty views read inputs up to 61 ps better for setup and 13 ps for hold than sign-off, and the axi\_ ports up to 271 ps worse, so the cluster keeps margins or times them flat (doc/integration.rst);
 - no single `make signoff` has yet built and judged both revisions together (see above).
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit 56e6754 with an empty home folder it ended 22 of 22 in 28 minutes, beside the base's layout in a `make signoff` run on the same 15 cores.
+The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, the proofs of its three surviving mutants (`make prove-mutants-fp8`, each with a case that must fail), and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit 3ca1b98 with an empty home folder it ended 23 of 23 in 25 minutes, beside the sign-off run signoff-9 on the same 15 cores.
 
 `make signoff` (scripts/signoff.sh) builds both revisions from the sources to GDS and runs the sign-off command and the project's own checks on each. The base's layout comes first, because the drop takes its outline, macros and pins from the base's final DEF; then the base's sign-off and checks run beside the drop's layout (seven threads), sign-off and checks, and each revision's hand-off views are built and compared with sign-off. Every step runs even when an earlier one fails, and the run ends with each level's verdict and `signoff: N passed, N failed`. From an empty build folder it takes about five hours on 15 cores and up to 36 GB; a stage whose inputs' content is unchanged is not built again. `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
