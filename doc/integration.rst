@@ -3,7 +3,7 @@ Integration notes
 
 Orpharion-SVU is delivered as one flat hard block in ASAP7 with the top module ``svu_top``, timed at 1.1 GHz. The cluster places one copy in each matrix unit, next to the array row that it feeds. Two revisions share one outline, one pin list and one macro placement: the base revision `svu` and the final drop `svu_fp8`, which adds FP8 to BF16 widening. Everything below holds for both revisions unless section `Revisions`_ says otherwise. The ports and their protocols are given in the Interface specification, and the structure and budgets behind them in the Specification.
 
-Unless a row names another source, the layout figures come from run signoff-8, the sign-off run of both revisions at release 1.0 (runs/signoff-8.rst). Neither revision is signed off (section `Open items`_).
+Unless a row names another source, the layout figures come from run signoff-9, the one ``make signoff`` of both revisions at release 1.0 (runs/signoff-9.rst), whose figures equal those of signoff-8 (runs/signoff-8.rst). Neither revision is signed off (section `Open items`_).
 
 Outline and pins
 ----------------
@@ -211,9 +211,9 @@ Views
 
 Each Liberty view is written in a session of its own that loads only its corner's libraries. With several corners loaded, the fast view takes the slow corner's clock-to-output delays, which hides hold violations at the top level. The block's functional SDC is read without its set_driving_cell, because the model would otherwise count the driver's delay into every arc from an input, where the cluster's own driving cells give that delay. The SDC view is written in the same session and carries no driving cell either. No view is written for the typical corner or for shift mode.
 
-The port budgets count from the block's mean clock arrival at its registers, which a Liberty view does not hold, so it is written beside each view. The cluster's tree must clock the block's clock pin that much earlier than its own registers, and the views must be timed with propagated clocks. With ideal clocks the timer leaves the view's clock tree delay out of its output arcs, and the outputs then read several hundred picoseconds too well. ``make compare-port-timing`` times every port through the views in this way, with the outside registers clocked at the mean arrival and sign-off's 5% derates on the view's arcs, and compares each with sign-off's flat slack at the port (runs/port-timing-views.rst). On signoff-8's base views the view reads outputs 21 to 22 ps worse and most inputs 32 to 60 ps better than sign-off for setup, and outputs about 13 ps worse and inputs up to 11 ps better for hold. The drop's views read the same way within 3 ps (inputs up to 61 ps better for setup and 13 ps for hold). The cluster should therefore keep 61 ps of setup and 13 ps of hold margin on the block's input paths when it closes them on the views, or time them flat. The axi\_ ports, whose view arcs are related to the core_clk pin, differ by up to 271 ps and must be timed flat. The mean clock arrival is 308.9 ps at SS and 192.2 ps at FF in the base and 334.6 ps and 207.4 ps in the drop.
+The port budgets count from the block's mean clock arrival at its registers, which a Liberty view does not hold, so it is written beside each view. The cluster's tree must clock the block's clock pin that much earlier than its own registers, and the views must be timed with propagated clocks. With ideal clocks the timer leaves the view's clock tree delay out of its output arcs, and the outputs then read several hundred picoseconds too well. ``make compare-port-timing`` times every port through the views in this way, with the outside registers clocked at the mean arrival and sign-off's 5% derates on the view's arcs, and compares each with sign-off's flat slack at the port (runs/port-timing-views.rst). On the base views of signoff-8 and signoff-9 the view reads outputs 21 to 22 ps worse and most inputs 32 to 60 ps better than sign-off for setup, and outputs about 13 ps worse and inputs up to 11 ps better for hold. The drop's views read the same way within 3 ps (inputs up to 61 ps better for setup and 13 ps for hold). The cluster should therefore keep 61 ps of setup and 13 ps of hold margin on the block's input paths when it closes them on the views, or time them flat. The axi\_ ports, whose view arcs are related to the core_clk pin, differ by up to 271 ps and must be timed flat. The mean clock arrival is 308.9 ps at SS and 192.2 ps at FF in the base and 334.6 ps and 207.4 ps in the drop.
 
-The views of both revisions were built from signoff-8's layouts by ``make signoff`` (``make handoff``), with the Liberty views and SPEF taken from sign-off's extraction of each layout. Neither revision is signed off, and neither are its views.
+The views of both revisions were built from signoff-9's layouts by ``make signoff`` (``make handoff``), with the Liberty views and SPEF taken from sign-off's extraction of each layout. Neither revision is signed off, and neither are its views.
 
 Revisions
 ---------
@@ -255,20 +255,20 @@ Both revisions have the same pins and pin order, outline, macro places and power
      - cvt_fmt 1, 2 or 3
      - cvt_fmt 3, and cvt_fmt 1 or 2 with cvt_scale 3
    * - synthesized cells (registers)
-     - 73,929 (15,412) in signoff-8
-     - 80,741 (16,585) in signoff-8
+     - 73,929 (15,412) in signoff-9
+     - 80,741 (16,585) in signoff-9
    * - placed and routed cells
-     - 93,999 and 98,216 (signoff-8)
-     - 102,199 and 107,869 (signoff-8)
+     - 93,999 and 98,216 (signoff-9)
+     - 102,199 and 107,869 (signoff-9)
    * - utilization of the outline, placed and routed
-     - 44.8% and 45.3% (signoff-8)
-     - 46.0% and 46.9% (signoff-8)
+     - 44.8% and 45.3% (signoff-9)
+     - 46.0% and 46.9% (signoff-9)
    * - scan chains
      - 16 of 963 and 964 flops
      - 16 of 1,036 and 1,037 flops
    * - layout, sign-off and views
-     - signoff-8: SIGNOFF OPEN, 'tool:' rows only; views from its layout
-     - signoff-8: SIGNOFF OPEN, 'tool:' rows only; views from its layout
+     - signoff-9: SIGNOFF OPEN, 'tool:' rows only; views from its layout
+     - signoff-9: SIGNOFF OPEN, 'tool:' rows only; views from its layout
    * - global routing
      - no gcell edge over its reserve
      - six gcell edges one track over their reserve

@@ -65,3 +65,5 @@ signoff-7,rtl,sign-off (SIGNOFF OPEN: tool rows only),12.9,0.0,7.5,6,0,14804.2,4
 signoff-8,rtl,sign-off (SIGNOFF OPEN: tool rows only),3.1,0.0,6.4,0,0,14404.4,45.7,98216
 signoff-8 drop lane of the first run,rtl (final drop),stopped (a step rebuilt the drop's folder from the base's RTL through global routing),,,,,,,,
 signoff-8 (svu_fp8),rtl (final drop),sign-off (SIGNOFF OPEN: tool rows only),17.2,0.0,8.0,6,0,15812.2,47.3,107869
+signoff-9,rtl,sign-off (SIGNOFF OPEN: tool rows only),3.1,0.0,6.4,0,0,14404.4,45.7,98216
+signoff-9 (svu_fp8),rtl (final drop),sign-off (SIGNOFF OPEN: tool rows only),17.2,0.0,8.0,6,0,15812.2,47.3,107869

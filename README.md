@@ -4,9 +4,9 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 ![Routed base revision, cells by unit](runs/images/svu_units.png)
 
-The picture is the routed base revision of run signoff-8, drawn by `make image-units`: the SRAM macros in cream (bank blocks at the north and south edges, the predicate pair under the north block), the cells coloured by the unit whose registers they serve (legend below the die), and the M7 signal wires as a grey tint. The operand collector, lanes and permute crossbar fill the east of the middle band, the issue logic, queues, write-back queue and load path its west, and the L2 stages and port registers the strips along both edges. The final drop's picture from the same run is runs/images/svu_fp8_units.png.
+The picture is the routed base revision of run signoff-9 (the same as signoff-8's), drawn by `make image-units`: the SRAM macros in cream (bank blocks at the north and south edges, the predicate pair under the north block), the cells coloured by the unit whose registers they serve (legend below the die), and the M7 signal wires as a grey tint. The operand collector, lanes and permute crossbar fill the east of the middle band, the issue logic, queues, write-back queue and load path its west, and the L2 stages and port registers the strips along both edges. The final drop's picture from the same run is runs/images/svu_fp8_units.png.
 
-**Release 1.0 is commit `d50e8f9`, with run signoff-8 (runs/signoff-8.rst). Neither revision is signed off.** The base revision ends SIGNOFF OPEN: 23 checks pass, and only the four checks behind sign-off's timing audit (clocks, sdc, constrained, exceptions) stay open as 'tool:' rows in signoff/pending, because the audit traces each of the 3,214 ports on its own and cannot end within its 60-minute time-out on a design of this size (runs/power-grid-and-slvt.rst). The final drop ends SIGNOFF OPEN as well: 24 checks pass, the frozen check among them (pins, pin order and outline unchanged from the base's final layout), and only the same four 'tool:' rows stay open. The project's own checks pass on both, except the drop's global routing, which leaves six gcell edges one track over their reserve (listed in signoff/pending). Both layouts were built from an empty build folder on this machine. The base was signed off by `make signoff` on a fresh clone of commit `bb331e8`, which found its layout stages up to date by their inputs' content. That run's drop lane rebuilt the drop's folder from the base's RTL in a faulty step and was stopped, so the drop was laid out again and signed off by `make signoff SIGNOFF_LEVELS=svu_fp8` at commit `d50e8f9`, whose flow inputs are those of `bb331e8`. No single `make signoff` has yet built and judged both revisions together.
+**Release 1.0 is commit `56e6754`, with run signoff-9 (runs/signoff-9.rst). Neither revision is signed off.** Signoff-9 is one `make signoff SIGNOFF_ARGS=--record` on a fresh clone of that commit, from an empty build folder and an empty home folder, which built both revisions from their RTL to GDS and judged each in 4 h 37 min. The base revision ends SIGNOFF OPEN: 24 checks pass, the lock check among them, and only the four checks behind sign-off's timing audit (clocks, sdc, constrained, exceptions) stay open as 'tool:' rows in signoff/pending, because the audit traces each of the 3,214 ports on its own and cannot end within its 60-minute time-out on a design of this size (runs/power-grid-and-slvt.rst); it was tried again in signoff-9 and timed out again. The final drop ends SIGNOFF OPEN as well: 25 checks pass, the frozen check among them (pins, pin order and outline unchanged from the base's final layout), and only the same four 'tool:' rows stay open. The project's own checks pass on both, 30 of 31 steps, except the drop's global routing, which leaves six gcell edges one track over their reserve (listed in signoff/pending). Every figure in the table below is signoff-9's, and each equals that of signoff-8 (runs/signoff-8.rst), which built the same layouts stage by stage at commits `bb331e8` and `d50e8f9`. The commits after `56e6754` add tests, proofs and notes and change no layout input; the drop's mutant figure with them comes from CI at `3ca1b98`.
 
 | target | limit | `svu` | `svu_fp8` |
 |---|---|---|---|
@@ -44,14 +44,13 @@ Open:
 - placement timing still swings with the tree that repair builds for the bank write data (runs/placement-stability.rst gives the cause; no fix kept): the drop's first placement read -158.6 ps and signoff-8's -23.2 ps;
 - the mend reroutes without timing: in the base it cost 16 ps on one bank write path, which ends at +3.1 ps;
 - four mutants survive the base's frozen testbench (the scoreboard's bypass select, the collector's bank read enable, the permute's compact and issue's slot check). In the drop a `macwb` case now catches the bank read enable (28 of 30 in the drop's function checks of CI at commit 3ca1b98), and `make prove-mutants-fp8` proves the other three change nothing at the pins on the drop's RTL, taking admission's guarantee (no op in issue waits for a pending write, asserted in every run) as given; the sign-off command does not read these proofs and still counts them as survivors, and the bank read case catches its mutant at one of nine offsets only (tb/README.rst of the drop, section Not checked);
-- port paths through the Liberty views read inputs up to 61 ps better for setup and 13 ps for hold than sign-off, and the axi\_ ports up to 271 ps worse, so the cluster keeps margins or times them flat (doc/integration.rst);
-- no single `make signoff` has yet built and judged both revisions together (see above).
+- port paths through the Liberty views read inputs up to 61 ps better for setup and 13 ps for hold than sign-off, and the axi\_ ports up to 271 ps worse, so the cluster keeps margins or times them flat (doc/integration.rst).
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, the proofs of its three surviving mutants (`make prove-mutants-fp8`, each with a case that must fail), and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit 3ca1b98 with an empty home folder it ended 23 of 23 in 25 minutes, beside the sign-off run signoff-9 on the same 15 cores.
 
-`make signoff` (scripts/signoff.sh) builds both revisions from the sources to GDS and runs the sign-off command and the project's own checks on each. The base's layout comes first, because the drop takes its outline, macros and pins from the base's final DEF; then the base's sign-off and checks run beside the drop's layout (seven threads), sign-off and checks, and each revision's hand-off views are built and compared with sign-off. Every step runs even when an earlier one fails, and the run ends with each level's verdict and `signoff: N passed, N failed`. From an empty build folder it takes about five hours on 15 cores and up to 36 GB; a stage whose inputs' content is unchanged is not built again. `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+`make signoff` (scripts/signoff.sh) builds both revisions from the sources to GDS and runs the sign-off command and the project's own checks on each. The base's layout comes first, because the drop takes its outline, macros and pins from the base's final DEF; then the base's sign-off and checks run beside the drop's layout (seven threads), sign-off and checks, and each revision's hand-off views are built and compared with sign-off. Every step runs even when an earlier one fails, and the run ends with each level's verdict and `signoff: N passed, N failed`. From an empty build folder it took 4 h 37 min on 15 cores in signoff-9; a stage whose inputs' content is unchanged is not built again. `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 | target | what it does |
 |---|---|
