@@ -63,6 +63,7 @@ The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two 
 | `make early-final`, `check-clocks`, `test-check-clocks` | stand-ins for the audited checks: the early sign-off on the final layout, the project's clock check and its failing case |
 | `make cell-makeup` | the placed and routed cells by the step that put them there |
 | `make fp8-src`, `sim-bench-fp8`, `test-sim-bench-fp8`, `fp8-xstart`, `fp8-lint` | the final drop's patched copy and its simulations |
+| `make prove-mutants-fp8` | proofs that three surviving mutants of the drop change nothing at the pins, each beside a case that must fail |
 | `make fp8-flow-TARGET` | any flow target on the drop's build folder, with the drop's sources and floorplan settings |
 | `make place-fp8`, `layout-fp8`, `conversion-paths`, `check-frozen-fp8`, `test-check-frozen` | the final drop's placement or layout in the base's floorplan, its paths into and out of the conversion stage, and the check that it keeps the base's outline, macros and pins |
 | `make ci-flow`, `test-ci-flow` | the flow's own checks, and the same check failing on a bad summary |
@@ -86,7 +87,7 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the
 | rtl/ | SystemVerilog, one module per file (file list rtl/files.f) |
 | sim/ | simulation models of the two SRAM macros |
 | model/, tb/ | reference model and testbench (tb/README.rst) |
-| tests/ | the four-state start check, the scan shift check and the bad inputs of the project's own checks |
+| tests/ | the four-state start check, the scan shift check, the mutant proofs and the bad inputs of the project's own checks |
 | eco/ | the final drop `svu_fp8`: its new module and the patches on the frozen RTL, model and testbench, with the make include that applies them |
 | constraints/ | SDC by mode |
 | flow/ | flow settings, floorplan script, power grid, scan, clock tree and routing hooks |
