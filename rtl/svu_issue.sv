@@ -79,7 +79,8 @@ module svu_issue
   logic [1:0][2:0]        read_now;
   logic [1:0][2:0][4:0]   source;
   logic [1:0]             pred_now;
-  logic [1:0]             port_beats;
+  logic [1:0]             stores;
+  logic [1:0]             loads;
   logic [1:0]             credit_due;
   logic [1:0]             first_load_due;
 
@@ -96,7 +97,8 @@ module svu_issue
     logic       load_ok;
 
     assign op = entry_op[e];
-    assign port_beats[e] = (op.op_class == CLASS_MAC) || (op.op_class == CLASS_CHAIN) || (op.op_class == CLASS_LD) || (op.op_class == CLASS_ST);
+    assign stores[e] = op.op_class == CLASS_ST;
+    assign loads[e] = op.op_class == CLASS_LD;
     assign read_a = reads_a(op.op_class);
     assign read_b = reads_b(op.op_class, op.func);
     assign read_c = reads_c(op.op_class, op.pmode);
@@ -124,11 +126,12 @@ module svu_issue
     assign check[e].read_pred = pred_now[e];
     assign check[e].check_dest = launch[e] && (writes_vector(op.op_class) || writes_pending(op.op_class));
 
-    // the younger op of a context never passes the older one's beat; ops that use a port
-    // (multiply-add, chain, load, store) also keep their op order there
+    // The younger op of a context never passes the older one's beat. Two stores of a context
+    // keep op order, so that their beats leave in order, and two loads do, because the load
+    // port hands its beats to the oldest load of the context.
     assign other_older = (e == 0) ? !older0 : older0;
     assign order_ok = !(entry_valid[1 - e] && other_older && (entry_ctx[1 - e] == entry_ctx[e])
-                        && ((entry_beat[1 - e] <= entry_beat[e]) || (port_beats[e] && port_beats[1 - e])));
+                        && ((entry_beat[1 - e] <= entry_beat[e]) || (stores[e] && stores[1 - e]) || (loads[e] && loads[1 - e])));
 
     assign slot_ok = (entry_group[e] != 2'd0) || (slot_free != '0);
     assign store_ok = (op.op_class != CLASS_ST) || (entry_beat[e] != 2'd0) || store_credit;

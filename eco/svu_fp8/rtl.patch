@@ -137,8 +137,8 @@ diff -ruN a/rtl/svu_issue.sv b/rtl/svu_issue.sv
  
    output logic [3:0]           busy_ctx
  );
-@@ -99,7 +99,7 @@
-     assign port_beats[e] = (op.op_class == CLASS_MAC) || (op.op_class == CLASS_CHAIN) || (op.op_class == CLASS_LD) || (op.op_class == CLASS_ST);
+@@ -101,7 +101,7 @@
+     assign loads[e] = op.op_class == CLASS_LD;
      assign read_a = reads_a(op.op_class);
      assign read_b = reads_b(op.op_class, op.func);
 -    assign read_c = reads_c(op.op_class, op.pmode);
