@@ -24,6 +24,6 @@ set_global_routing_layer_adjustment M7 0.0
 # The first route of the stage has no overflow, and the repair's buffers are routed incrementally. With
 # the tree stage's 10 ps kept in hand here as well, the repair added 2,145 hold buffers for leaves whose
 # arrival moved once the clock nets were routed, and their routes left one gcell edge over its reserve
-# (route-15); with 5 ps, 1,708 buffers and two edges. The repair here mends only what misses. No repair
-# of the routed database exists yet to keep a margin against extraction; signoff-1 met hold everywhere.
+# (route-15); with 5 ps, 1,708 buffers and two edges. The repair here mends only what misses, and the
+# repair of the routed database (make repair) keeps 10 ps against extraction.
 set ::env(HOLD_SLACK_MARGIN) 0

@@ -7,10 +7,10 @@ export CTS_ARGS = -max_skew 25 -max_slew 45 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
 export SVU_FLOW_SDC = $(abspath $(FLOW_DIR)/../constraints/svu_flow.sdc)
-# Repair keeps 10 ps of hold in hand at the fast corner, in the tree stage and again after global
-# routing. With 15, most of the 6,553 hold buffers of route-11 went to scan links that had between 10
-# and 15 ps already; with 10 and no repair after global routing, the L2 input registers had ended 2 ps
-# short (route-1).
+# The tree stage's repair keeps 10 ps of hold in hand at the fast corner. The repair after global
+# routing keeps none and mends only what misses (global_route_pre.tcl), and the repair of the routed
+# database keeps 10 ps again (make repair). With 15 here, most of the 6,553 hold buffers of route-11
+# went to scan links that had between 10 and 15 ps already.
 export HOLD_SLACK_MARGIN = 10
 
 # global route
