@@ -368,15 +368,15 @@ module issue_group
     end
   end
 
-  function automatic logic port_op(input queued_op_t op);
-    return (op.op_class == CLASS_MAC) || (op.op_class == CLASS_CHAIN) || (op.op_class == CLASS_LD)
-        || (op.op_class == CLASS_ST);
+  function automatic logic same_port(input queued_op_t first, input queued_op_t second);
+    return ((first.op_class == CLASS_ST) && (second.op_class == CLASS_ST))
+        || ((first.op_class == CLASS_LD) && (second.op_class == CLASS_LD));
   endfunction
 
   // one slot for each holder, and no slot held twice; an empty entry stands at beat 0, group
   // 0, a full one never past the op's last group, and its op's groups are dispatch's;
   // the younger op of a context has not begun a beat that the older one has not launched, nor
-  // any beat beside an older port op
+  // any beat beside an older store or load that shares its port
   logic [1:0] younger;
 
   always_comb begin
@@ -390,7 +390,7 @@ module issue_group
         if ((&issue_entry_valid) && younger[e] && (u_issue.entry_ctx[0] == u_issue.entry_ctx[1])) begin
           assert ((u_issue.entry_beat[e] < u_issue.entry_beat[1 - e])
                   || ((u_issue.entry_beat[e] == u_issue.entry_beat[1 - e]) && (issue_entry_group[e] == 2'd0)));
-          assert (!(port_op(u_issue.entry_op[0]) && port_op(u_issue.entry_op[1]))
+          assert (!same_port(u_issue.entry_op[0], u_issue.entry_op[1])
                   || ((u_issue.entry_beat[e] == 2'd0) && (issue_entry_group[e] == 2'd0)));
         end
         assert (issue_entry_valid[e] || ((issue_entry_group[e] == 2'd0) && (u_issue.entry_beat[e] == 2'd0)));
