@@ -65,7 +65,7 @@ In shift mode core_clk runs at 10 ns, scan_en is held high and every clock gate 
 Resets
 ------
 
-core_rst_n and cfg_rst_n are low active. Each may be asserted asynchronously and passes a two-stage synchronizer on core_clk inside the block. Its release therefore need not be timed against core_clk. Both must be low at power-up. A pin that changes close to a core_clk edge can be taken one edge later. Edges are named as in Interface, section Resets (F\ *n* after the pin falls, R\ *n* after it rises, C1 the first cfg_clk edge from F4 on, C2 the next). The L2 bus has no reset and passes through either reset unchanged, two cycles from l2_in\_ to l2_out\_.
+core_rst_n and cfg_rst_n are low active. Each may be asserted asynchronously and passes a two-stage synchronizer on core_clk inside the block. Its release therefore need not be timed against core_clk. Both must be low at power-up, and each is held low for at least three core_clk periods with core_clk running. A pin that changes close to a core_clk edge can be taken one edge later. Edges are named as in Interface, section Resets (F\ *n* after the pin falls, R\ *n* after it rises, C1 the first cfg_clk edge from F4 on, C2 the next). The L2 bus has no reset and passes through either reset unchanged, two cycles from l2_in\_ to l2_out\_.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ core_rst_n and cfg_rst_n are low active. Each may be asserted asynchronously and
      - low from F3, so nothing is taken from F4 on, and high again at R4, so R5 can take a transfer
      - unaffected, except that CTRL returns to its reset value at C3 and enables all four contexts
    * - st_valid, mac_op_valid, chain_valid
-     - low while the reset is asserted
+     - low from F5 until the core logic runs again, and beats launched before F5 are valid
      - unaffected
    * - mac_res\_
      - results that arrive during the reset are dropped, and results of ops issued before it that arrive after it are dropped and counted in MAC_DROPPED
@@ -93,7 +93,7 @@ core_rst_n and cfg_rst_n are low active. Each may be asserted asynchronously and
      - unaffected
      - low in the cycle ending at R4, high in the cycles ending at R5, R7 and every second edge after
 
-A core reset loses every op that the block has accepted and not finished, with every issued load and the beats it has taken. A load beat carries only its context and data, so the block cannot tell a beat of a load issued before the reset from one issued after it. The cluster's load unit must therefore discard every load beat that it holds for the block whenever core_rst_n is asserted, and every beat that it offers from the first cycle after the core reset must belong to a load issued after the reset (Interface, sections Load port and Resets).
+A core reset loses every op that the block has accepted and not finished, with every issued load and the beats it has taken. A load beat carries only its context and data, so the block cannot tell a beat of a load issued before the reset from one issued after it. The cluster's load unit must therefore discard every load beat that it holds for the block whenever core_rst_n is asserted, and from R5 on it must offer beats only for loads accepted from R5 on, because loads accepted up to F3 are lost (Interface, sections Load port and Resets).
 
 Port timing
 -----------
@@ -154,14 +154,14 @@ In shift mode every other port keeps its functional budget. core_rst_n and cfg_r
 Flat timing at the cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off requires hold of at least 0 ps. The block aims at +5 ps of hold at FF in both modes, because it is timed at the cluster through its Liberty view while its registers are timed flat, and flat timing across the edge of such a block has read hold inside it 4 to 6 ps worse than the block alone (Specification, section Timing margins). A flat run at the cluster can therefore read hold inside the block up to 5 ps worse than the block's sign-off. In signoff-8 hold at FF is met by 6.4 ps in the base and 8.0 ps in the drop in the drop, in both modes.
+Sign-off requires hold of at least 0 ps. The block aims at +5 ps of hold at FF in both modes, because it is timed at the cluster through its Liberty view while its registers are timed flat, and flat timing across the edge of such a block has read hold inside it 4 to 6 ps worse than the block alone (Specification, section Timing margins). A flat run at the cluster can therefore read hold inside the block up to 5 ps worse than the block's sign-off. In signoff-8 hold at FF is met by 6.4 ps in the base and 8.0 ps in the drop, in both modes.
 
 Power
 -----
 
 The supply pins are the block's M9 straps, which run north to south over the full core height (1.07 to 353.17 um). Each rail has 25 straps, 1.6 um wide at a pitch of 10 um, with the VDD and VSS straps of a pair 1.0 um apart. In both revisions the VDD straps are centred at x = 7.68 + 10n um and the VSS straps at x = 5.08 + 10n um, for n = 0 to 24. The cluster's grid feeds the block at these straps and must feed every strap.
 
-The block's own static drop, from its M9 pins to any cell or macro, is held to 2.5% of 0.7 V (17.5 mV) on each rail, with each rail fed over the whole of its M9 pins. The IR drop in the cluster's grid up to and along those pins is the cluster's share. The drops of successive levels add, so the cluster's own limit must leave room for the block's. Run signoff-8 measured 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS for the base revision, and 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS for the drop for the drop. On the sustained workload the base used 233.2 mW at TT and the drop 236.0 mW. These figures rest on the SRAM powers assumed in the locked limits (8 mW for each fakeram7_64x256 and 2 mW for each fakeram7_256x32), so they are estimates.
+The block's own static drop, from its M9 pins to any cell or macro, is held to 2.5% of 0.7 V (17.5 mV) on each rail, with each rail fed over the whole of its M9 pins. The IR drop in the cluster's grid up to and along those pins is the cluster's share. The drops of successive levels add, so the cluster's own limit must leave room for the block's. Run signoff-8 measured 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS for the base revision, and 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS for the drop. On the sustained workload the base used 233.2 mW at TT and the drop 236.0 mW. These figures rest on the SRAM powers assumed in the locked limits (8 mW for each fakeram7_64x256 and 2 mW for each fakeram7_256x32), so they are estimates.
 
 Views
 -----

@@ -85,7 +85,9 @@ Dispatch
 
 An op is accepted at an edge at which disp_valid is high and disp_ready[disp_ctx] is high. disp_ready[c] may fall at any edge, also while an op for context c is offered, and the core then holds the op. An op for a context whose queue is full is not accepted, because disp_ready of that context is low. disp_ready[c] is low while context c is disabled in CTRL.
 
-Ops of one context complete in the order in which they were accepted. Ops of different contexts are independent, and their relative order at the output ports is free.
+An op that is not accepted may be taken back and offered again later, and an op of another context offered meanwhile. While an op for a context whose queue is full is kept on the pins, no op of another context is taken. disp_ready is a register, so a core that offers the next op of a context whose queue fills under it is refused.
+
+Ops of one context take effect in the order in which they were accepted. Two ops of one context can be in issue together and then alternate their beats, so at the mac_op\_ and chain\_ ports the beats of two ops of one context can interleave. The beats of each op leave in beat order, and beat b of the younger op never leaves before beat b of the older one. Store and load ops keep op order within a context (sections `Load port`_ and `Store port`_). Ops of different contexts are independent, and their relative order at the output ports is free.
 
 Op word
 ~~~~~~~
@@ -109,7 +111,7 @@ bits       field         meaning
 63:54      --            ignored
 =========  ============  ============================================================
 
-An op with an undefined opcode, or with pmode 3, is dropped when it is accepted and counted in OPS_DROPPED. It takes a queue entry for no cycle and has no other effect.
+An op with an undefined opcode, or with pmode 3, is dropped when it is accepted and counted in OPS_DROPPED. pmode 3 drops an op of any class, also one that otherwise ignores pmode. disp_ready of its context counts a dropped op as a queue entry at its accept edge and the next edge, so with seven ops queued it falls for two cycles. A dropped op has no other effect.
 
 The conversion fields apply to multiply-add and chain ops and are ignored by every other op. In the base revision `svu` a beat with cvt_fmt 1, 2 or 3 is sent unconverted and counted in CVT_BEATS, and cvt_half and cvt_scale have no effect. The final drop `svu_fp8` widens FP8 to BF16 as section `FP8 widening`_ gives.
 
@@ -312,16 +314,16 @@ Load port
 
 After a load op issues, its context takes four beats on the ld port, in beat order, which are written to vd. ld_ready[c] is high only when context c has an issued load that still awaits beats and the block has room for a beat. A beat offered for a context with no issued load is not accepted. A context can have up to four issued loads awaiting beats, and beats go to the oldest one. A further load op of that context waits in its queue until the oldest load has taken its four beats. ld_ready[c] may fall at any edge.
 
-A beat for context c may be offered and held at the pins while ld_ready[c] is low, once a load op of context c has been accepted. Holding it does not stop the load ops of other contexts from issuing, because an op that waits for load data, store credit or load room waits in its own context's queue and never in issue. The load of context c therefore issues in its turn, ld_ready[c] rises, and the held beat is taken. Beats of other contexts follow it, since the port carries one beat at a time.
+A beat for context c may be offered while ld_ready[c] is low, once a load op of context c has been accepted, and is taken at an edge at which ld_ready[c] is high. A beat that is not accepted may be taken back and offered again later, and a beat of another context offered meanwhile. While a beat for a load that has not issued is kept on the pins, no beat of another context is taken. An op that waits for load data, store credit or load room waits in its own context's queue and never in issue, so a held beat does not stop the load ops of other contexts from issuing.
 
 A load's beats are written after every older op of its context has read its sources. An op that reads vd, or writes it again, waits in its context's queue until all four beats are written, and ops of other contexts go on meanwhile. Load beats take the bank write ports that pipe writes and multiply-add writes leave free.
 
-A beat carries only its context and data, so the block cannot tell a beat of a load issued before a core reset from a beat of a load issued after it. The load unit outside the block therefore discards every load beat that it holds for the block whenever core_rst_n is asserted, and every beat that it offers from the first cycle after the core reset belongs to a load issued after the reset.
+A beat carries only its context and data, so the block cannot tell a beat of a load issued before a core reset from a beat of a load issued after it. The load unit outside the block therefore discards every load beat that it holds for the block whenever core_rst_n is asserted. Loads accepted up to F3 of a core reset are lost, and from R5 on the load unit offers beats only for loads accepted from R5 on (section `Resets`_).
 
 Store port
 ----------
 
-st_valid, st_ctx, st_tag, st_beat and st_data hold their values while st_valid is high and st_ready is low. The four beats of a store op leave in beat order, and the stores of one context in order. st_ready may be low for any number of cycles. Back-pressure on st_ready stalls only store ops and the ops behind them in their own contexts. A store op enters issue only when the store buffer has room for its four beats, and until then it waits in its context's queue while the ops of other contexts go on.
+st_valid, st_ctx, st_tag, st_beat and st_data hold their values while st_valid is high and st_ready is low. The four beats of a store op leave in beat order, and every beat of a store leaves before the first beat of the next store of its context. st_ready may be low for any number of cycles. Back-pressure on st_ready stalls only store ops and the ops behind them in their own contexts, as long as no op or load beat of that context is kept on the dispatch or load port (sections `Dispatch`_ and `Load port`_). A store op enters issue only when the store buffer has room for its four beats, and until then it waits in its context's queue while the ops of other contexts go on.
 
 L2 array load bus
 -----------------
@@ -333,7 +335,7 @@ Registers
 
 The registers sit behind an AXI4-Lite slave on cfg_clk. The address is a byte address. Only aligned 32-bit accesses are defined. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. A write to a read-only register is ignored with OKAY. wstrb selects the bytes written in CTRL and SCRATCH. A write to a counter with any strobe clears it.
 
-The AXI master sees the slave on cfg_clk. awready and wready are raised together, for one cycle, when both axi_awvalid and axi_wvalid are high and no write response is waiting. arready is raised for one cycle when axi_arvalid is high and no read response is waiting. A response is held until the master takes it.
+The AXI master sees the slave on cfg_clk. awready and wready are raised together, for one cycle, when both axi_awvalid and axi_wvalid are high and no write response is waiting. arready is raised for one cycle when axi_arvalid is high and no read response is waiting. A response is held until the master takes it. A ready is raised at the earliest at the cfg_clk edge after the one that takes the previous response.
 
 =======  ============  ======  ==========  ============================================================
 offset   name          access  reset       contents
@@ -341,7 +343,7 @@ offset   name          access  reset       contents
 0x000    ID            RO      0x53560001  block identification
 0x004    CTRL          RW      0x0000000F  bits 3:0: context enable; other bits read 0
 0x008    SCRATCH       RW      0x00000000  no effect
-0x00C    STATUS        RO      --          bit c: queue of context c empty; bit 4+c: context c has no op in flight (core domain)
+0x00C    STATUS        RO      --          bit c: queue of context c empty; bit 4+c: context c idle, see below; other bits read 0 (core domain)
 0x100    OPS_ACCEPTED  RW1C    0           ops accepted at dispatch, dropped ones included (core domain)
 0x104    BEATS_ISSUED  RW1C    0           beats issued (core domain)
 0x108    CONFLICTS     RW1C    0           cycles in which issue held a beat for a bank conflict (core domain)
@@ -350,6 +352,10 @@ offset   name          access  reset       contents
 0x114    OPS_DROPPED   RW1C    0           ops dropped at dispatch (core domain)
 0x118    ST_STALLS     RW1C    0           cycles with st_valid high and st_ready low (core domain)
 =======  ============  ======  ==========  ============================================================
+
+disp_ready[c] follows a CTRL write at the core_clk edge after the cfg_clk edge that takes it. Disabling a context stops only its dispatch, and the ops it has accepted still run.
+
+STATUS bit 4+c is 1 when no op of context c is in issue or the pipeline, no multiply-add or load write of it is pending, and no beat of its stores is in the store buffer or on the st\_ port. STATUS gives the state of the core cycle that ends one core cycle before the cfg_clk edge taking the read address.
 
 RW1C here means that any write clears the counter to 0. The counters are 32 bits and wrap. An event seen at the pins is counted at the core_clk edge that ends its cycle: an accepted op (OPS_ACCEPTED, OPS_DROPPED) at its accept edge, a stall (ST_STALLS) at the edge that ends a cycle with st_valid high and st_ready low, a dropped result (MAC_DROPPED) at the edge that ends the cycle in which it is at the mac_res\_ pins, and a beat counted in CVT_BEATS at the edge that ends the cycle in which it is at the mac_op\_ or chain\_ pins, in both revisions. A write clears the counter at the core_clk edge that coincides with the cfg_clk edge taking the write, and an event counted at that edge is lost. The registers marked core domain are reset by the core reset, the others by the cfg reset.
 
@@ -384,18 +390,18 @@ a counter read while it counts                          the read returns every e
                                                         comes one core cycle before the cfg_clk edge taking the read address
 a counter write while it counts                         the write wins: the counter is 0 after that edge
 an AXI access to a core-domain register during a core   arready or awready stays low until the core reset has ended; the access
-reset                                                   then completes normally
+reset                                                   is taken at R5 at the earliest, and then as any other access
 ======================================================  ==========================================================================
 
 Resets
 ------
 
-Both resets are asserted asynchronously and leave synchronously. Each pin passes a two-stage synchronizer on core_clk. Edges are counted from the pin change: F\ *n* is the *n*-th core_clk rising edge after the pin falls and R\ *n* the *n*-th after it rises, F1 and R1 being the edges at which the synchronizer takes the new level. A pin that changes close to an edge can be taken one edge later, which moves every edge below by one. The rules hold for a low pulse of any length that spans at least one edge.
+Both resets are asserted asynchronously and leave synchronously. Each pin passes a two-stage synchronizer on core_clk. Edges are counted from the pin change: F\ *n* is the *n*-th core_clk rising edge after the pin falls and R\ *n* the *n*-th after it rises, F1 and R1 being the edges at which the synchronizer takes the new level. A pin that changes close to an edge can be taken one edge later, which moves every edge below by one. Each reset pin is held low for at least three core_clk periods with core_clk running. A pulse that begins before the one before has reached R11 (core reset: R5) acts as given, with its own edges.
 
 Core reset
 ~~~~~~~~~~
 
-The core logic is reset at F5 and every later edge up to R4. disp_ready and ld_ready fall at F3, so no op or load beat is taken from F4 on, and rise at R4, so R5, the first edge at which the core logic runs, can take a transfer (ld_ready once a load has issued). st_valid, mac_op_valid and chain_valid are low while the core reset is asserted.
+The core logic is reset at F5 and every later edge up to R4. disp_ready and ld_ready fall at F3, so no op or load beat is taken from F4 on, and rise at R4, so R5, the first edge at which the core logic runs, can take a transfer (ld_ready once a load has issued). st_valid, mac_op_valid and chain_valid are low from F5 until the core logic runs again, and beats launched before F5 are valid.
 
 A core reset empties the op queues, the scoreboard, the collector, the pipeline, the write-back buffer, the store buffer and the expected-tag pipeline, and clears the counters and STATUS. Every op that the block has accepted and not finished is lost, and so is every issued load with the beats it has taken. The load unit outside the block discards the load beats that it holds (section `Load port`_). The vector registers and predicates keep their values. A register or predicate that a lost op had not finished writing, the destination of a lost load included, holds an undefined value until it is written again. The configuration registers, the AXI4-Lite slave and the cfg_clk divider are not affected, and an access to a core-domain register waits as the table in `Where requests meet`_ says.
 
@@ -418,7 +424,7 @@ CTRL and SCRATCH                                  reset at every cfg_clk edge fr
 first cfg_clk edge at which the cfg logic runs    R11
 ================================================  ==============================================================
 
-C1 is F4 or F5, whichever is a cfg_clk edge. Only when the pin is low at one edge alone, so that F5 is R4, can C1 be F6, which is then R5. C2 and C3 come two core_clk cycles apart, or three across the gap at R4, and C3 is never later than R9. When cfg_clken is low in the cycle ending at R3 as well as in the one ending at R4, cfg_clk has no edge at R4 and two of its edges are three core_clk cycles apart (R2 and R5). Nowhere else is an edge skipped, and two cfg_clk edges are never closer than two core_clk cycles.
+C1 is F4 or F5, whichever is a cfg_clk edge. C2 and C3 come two core_clk cycles apart, or three across the gap at R4, and C3 is never later than R9. When cfg_clken is low in the cycle ending at R3 as well as in the one ending at R4, cfg_clk has no edge at R4 and two of its edges are three core_clk cycles apart (R2 and R5). Nowhere else is an edge skipped, and two cfg_clk edges are never closer than two core_clk cycles.
 
 A request that the slave takes at C1, because its ready was raised at the cfg_clk edge before, is carried out in full: a write changes its register, and a read returns the value from before the reset. Its response is shown in the cycles after C1 and is taken at C2 if axi_bready or axi_rready is high there. A response that is still waiting at C2, from that request or an earlier one, is lost. No request is taken after C1 until R11. A read or write that is offered at R9, because the master raised its valid at R7 or earlier or held it through the reset, is taken at R11, and CTRL and SCRATCH read their reset values from then on.
 

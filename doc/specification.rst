@@ -70,7 +70,7 @@ Every stage is one core_clk cycle. Issue sends one beat per cycle.
 
 Operands are read after issue rather than held in the queues, as in the vector scheduler described in Knight's Landing: Atom with AVX-512, section AVX-512 Execution. A queue entry is the op word only, which keeps the 32 entries small.
 
-Issue keeps up to two ops in flight, from any contexts. When both have a beat ready it alternates between them. The beats of one op issue in order, and a beat of the younger op never issues before the same beat of the older one.
+Issue keeps up to two ops in flight, from any contexts. When both have a beat ready it alternates between them. The beats of one op issue in order, and a beat of the younger op never issues before the same beat of the older one. Two store ops of one context, and two load ops of one context, keep op order, and the younger waits until the older has issued its four beats. A store's beats must leave the st\_ port before those of the next store of its context, and the load port hands its beats to the oldest load of a context. Every other pair alternates, two multiply-add or chain ops of one context included.
 
 Operand collector
 ~~~~~~~~~~~~~~~~~
@@ -134,7 +134,7 @@ The two places in issue are shared by the four contexts, so an op must not hold 
 * for a store op, the store buffer has credit for its four beats and no other store op in issue has yet to take its credits.
 * for a load op, its context has room for one more issued load (each context holds up to four loads awaiting beats), counting the load ops of that context in issue whose first beat has not yet issued.
 
-The round-robin passes over a head that fails the rule, so an op of another context enters instead. The op that fails waits in its own queue, and disp_ready of its context falls only when that queue is full.
+The round-robin passes over a head that fails the rule, so an op of another context enters instead. The op that fails waits in its own queue, and disp_ready of its context falls only when that queue is full, a dropped op being counted as an entry at its accept edge and the next edge (Interface, section Op word).
 
 An op that entered issue whatever its sources' state would wait there. For example, contexts 0 and 1 each dispatch LD z1 followed by ADD z2, z1, z3, and context 2 dispatches LD z1. Both loads issue, the two adds take both places and wait for their load data, and the load of context 2 cannot issue, so ld_ready[2] stays low. If the memory side offers the beat of context 2 first and holds it, as a valid/ready sender may, no op moves again. Even without a hang, one cache miss would stop the ops of all four contexts, and so would a store op waiting for credit while st_ready is low, or a load op waiting for room.
 
@@ -204,7 +204,7 @@ A beat's credit is therefore held for five cycles from its issue. Issue alternat
 Performance
 -----------
 
-Throughput is one beat per cycle, or one vector op per four cycles, when the sources of each beat fall in different banks. The sustained workload must issue 1,000 beats per 1,000 cycles (goal `bench_sustained_beats_per_kcycle`, at least 1,000).
+Throughput is one beat per cycle, or one vector op per four cycles, when the sources of each beat fall in different banks and no op reads or rewrites a register with a multiply-add or load write pending. The sustained workload must issue 1,000 beats per 1,000 cycles (goal `bench_sustained_beats_per_kcycle`, at least 1,000).
 
 Latency is counted in core_clk cycles from the edge at which an op is accepted to the edge that launches its first beat onto mac_op_valid (or chain_valid). A testbench that samples the pins at rising edges sees the beat one edge later and subtracts one. For an op that finds its queue empty and no op waiting at issue, the op skips Q: A, IS, RA, RD and EX1 each take one cycle, and the port register launches the beat at the fifth edge (*derived*). In `svu_fp8` every multiply-add and chain beat also passes CV, converted or not, and is launched at the sixth edge. Throughput is the same in both revisions.
 
@@ -231,7 +231,9 @@ Latency is counted in core_clk cycles from the edge at which an op is accepted t
 
 At its worst the second case meets the goal in `svu_fp8` with no margin. Count edges from the accept edge of a multiply-add C as 0, and let cycle n end at edge n, so that an idle op issues in cycle 2. A permute P of the same context, accepted one edge earlier, issues its first beat in cycle 1. C reads P's destination, and beat k of a reader of a permute result issues three cycles behind beat k of the permute (section `Scoreboard and bypass`_), so C's first beat issues in cycle 4 rather than 2 and is launched at edge 8 (edge 7 in `svu`). Alternation alone, with no dependency on the op in issue, delays the first beat by at most one cycle.
 
-The goal `bench_max_accept_to_array_cycles` is measured by the directed latency cases, not over the sustained run, because an op queued behind the ops of three other contexts reaches the array well after 8 cycles by design.
+The table holds for three or four collector slots. With two, the first row holds and the others can be longer.
+
+The goal `bench_max_accept_to_array_cycles` is measured by the directed latency cases, not over the sustained run, because an op queued behind the ops of three other contexts reaches the array well after 8 cycles by design. The cases of the second row put a multiply-add or a chain op behind an op of each class (integer, min/max, shift, permute, compare, multiply-add, chain, load and store), of the same context and of another, accepted one to four edges earlier. Where the op behind can read the result of the op ahead through a bypass (integer, min/max, shift and permute), each case is run with that dependency and without it. The worst of all these cases and the first row is the figure. An op that reads the result of a multiply-add or load in issue waits in its queue until the result is written (section `Scoreboard and bypass`_), so that case is not part of the goal.
 
 Timing budgets
 --------------
@@ -300,7 +302,7 @@ The repair of the routed database times the block on its own extraction, which d
      - 10
      - 5 ps of the goal at sign-off, and 5 ps for the repair's optimism at the first percentile (4.5 ps) (*derived*)
 
-The margins are the same as those of the hold repair after the clock tree and after global routing, which work on estimated wires.
+The hold repair after the clock tree keeps the same 10 ps on estimated wires. The repair after global routing keeps 0 ps and mends only what misses, so that its buffers do not overflow the global route.
 
 Clocks, resets and modes
 ------------------------
