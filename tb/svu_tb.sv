@@ -198,6 +198,12 @@ module svu_tb;
   int mark_to_id[int];
   int port_cycle[int];
 
+  // place of each executed op in its context's op order, and the multiply-add and chain ops
+  // whose first beat has left and whose last has not
+  int context_ops[CONTEXTS] = '{0, 0, 0, 0};
+  int op_order[int];
+  bit mid_issue[int];
+
   longint accepted_total = 0;
   longint accepted_ctx[CONTEXTS] = '{0, 0, 0, 0};
   int last_accept_cycle = 0;
@@ -360,6 +366,8 @@ module svu_tb;
     ev_total[EV_ACCEPTED]++;
     if (!executed)
       ev_total[EV_DROPPED]++;
+    else
+      op_order[id] = context_ops[c]++;
     if (trace)
       $display("[cycle %0d] accepted op %0d context %0d word %h class %0d func %0d vd %0d vs %0d %0d %0d pmode %0d%s",
                cycle, id, c, po.word, op.cls, op.func, op.vd, op.vs1, op.vs2, op.vs3, op.pmode,
@@ -382,7 +390,99 @@ module svu_tb;
       ld_pending[c].delete();
       ld_offer[c].delete();
     end
+    mid_issue.delete();
     ld_flush = 1'b0;
+  endfunction
+
+  // a beat that mac_op_ (port 0) or chain_ (port 1) may show next, with its place in the
+  // model's queue for that port and context
+  typedef struct {
+    int port;
+    int index;
+    int op_id;
+    int beat;
+    bit [8:0] tag;
+  } owed_beat_t;
+
+  // next beat of each of the first two ops in a port's queue
+  function automatic void first_owed(int c, int port, ref owed_beat_t first[$]);
+    int size = (port == 0) ? model.mac_expect[c].size() : model.chain_expect[c].size();
+    int found = 0;
+    for (int i = 0; i < size && found < 2; i++) begin
+      owed_beat_t owed;
+      owed.port = port;
+      owed.index = i;
+      owed.op_id = (port == 0) ? model.mac_expect[c][i].op_id : model.chain_expect[c][i].op_id;
+      owed.beat = (port == 0) ? model.mac_expect[c][i].beat : model.chain_expect[c][i].beat;
+      owed.tag = (port == 0) ? model.mac_expect[c][i].tag : model.chain_expect[c][i].tag;
+      if (i == 0 || owed.op_id != first[first.size() - 1].op_id) begin
+        first.push_back(owed);
+        found++;
+      end
+    end
+  endfunction
+
+  // Two ops of a context in issue alternate their beats, and the younger never passes the
+  // older's beat number. An op of any other class between them holds the second place.
+  function automatic void legal_beats(int c, ref owed_beat_t legal[$]);
+    owed_beat_t first[$];
+    int oldest = -1;
+    int next = -1;
+    legal.delete();
+    first_owed(c, 0, first);
+    first_owed(c, 1, first);
+    foreach (first[i])
+      if (oldest < 0 || op_order[first[i].op_id] < op_order[first[oldest].op_id])
+        oldest = i;
+    foreach (first[i])
+      if (i != oldest && (next < 0 || op_order[first[i].op_id] < op_order[first[next].op_id]))
+        next = i;
+    if (oldest < 0)
+      return;
+    legal.push_back(first[oldest]);
+    if (next >= 0 && op_order[first[next].op_id] == op_order[first[oldest].op_id] + 1
+        && first[next].beat < first[oldest].beat)
+      legal.push_back(first[next]);
+  endfunction
+
+  // the oldest legal beat at the port with the tag seen, or -1
+  function automatic int match_beat(owed_beat_t legal[$], int port, bit [8:0] tag);
+    foreach (legal[i])
+      if (legal[i].port == port && legal[i].tag == tag)
+        return i;
+    return -1;
+  endfunction
+
+  // Both ports launch a beat a fixed number of cycles after its issue, so an op between its
+  // first and its last beat there holds one of the two places in issue.
+  task automatic issue_window(int op_id, int beat, string port);
+    if (beat == 0) begin
+      if (mid_issue.size() >= 2) begin
+        string ops = "";
+        foreach (mid_issue[id])
+          ops = {ops, $sformatf(" %0d", id)};
+        fail($sformatf("beat 0 of op %0d at %s while ops%s are between their first and last beats, three ops in issue",
+                       op_id, port, ops));
+      end
+      mid_issue[op_id] = 1'b1;
+    end
+    if (beat == BEATS - 1)
+      mid_issue.delete(op_id);
+  endtask
+
+  function automatic string legal_text(owed_beat_t legal[$]);
+    string text;
+    string port;
+    if (legal.size() == 0)
+      return "no beat at either port";
+    foreach (legal[i]) begin
+      port = (legal[i].port == 0) ? "mac_op" : "chain";
+      if (i > 0)
+        text = {text, " or "};
+      text = {text, $sformatf("%s tag %h (op %0d beat %0d)", port, legal[i].tag, legal[i].op_id,
+                              legal[i].beat)};
+    end
+    return text;
   endfunction
 
   // a result at the pins in the cycle ending at edge at, of an op at the pins at edge sent,
@@ -456,6 +556,8 @@ module svu_tb;
     mac_expect_t mac_seen;
     chain_expect_t chain_seen;
     store_expect_t store_seen;
+    owed_beat_t legal[$];
+    int found;
 
     s_cycle = cycle;
     ld_taken = 1'b0;
@@ -602,46 +704,54 @@ module svu_tb;
           fail("no op accepted at the fifth edge after core_rst_n rose");
       end
 
-      // multiply-add port
+      // multiply-add and chain ports, which show beats in their order of issue
+      if (mac_op_valid === 1'b1 && chain_valid === 1'b1)
+        fail($sformatf("mac_op tag %h and chain tag %h in one cycle, but issue sends one beat per cycle",
+                       mac_op_tag, chain_tag));
+
       if (mac_op_valid === 1'b1) begin
         c = mac_op_tag[8:7];
         port_beats_total++;
         last_progress = cycle;
-        if (model.mac_expect[c].size() == 0) begin
-          fail($sformatf("unexpected mac_op beat, tag %h", mac_op_tag));
+        legal_beats(c, legal);
+        found = match_beat(legal, 0, mac_op_tag);
+        if (found < 0) begin
+          fail($sformatf("mac_op tag %h func %0d, expected %s", mac_op_tag, mac_op_func, legal_text(legal)));
         end else begin
-          mac_seen = model.mac_expect[c].pop_front();
-          if (mac_op_tag !== mac_seen.tag || mac_op_func !== mac_seen.func)
-            fail($sformatf("mac_op tag %h func %0d, expected tag %h func %0d (op %0d)",
-                           mac_op_tag, mac_op_func, mac_seen.tag, mac_seen.func, mac_seen.op_id));
+          mac_seen = model.mac_expect[c][legal[found].index];
+          model.mac_expect[c].delete(legal[found].index);
+          if (mac_op_func !== mac_seen.func)
+            fail($sformatf("mac_op tag %h func %0d, expected func %0d (op %0d)", mac_op_tag,
+                           mac_op_func, mac_seen.func, mac_seen.op_id));
           if (mac_seen.known && (mac_op_a !== mac_seen.a || mac_op_b !== mac_seen.b
                                  || mac_op_c !== mac_seen.c))
             fail($sformatf("mac_op operands of op %0d beat %0d tag %h\n a %h\n expected %h\n b %h\n expected %h\n c %h\n expected %h",
                            mac_seen.op_id, mac_seen.beat, mac_seen.tag, mac_op_a, mac_seen.a,
                            mac_op_b, mac_seen.b, mac_op_c, mac_seen.c));
           port_cycle[mac_seen.op_id * 4 + mac_seen.beat] = cycle;
+          issue_window(mac_seen.op_id, mac_seen.beat, "mac_op");
           if (trace)
             $display("[cycle %0d] mac_op beat %0d of op %0d", cycle, mac_seen.beat, mac_seen.op_id);
         end
       end
 
-      // chain port
       if (chain_valid === 1'b1) begin
         c = chain_tag[8:7];
         port_beats_total++;
         last_progress = cycle;
-        if (model.chain_expect[c].size() == 0) begin
-          fail($sformatf("unexpected chain beat, tag %h", chain_tag));
+        legal_beats(c, legal);
+        found = match_beat(legal, 1, chain_tag);
+        if (found < 0) begin
+          fail($sformatf("chain tag %h, expected %s", chain_tag, legal_text(legal)));
         end else begin
-          chain_seen = model.chain_expect[c].pop_front();
-          if (chain_tag !== chain_seen.tag)
-            fail($sformatf("chain tag %h, expected %h (op %0d)", chain_tag, chain_seen.tag,
-                           chain_seen.op_id));
+          chain_seen = model.chain_expect[c][legal[found].index];
+          model.chain_expect[c].delete(legal[found].index);
           if (chain_seen.known && chain_data !== chain_seen.data)
             fail($sformatf("chain data of op %0d beat %0d tag %h\n seen     %h\n expected %h",
                            chain_seen.op_id, chain_seen.beat, chain_seen.tag, chain_data,
                            chain_seen.data));
           port_cycle[chain_seen.op_id * 4 + chain_seen.beat] = cycle;
+          issue_window(chain_seen.op_id, chain_seen.beat, "chain");
           if (trace)
             $display("[cycle %0d] chain beat %0d of op %0d", cycle, chain_seen.beat, chain_seen.op_id);
         end

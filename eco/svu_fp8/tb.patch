@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-21 12:18:44.427359844 +0000
-+++ b/tb/README.rst	2026-12-21 14:08:37.462238876 +0000
-@@ -92,7 +92,7 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -96,7 +96,7 @@
  
  The runs are selected with ``+test=NAME`` and, for the random runs, ``+seed=N``. The clock period is taken from ``+period_ns`` (default 0.909 ns). A run prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` followed by the simulator's own error line at the first mismatch. ``+trace`` adds a line for every accepted op, every port beat, every AXI cycle and every cycle around a reset, and in the ``cfg_reset`` run a line for each reset with the cycles of C1, C2, C3 and R1.
  
@@ -10,7 +10,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
      verilator --binary --timing -j 4 -Wno-fatal --top-module svu_tb \
          -f rtl/files.f sim/fakeram7_64x256.v sim/fakeram7_256x32.v \
-@@ -108,14 +108,16 @@
+@@ -112,14 +112,16 @@
  =====================  ==================================================================================================
  run                    what it checks
  =====================  ==================================================================================================
@@ -34,7 +34,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``conflicts``          sources in one bank at two and three rows, and the old destination of a merging op as a second or
                         third row: the op and an independent follower take 12 or 16 issue cycles, and CONFLICTS grows by 4
                         or 8; sources that name one register cause no conflict; a two-row multiply-add of context 2 while
-@@ -124,7 +126,7 @@
+@@ -128,7 +130,7 @@
  ``dependent``          every integer, minimum, maximum, shift and permute function feeding a chain op: beat ``k`` of the
                         chain op leaves no later than the issue pattern of a consumer two cycles (integer) or three cycles
                         (the others) behind its producer; multiply-add, load and compare producers; a chain op right
@@ -43,7 +43,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                         multiply-add's last beat, because the op enters issue only once all four result beats are written;
                         an add feeding a chain op in context 1 at the same spacing while context 0 holds three loads
                         awaiting beats, a chain op and two more loads, so that the fourth load takes the last load room
-@@ -136,6 +138,11 @@
+@@ -140,6 +142,11 @@
                         behind
  ``macwb``              a stream in which half the ops are multiply-adds at 1,000 beats per 1,000 cycles, their
                         results read again by chain and store ops, and readers right behind a multiply-add;
@@ -55,7 +55,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                         multiply-add results and load beats of another context arriving together, swept over
                         12 offsets and two load registers so that both reach one bank or two banks in one cycle,
                         each pair stored at once, while a chain op waits for the last two beats of a held load;
-@@ -185,6 +192,17 @@
+@@ -189,6 +196,17 @@
                         that read it while contexts 1 to 3 stream independent ops with sources in different banks: prints
                         ``FIGURE held_load_beats_per_kcycle`` from their ops accepted in a window of 400 cycles and fails
                         below 990, which is one beat per cycle less one op for the ends of the window
@@ -73,7 +73,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  =====================  ==================================================================================================
  
  Every run starts by loading all vector registers and writing all predicates, and waits until STATUS shows every context idle, since the compares leave nothing at the ports; most end by storing every register and, through COMPACT, every predicate, so that results of ops that leave no beat at a port are checked as well. The ``conflicts`` and ``dependent`` runs pass one op through the pipe before they time anything, so that their spacing checks do not depend on the idle latency, which the ``latency`` run checks.
-@@ -195,35 +213,60 @@
+@@ -199,37 +217,62 @@
  * BEATS_ISSUED, CONFLICTS and CVT_BEATS count events that the pins do not show at a known edge, so they are checked only when the block is idle.
  * The ready outputs may fall before F3 for other reasons (a full queue, a load without room), so only their level from F4 on is checked.
  * The case of a multiply-add result whose bank has a read and a pipe write in its arrival cycle is produced by the dense stream of the ``macwb`` run, not aimed at a cycle, since the bank activity is not visible at the pins. The results and load beats written together in that run are aimed by sweeping their offset, not by observing the cycle.
@@ -104,7 +104,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +* The ``widen`` run first checks the model's conversion against the examples of the Interface document, section
 +  FP8 widening, so a wrong model fails there before any beat is compared. The port beats are then compared with
 +  the model alone.
- * Issue order is not visible at the pins. The ``dependent`` run's newer-writer cases rely on the issue rules (two ops in flight whose beats alternate) for C's first beat to issue before B's last, and the run does not observe it. Under those rules a reader never finds two writers of one beat in the stages that the scoreboard compares, so these cases pass whichever writer the bypass select prefers (a scoreboard in which the older writer wins, with the priority of the bypass select reversed, was simulated in Verilator and passed every run).
+ * Only multiply-add and chain beats show their issue cycle at the pins. Pipe ops, loads and stores take a place in issue as well, but the bench cannot tell when such an op has issued its last beat. A multiply-add or chain beat is therefore checked only against the older multiply-add and chain ops of its context, and the limit of two ops in issue only counts multiply-add and chain ops.
+ * Issue that lets the younger op of a context take beat *b* while the older op's next beat is also *b* was applied to the RTL by hand and passed every run, and a probe with a chain op right behind a multiply-add whose beats have two rows in one bank, the second row a permute result. The younger reaches the older's beat number only while the older stalls in issue, and no run was found to bring that about.
+ * The issue order of pipe ops is not visible at the pins. The ``dependent`` run's newer-writer cases rely on the issue rules (two ops in flight whose beats alternate) for C's first beat to issue before B's last, and the run does not observe it. Under those rules a reader never finds two writers of one beat in the stages that the scoreboard compares, so these cases pass whichever writer the bypass select prefers (a scoreboard in which the older writer wins, with the priority of the bypass select reversed, was simulated in Verilator and passed every run).
  * Which copy of its bank holds a row is not visible either. The ``core_reset`` run's fill makes writes meet reads of other rows of their banks, but the number of rows in the second copy at the reset is not checked.
  * The ``progress`` run measures throughput while the load data of one context is held, for about 450 cycles. Throughput with holds on two or three contexts at once, and with longer holds, is not measured.
 -* Under issue admission no op waits in issue for load data, so the ``conflicts`` run no longer has a conflicting op beside an op that has read its first row and waits for the next. An op in issue now waits between its read groups only for a pipe writer, by the reasoning above at most two cycles, and no run aims at that case.
@@ -147,9 +149,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +
 +The excluded arm is the store buffer's index wrap for a pointer at or above the depth, which no input reaches. The exclusion leaves out two coverage points, and coverage without it was not measured.
 diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
---- a/tb/svu_tb.sv	2026-12-21 12:18:44.427461539 +0000
-+++ b/tb/svu_tb.sv	2026-12-21 12:36:17.253450946 +0000
-@@ -1298,7 +1298,10 @@
+--- a/tb/svu_tb.sv
++++ b/tb/svu_tb.sv
+@@ -1408,7 +1408,10 @@
      int pg = $urandom_range(7);
      int pd = 8 + $urandom_range(7);
      int tag = $urandom_range(255);
@@ -161,7 +163,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      int rest = 100 - mac_weight;
      distinct_residues(3, vd_pipe % 8, residues);
      s1 = residues[0] + 8 * $urandom_range(1);
-@@ -1306,8 +1309,8 @@
+@@ -1416,8 +1419,8 @@
      s3 = residues[2] + 8 * $urandom_range(1);
      if (pick < mac_weight) begin
        long_rotate[c]++;
@@ -172,7 +174,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      end
      pick = (pick - mac_weight) * 78 / rest;
      if (pick < 18) begin
-@@ -1326,7 +1329,7 @@
+@@ -1436,7 +1439,7 @@
                      $urandom_range(31));
      end
      if (pick < 60)
@@ -181,7 +183,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      if (pick < 66) begin
        long_rotate[c]++;
        return encode(CLASS_LD, 0, vd_long);
-@@ -1449,9 +1452,10 @@
+@@ -1559,9 +1562,10 @@
    endtask
  
    task automatic run_latency();
@@ -195,7 +197,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      init_registers();
  
      push_op(0, encode(CLASS_MAC, 0, 20, 1, 2, 3), 1);
-@@ -1464,6 +1468,17 @@
+@@ -1574,6 +1578,17 @@
      latency[1] = beat_delay(2, 0, 2);
      drain();
  
@@ -213,7 +215,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      push_op(1, encode(CLASS_INT, 0, 22, 5, 6), 3);
      wait_mark(3);
      wait_cycles(2);
-@@ -1502,6 +1517,10 @@
+@@ -1612,6 +1627,10 @@
      foreach (latency[i])
        if (latency[i] > 8)
          fail($sformatf("accept to array %0d cycles, %s, limit 8", latency[i], names[i]));
@@ -224,7 +226,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
  
      dump_registers(0);
      check_counters();
-@@ -1706,7 +1725,8 @@
+@@ -1816,7 +1835,8 @@
      // An op right behind a multiply-add of its result, on an idle pipe, enters issue only once
      // all four result beats are written. Beat 3 is offered for writing two cycles after it is
      // at the mac_res_ pins, which is four after its operands, and the reader's beat then needs
@@ -234,7 +236,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      for (int source = 0; source < 3; source++) begin
        int gap;
        mark += 10;
-@@ -1720,8 +1740,8 @@
+@@ -1830,8 +1850,8 @@
        gap = beat_delay(mark + 1, 0, mark) - beat_delay(mark, 3, mark);
        $display("dependent: an op reading a multiply-add result as source %0d leaves %0d cycles after the multiply-add's last beat",
                 source + 1, gap);
@@ -245,7 +247,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
                         source + 1, gap));
        drain();
      end
-@@ -1865,6 +1885,8 @@
+@@ -1975,6 +1995,8 @@
      end
      drain();
  
@@ -254,7 +256,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      side_writes();
      two_write_rows();
  
-@@ -1872,6 +1894,69 @@
+@@ -1982,6 +2004,69 @@
      check_counters();
    endtask
  
@@ -324,7 +326,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
    // multiply-add results and load beats at the bank write ports in one cycle, swept over their
    // offset, while a chain op waits for the last two beats of a load of another context
    task automatic side_writes();
-@@ -2614,6 +2699,285 @@
+@@ -2724,6 +2809,285 @@
      check_idle_status();
    endtask
  
@@ -610,7 +612,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
    int run_index = -1;
    int seed = 1;
  
-@@ -2629,8 +2993,8 @@
+@@ -2739,8 +3103,8 @@
    endtask
  
    initial begin
@@ -621,7 +623,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
-@@ -2655,5 +3019,6 @@
+@@ -2765,5 +3129,6 @@
    initial begin wait (running && run_index == 8); run_csr(); finish_run(); end
    initial begin wait (running && run_index == 9); run_random(seed); finish_run(); end
    initial begin wait (running && run_index == 10); run_progress(); finish_run(); end
