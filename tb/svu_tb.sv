@@ -1558,29 +1558,79 @@ module svu_tb;
     check_idle_status();
   endtask
 
+  // accept-to-array limits in edges
+  localparam int IDLE_EDGES = 5;
+  localparam int MID_ISSUE_EDGES = 7;
+  localparam int GOAL_EDGES = 8;
+
+  localparam int AHEAD_CLASSES = 9;
+  localparam int NO_RESULT = 0;
+  localparam int BYPASSED = 1;
+  localparam int NOT_BYPASSED = 2;
+
+  // The op behind is accepted offset edges after the op ahead, both on an idle pipe. Each is
+  // pushed right after the monitor has driven the dispatch port, so it is offered at the next
+  // edge and accepted at the one after.
+  task automatic latency_case(int ahead_ctx, bit [63:0] ahead, bit [63:0] behind, int offset,
+                              int mark, output int edges);
+    @(sampled);
+    push_op(ahead_ctx, ahead, mark);
+    repeat (offset) @(sampled);
+    push_op(0, behind, mark + 1);
+    wait_port(mark + 1, 0);
+    if (accept_cycle[mark_to_id[mark + 1]] - accept_cycle[mark_to_id[mark]] != offset)
+      fail($sformatf("latency case accepted its two ops %0d edges apart, expected %0d",
+                     accept_cycle[mark_to_id[mark + 1]] - accept_cycle[mark_to_id[mark]], offset));
+    edges = beat_delay(mark + 1, 0, mark + 1);
+    drain();
+  endtask
+
+  function automatic bit [63:0] behind_op(int kind, int source);
+    if (kind == 0)
+      return encode(CLASS_MAC, 1, 20, source, 4, 5);
+    return encode(CLASS_CHAIN, 0, 21, source);
+  endfunction
+
   task automatic run_latency();
-    int latency[4];
-    string names[4] = '{"idle, multiply-add port", "idle, chain port",
-                        "one op mid-issue, multiply-add port", "one op mid-issue, chain port"};
+    int idle[2];
+    string idle_names[2] = '{"multiply-add", "chain op"};
+    string behind_names[2] = '{"multiply-add", "chain op"};
+    string ahead_names[AHEAD_CLASSES] = '{"an add", "a maximum", "a shift", "a permute",
+                                          "a compare", "a multiply-add", "a chain op", "a load",
+                                          "a store"};
+    string form_names[3] = '{"same context", "other context", "reading its result"};
+    string case_names[3] = '{"of its context", "of another context", "whose result it reads"};
+    bit [63:0] ahead_ops[AHEAD_CLASSES];
+    int result_kind[AHEAD_CLASSES] = '{BYPASSED, BYPASSED, BYPASSED, BYPASSED, NO_RESULT,
+                                       NOT_BYPASSED, NO_RESULT, NOT_BYPASSED, NO_RESULT};
+    int result_reg[AHEAD_CLASSES] = '{10, 10, 10, 10, 0, 11, 0, 11, 0};
+    string over[$];
+    string worst_case = "";
+    int worst = 0;
+    int mark = 100;
     init_registers();
 
+    // op on an idle pipe
     push_op(0, encode(CLASS_MAC, 0, 20, 1, 2, 3), 1);
     wait_port(1, 0);
-    latency[0] = beat_delay(1, 0, 1);
+    idle[0] = beat_delay(1, 0, 1);
     drain();
 
     push_op(1, encode(CLASS_CHAIN, 0, 21, 4), 2);
     wait_port(2, 0);
-    latency[1] = beat_delay(2, 0, 2);
+    idle[1] = beat_delay(2, 0, 2);
     drain();
 
-    push_op(1, encode(CLASS_INT, 0, 22, 5, 6), 3);
-    wait_mark(3);
-    wait_cycles(2);
-    push_op(0, encode(CLASS_MAC, 1, 23, 1, 2, 3), 4);
-    wait_port(4, 0);
-    latency[2] = beat_delay(4, 0, 4);
-    drain();
+    foreach (idle[i]) begin
+      $display("latency: %s on an idle pipe, %0d edges", idle_names[i], idle[i]);
+      if (idle[i] != IDLE_EDGES)
+        over.push_back($sformatf("%s on an idle pipe took %0d edges, expected %0d", idle_names[i],
+                                 idle[i], IDLE_EDGES));
+      if (idle[i] > worst) begin
+        worst = idle[i];
+        worst_case = {idle_names[i], " on an idle pipe"};
+      end
+    end
 
     // a chain op writes no register, so a load pending on the register in its tag does not
     // keep it from skipping Q
@@ -1591,27 +1641,75 @@ module svu_tb;
     wait_port(7, 0);
     $display("latency: idle chain port with a load pending on the register in its tag, %0d cycles",
              beat_delay(7, 0, 7));
-    if (beat_delay(7, 0, 7) > latency[1])
+    if (beat_delay(7, 0, 7) > idle[1])
       fail($sformatf("a chain op whose tag register has a load pending took %0d cycles to its port, %0d on an idle pipe",
-                     beat_delay(7, 0, 7), latency[1]));
+                     beat_delay(7, 0, 7), idle[1]));
     ld_hold[2] = 1'b0;
     drain();
 
-    push_op(2, encode(CLASS_MINMAX, 1, 22, 5, 6), 5);
-    wait_mark(5);
-    wait_cycles(2);
-    push_op(3, encode(CLASS_CHAIN, 0, 24, 7), 6);
-    wait_port(6, 0);
-    latency[3] = beat_delay(6, 0, 6);
-    drain();
+    // The op ahead reads z1, z2 and z6, the op behind z3, z4 and z5, all in different banks. A
+    // compare, a chain op and a store leave no vector result for the op behind to read. A reader
+    // of a multiply-add or load result waits in its queue, which is not part of the goal.
+    ahead_ops[0] = encode(CLASS_INT, 0, 10, 1, 2);
+    ahead_ops[1] = encode(CLASS_MINMAX, 1, 10, 1, 2);
+    ahead_ops[2] = encode(CLASS_MINMAX, 4, 10, 1, 2);
+    ahead_ops[3] = encode(CLASS_PERM, 1, 10, 1, 2);
+    ahead_ops[4] = encode(CLASS_CMP, 2, 0, 1, 2, 0, 0, 0, 9);
+    ahead_ops[5] = encode(CLASS_MAC, 0, 11, 1, 2, 6);
+    ahead_ops[6] = encode(CLASS_CHAIN, 0, 13, 1);
+    ahead_ops[7] = encode(CLASS_LD, 0, 11);
+    ahead_ops[8] = encode(CLASS_ST, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8'h5A);
 
-    foreach (latency[i]) begin
-      $display("FIGURE accept_to_array_cycles %0d", latency[i]);
-      $display("latency: %s, %0d cycles", names[i], latency[i]);
-    end
-    foreach (latency[i])
-      if (latency[i] > 8)
-        fail($sformatf("accept to array %0d cycles, %s, limit 8", latency[i], names[i]));
+    // alternation delays the first beat by one edge at most, a dependency by two
+    for (int behind = 0; behind < 2; behind++)
+      for (int ahead = 0; ahead < AHEAD_CLASSES; ahead++) begin
+        string text = "";
+        string waiting = "";
+        for (int form = 0; form < 3; form++) begin
+          bit goal = form < 2 || result_kind[ahead] == BYPASSED;
+          int limit = (form == 2) ? IDLE_EDGES + 2 : IDLE_EDGES + 1;
+          string seen = "";
+          if (form == 2 && result_kind[ahead] == NO_RESULT)
+            continue;
+          limit = (limit < MID_ISSUE_EDGES) ? limit : MID_ISSUE_EDGES;
+          limit = (limit < GOAL_EDGES) ? limit : GOAL_EDGES;
+          for (int offset = 1; offset <= 4; offset++) begin
+            int edges;
+            string unit = (offset == 1) ? "edge" : "edges";
+            string name = $sformatf("%s accepted %0d %s after %s %s", behind_names[behind], offset,
+                                    unit, ahead_names[ahead], case_names[form]);
+            latency_case((form == 1) ? 1 : 0, ahead_ops[ahead],
+                         behind_op(behind, (form == 2) ? result_reg[ahead] : 3), offset, mark, edges);
+            mark += 2;
+            seen = {seen, $sformatf(" %0d", edges)};
+            if (!goal)
+              continue;
+            if (edges > limit)
+              over.push_back($sformatf("%s took %0d edges, limit %0d", name, edges, limit));
+            if (edges > worst) begin
+              worst = edges;
+              worst_case = name;
+            end
+          end
+          if (!goal)
+            waiting = seen;
+          else if (form == 0)
+            text = {form_names[form], seen};
+          else
+            text = {text, ", ", form_names[form], seen};
+        end
+        $display("latency: %s 1 to 4 edges behind %s: %s", behind_names[behind], ahead_names[ahead], text);
+        if (waiting != "")
+          $display("latency: %s 1 to 4 edges behind %s whose result it reads:%s, not part of the goal",
+                   behind_names[behind], ahead_names[ahead], waiting);
+      end
+
+    $display("FIGURE accept_to_array_cycles %0d", worst);
+    $display("latency: worst %0d edges, %s", worst, worst_case);
+    foreach (over[i])
+      $display("latency: over the limit: %s", over[i]);
+    if (over.size() != 0)
+      fail($sformatf("%0d latency cases off their limit, the first: %s", over.size(), over[0]));
 
     dump_registers(0);
     check_counters();

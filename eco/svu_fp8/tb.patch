@@ -10,7 +10,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
      verilator --binary --timing -j 4 -Wno-fatal --top-module svu_tb \
          -f rtl/files.f sim/fakeram7_64x256.v sim/fakeram7_256x32.v \
-@@ -112,14 +112,16 @@
+@@ -112,24 +112,26 @@
  =====================  ==================================================================================================
  run                    what it checks
  =====================  ==================================================================================================
@@ -18,23 +18,44 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -                       prints ``FIGURE sustained_beats_per_kcycle`` over 6,000 cycles from the ops accepted (four
 -                       beats each), fails below 1,000, and compares it with BEATS_ISSUED and with the beats seen at
 -                       the ports
+-``latency``            a multiply-add and a chain op on an idle pipe, each of which must launch its first beat 5 edges
+-                       after its accept edge; then each of them accepted 1, 2, 3 and 4 edges after an add, a maximum, a
+-                       shift, a permute, a compare, a multiply-add, a chain op, a load and a store of its own context
+-                       and of another, and after an add, maximum, shift or permute of its context whose result it reads
+-                       through a bypass. Such a case must launch within 6 edges, or 7 with the dependency (alternation
+-                       adds one edge at most, a dependency two, within the limit of 7 for one op mid-issue). A
+-                       compare writes a predicate that neither op reads, and a chain op or a store writes nothing, so
+-                       they have no dependent case. The op ahead reads z1, z2 and z6 and writes z10, z11 or p9, the
+-                       op behind reads z3, z4 and z5, with the result in place of z3, so that no beat has two sources
+-                       in one bank. A reader of a multiply-add or load result of its context, the load's beats offered
+-                       at once, is printed as not part of the goal. Prints ``FIGURE accept_to_array_cycles`` once, the
+-                       worst of the idle and mid-issue cases, and a ``latency:`` line for each class ahead. A chain op
+-                       whose tag field names a register with a load pending in its context reaches its port as fast as
+-                       on an idle pipe, since a chain op writes no register
 +``workload``           every op class on all four contexts with sources in different banks and every queue kept full,
 +                       with half the multiply-add and chain ops converted, from every scale source, and some with the
 +                       reserved codes; prints ``FIGURE sustained_beats_per_kcycle`` over 6,000 cycles from the ops
 +                       accepted (four beats each), fails below 1,000, and compares it with BEATS_ISSUED and with the
 +                       beats seen at the ports
- ``latency``            ``FIGURE accept_to_array_cycles`` for an op on an idle pipe and with one op mid-issue, to the
--                       multiply-add and to the chain port; fails above 8; a chain op whose tag field names a register
--                       with a load pending in its context reaches its port as fast as on an idle pipe, since a chain op
--                       writes no register
-+                       multiply-add and to the chain port, and for a converted multiply-add and chain op on an idle
-+                       pipe; fails above 8, and when an idle case takes other than the 6 cycles of `svu_fp8`; a chain
-+                       op whose tag field names a register with a load pending in its context reaches its port as fast
-+                       as on an idle pipe, since a chain op writes no register
++``latency``            a multiply-add and a chain op on an idle pipe, plain and converted, each of which must launch
++                       its first beat 6 edges after its accept edge; then the plain ones accepted 1, 2, 3 and 4 edges
++                       after an add, a maximum, a shift, a permute, a compare, a multiply-add, a chain op, a load and a
++                       store of its own context and of another, and after an add, maximum, shift or permute of its
++                       context whose result it reads through a bypass. Such a case must launch within 7 edges, or 8
++                       with the dependency (alternation adds one edge at most, a dependency two, within the limit of 8
++                       for one op mid-issue). A compare writes a predicate that neither op reads, and a chain op or a
++                       store writes nothing, so they have no dependent case. The op ahead reads z1, z2 and z6 and
++                       writes z10, z11 or p9, the op behind reads z3, z4 and z5, with the result in place of z3, so
++                       that no beat has two sources in one bank. A reader of a multiply-add or load result of its
++                       context, the load's beats offered at once, is printed as not part of the goal. Prints
++                       ``FIGURE accept_to_array_cycles`` once, the worst of the idle and mid-issue cases, and a
++                       ``latency:`` line for each class ahead. A chain op whose tag field names a register with a load
++                       pending in its context reaches its port as fast as on an idle pipe, since a chain op writes no
++                       register
  ``conflicts``          sources in one bank at two and three rows, and the old destination of a merging op as a second or
                         third row: the op and an independent follower take 12 or 16 issue cycles, and CONFLICTS grows by 4
                         or 8; sources that name one register cause no conflict; a two-row multiply-add of context 2 while
-@@ -128,7 +130,7 @@
+@@ -138,7 +140,7 @@
  ``dependent``          every integer, minimum, maximum, shift and permute function feeding a chain op: beat ``k`` of the
                         chain op leaves no later than the issue pattern of a consumer two cycles (integer) or three cycles
                         (the others) behind its producer; multiply-add, load and compare producers; a chain op right
@@ -43,7 +64,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                         multiply-add's last beat, because the op enters issue only once all four result beats are written;
                         an add feeding a chain op in context 1 at the same spacing while context 0 holds three loads
                         awaiting beats, a chain op and two more loads, so that the fourth load takes the last load room
-@@ -140,6 +142,11 @@
+@@ -150,6 +152,11 @@
                         behind
  ``macwb``              a stream in which half the ops are multiply-adds at 1,000 beats per 1,000 cycles, their
                         results read again by chain and store ops, and readers right behind a multiply-add;
@@ -55,7 +76,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                         multiply-add results and load beats of another context arriving together, swept over
                         12 offsets and two load registers so that both reach one bank or two banks in one cycle,
                         each pair stored at once, while a chain op waits for the last two beats of a held load;
-@@ -189,6 +196,17 @@
+@@ -199,6 +206,17 @@
                         that read it while contexts 1 to 3 stream independent ops with sources in different banks: prints
                         ``FIGURE held_load_beats_per_kcycle`` from their ops accepted in a window of 400 cycles and fails
                         below 990, which is one beat per cycle less one op for the ends of the window
@@ -73,7 +94,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  =====================  ==================================================================================================
  
  Every run starts by loading all vector registers and writing all predicates, and waits until STATUS shows every context idle, since the compares leave nothing at the ports; most end by storing every register and, through COMPACT, every predicate, so that results of ops that leave no beat at a port are checked as well. The ``conflicts`` and ``dependent`` runs pass one op through the pipe before they time anything, so that their spacing checks do not depend on the idle latency, which the ``latency`` run checks.
-@@ -199,37 +217,62 @@
+@@ -209,38 +227,63 @@
  * BEATS_ISSUED, CONFLICTS and CVT_BEATS count events that the pins do not show at a known edge, so they are checked only when the block is idle.
  * The ready outputs may fall before F3 for other reasons (a full queue, a load without room), so only their level from F4 on is checked.
  * The case of a multiply-add result whose bank has a read and a pipe write in its arrival cycle is produced by the dense stream of the ``macwb`` run, not aimed at a cycle, since the bank activity is not visible at the pins. The results and load beats written together in that run are aimed by sweeping their offset, not by observing the cycle.
@@ -106,6 +127,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  the model alone.
  * Only multiply-add and chain beats show their issue cycle at the pins. Pipe ops, loads and stores take a place in issue as well, but the bench cannot tell when such an op has issued its last beat. A multiply-add or chain beat is therefore checked only against the older multiply-add and chain ops of its context, and the limit of two ops in issue only counts multiply-add and chain ops.
  * Issue that lets the younger op of a context take beat *b* while the older op's next beat is also *b* was applied to the RTL by hand and passed every run, and a probe with a chain op right behind a multiply-add whose beats have two rows in one bank, the second row a permute result. The younger reaches the older's beat number only while the older stalls in issue, and no run was found to bring that about.
+ * Every ``latency`` case starts from an idle pipe and runs with the design's three collector slots. In every independent case the op behind takes its first beat at once, so a change that makes it lose its first turn to the op ahead, one edge within the limit, is not caught.
  * The issue order of pipe ops is not visible at the pins. The ``dependent`` run's newer-writer cases rely on the issue rules (two ops in flight whose beats alternate) for C's first beat to issue before B's last, and the run does not observe it. Under those rules a reader never finds two writers of one beat in the stages that the scoreboard compares, so these cases pass whichever writer the bypass select prefers (a scoreboard in which the older writer wins, with the priority of the bypass select reversed, was simulated in Verilator and passed every run).
  * Which copy of its bank holds a row is not visible either. The ``core_reset`` run's fill makes writes meet reads of other rows of their banks, but the number of rows in the second copy at the reset is not checked.
  * The ``progress`` run measures throughput while the load data of one context is held, for about 450 cycles. Throughput with holds on two or three contexts at once, and with longer holds, is not measured.
@@ -122,7 +144,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ==============================  ======================================
  figure                          value
  ==============================  ======================================
--line coverage                   100% (919 of 919)
+-line coverage                   100% (918 of 918)
 -branch coverage                 100% (279 of 279), one arm excluded
 -mutants caught, all             27 of 30 (at least 26)
 +line coverage                   100% (1004 of 1004)
@@ -183,50 +205,48 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      if (pick < 66) begin
        long_rotate[c]++;
        return encode(CLASS_LD, 0, vd_long);
-@@ -1559,9 +1562,10 @@
+@@ -1559,8 +1562,8 @@
    endtask
  
-   task automatic run_latency();
--    int latency[4];
--    string names[4] = '{"idle, multiply-add port", "idle, chain port",
--                        "one op mid-issue, multiply-add port", "one op mid-issue, chain port"};
-+    int latency[6];
-+    string names[6] = '{"idle, multiply-add port", "idle, chain port",
-+                        "one op mid-issue, multiply-add port", "one op mid-issue, chain port",
-+                        "idle, converted multiply-add port", "idle, converted chain port"};
-     init_registers();
+   // accept-to-array limits in edges
+-  localparam int IDLE_EDGES = 5;
+-  localparam int MID_ISSUE_EDGES = 7;
++  localparam int IDLE_EDGES = 6;
++  localparam int MID_ISSUE_EDGES = 8;
+   localparam int GOAL_EDGES = 8;
  
-     push_op(0, encode(CLASS_MAC, 0, 20, 1, 2, 3), 1);
-@@ -1574,6 +1578,17 @@
-     latency[1] = beat_delay(2, 0, 2);
+   localparam int AHEAD_CLASSES = 9;
+@@ -1592,8 +1595,9 @@
+   endfunction
+ 
+   task automatic run_latency();
+-    int idle[2];
+-    string idle_names[2] = '{"multiply-add", "chain op"};
++    int idle[4];
++    string idle_names[4] = '{"multiply-add", "chain op", "converted multiply-add",
++                             "converted chain op"};
+     string behind_names[2] = '{"multiply-add", "chain op"};
+     string ahead_names[AHEAD_CLASSES] = '{"an add", "a maximum", "a shift", "a permute",
+                                           "a compare", "a multiply-add", "a chain op", "a load",
+@@ -1621,6 +1625,17 @@
+     idle[1] = beat_delay(2, 0, 2);
      drain();
  
 +    // converted beats take the same stage as the others
 +    push_op(0, encode(CLASS_MAC, 0, 20, 1, 2, 3, 0, 0, 0, 0, 1, 1, 2), 8);
 +    wait_port(8, 0);
-+    latency[4] = beat_delay(8, 0, 8);
++    idle[2] = beat_delay(8, 0, 8);
 +    drain();
 +
 +    push_op(1, encode(CLASS_CHAIN, 0, 21, 4, 0, 5, 0, 0, 0, 0, 2, 0, 2), 9);
 +    wait_port(9, 0);
-+    latency[5] = beat_delay(9, 0, 9);
++    idle[3] = beat_delay(9, 0, 9);
 +    drain();
 +
-     push_op(1, encode(CLASS_INT, 0, 22, 5, 6), 3);
-     wait_mark(3);
-     wait_cycles(2);
-@@ -1612,6 +1627,10 @@
-     foreach (latency[i])
-       if (latency[i] > 8)
-         fail($sformatf("accept to array %0d cycles, %s, limit 8", latency[i], names[i]));
-+    foreach (latency[i])
-+      if (i != 2 && i != 3 && latency[i] != 6)
-+        fail($sformatf("accept to array %0d cycles, %s, expected 6 with the conversion stage",
-+                       latency[i], names[i]));
- 
-     dump_registers(0);
-     check_counters();
-@@ -1816,7 +1835,8 @@
+     foreach (idle[i]) begin
+       $display("latency: %s on an idle pipe, %0d edges", idle_names[i], idle[i]);
+       if (idle[i] != IDLE_EDGES)
+@@ -1914,7 +1929,8 @@
      // An op right behind a multiply-add of its result, on an idle pipe, enters issue only once
      // all four result beats are written. Beat 3 is offered for writing two cycles after it is
      // at the mac_res_ pins, which is four after its operands, and the reader's beat then needs
@@ -236,7 +256,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      for (int source = 0; source < 3; source++) begin
        int gap;
        mark += 10;
-@@ -1830,8 +1850,8 @@
+@@ -1928,8 +1944,8 @@
        gap = beat_delay(mark + 1, 0, mark) - beat_delay(mark, 3, mark);
        $display("dependent: an op reading a multiply-add result as source %0d leaves %0d cycles after the multiply-add's last beat",
                 source + 1, gap);
@@ -247,7 +267,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
                         source + 1, gap));
        drain();
      end
-@@ -1975,6 +1995,8 @@
+@@ -2073,6 +2089,8 @@
      end
      drain();
  
@@ -256,7 +276,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      side_writes();
      two_write_rows();
  
-@@ -1982,6 +2004,69 @@
+@@ -2080,6 +2098,69 @@
      check_counters();
    endtask
  
@@ -326,7 +346,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
    // multiply-add results and load beats at the bank write ports in one cycle, swept over their
    // offset, while a chain op waits for the last two beats of a load of another context
    task automatic side_writes();
-@@ -2724,6 +2809,285 @@
+@@ -2822,6 +2903,285 @@
      check_idle_status();
    endtask
  
@@ -612,7 +632,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
    int run_index = -1;
    int seed = 1;
  
-@@ -2739,8 +3103,8 @@
+@@ -2837,8 +3197,8 @@
    endtask
  
    initial begin
@@ -623,7 +643,7 @@ diff -ruN a/tb/svu_tb.sv b/tb/svu_tb.sv
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
-@@ -2765,5 +3129,6 @@
+@@ -2863,5 +3223,6 @@
    initial begin wait (running && run_index == 8); run_csr(); finish_run(); end
    initial begin wait (running && run_index == 9); run_random(seed); finish_run(); end
    initial begin wait (running && run_index == 10); run_progress(); finish_run(); end
