@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Both revisions from the sources to GDS, the sign-off command on each, and the project's own checks.
 # The base revision's layout comes first, because the final drop takes its outline, macros and pins from
-# it; after that the two lanes run side by side. Every step runs even after an earlier one fails, and
-# the summary line counts the steps of both lanes.
+# it; after that the two lanes run side by side, with their sign-off runs taking turns. Every step runs
+# even after an earlier one fails, and the summary line counts the steps of both lanes.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,6 +25,11 @@ step() {
     fi
 }
 
+# One sign-off run at a time: each takes about 32 GB at its peak, and the machine has 47.
+one_at_a_time() {
+    flock "$out/signoff.lock" "$@"
+}
+
 verdict() {
     grep -h "^SIGNOFF" "$out/$1.log" | tail -n 1
 }
@@ -41,7 +46,7 @@ base_lane() {
 
     # the sign-off command, every check; SIGNOFF OPEN, with every miss listed as pending, exits 0 as
     # well, so the verdict line decides
-    step base signoff signoff run signoff/svu.toml -D build="$build" --out build/signoff/svu ${SIGNOFF_ARGS:-}
+    step base signoff one_at_a_time signoff run signoff/svu.toml -D build="$build" --out build/signoff/svu ${SIGNOFF_ARGS:-}
 
     # the project's own checks on the final layout and netlist
     step base floorplan make check-floorplan-final BUILD="$build"
@@ -77,7 +82,7 @@ drop_lane() {
     step drop fp8-frozen make check-frozen-fp8 BUILD="$build" FP8_BUILD="$drop"
     step drop fp8-grt-overflow fp8_make check-grt-overflow
 
-    step drop fp8-signoff signoff run signoff/svu_fp8.toml -D build="$drop" -D base="$build" \
+    step drop fp8-signoff one_at_a_time signoff run signoff/svu_fp8.toml -D build="$drop" -D base="$build" \
         --out build/signoff/svu_fp8 ${SIGNOFF_ARGS:-}
 
     step drop fp8-floorplan fp8_make check-floorplan-final FLOORPLAN_TARGET=
