@@ -67,3 +67,10 @@ signoff-8 drop lane of the first run,rtl (final drop),stopped (a step rebuilt th
 signoff-8 (svu_fp8),rtl (final drop),sign-off (SIGNOFF OPEN: tool rows only),17.2,0.0,8.0,6,0,15812.2,47.3,107869
 signoff-9,rtl,sign-off (SIGNOFF OPEN: tool rows only),3.1,0.0,6.4,0,0,14404.4,45.7,98216
 signoff-9 (svu_fp8),rtl (final drop),sign-off (SIGNOFF OPEN: tool rows only),17.2,0.0,8.0,6,0,15812.2,47.3,107869
+signoff-10 base at 9e86f30 to global routing,rtl (before the issue rule),global routing (the RTL before ba4aea5 for comparison),,,,0,,,,
+signoff-10 base global routing,rtl,global routing (repair as committed),-39.7,-355.2,6.3,9,,,44.76,94557
+signoff-10 base last gasp off,rtl,global routing (repair without sizing every cell; not kept),,,,7,,,,
+signoff-10 base pin swap off,rtl,global routing (repair without pin swapping; not kept),,,,8,,,,
+signoff-10 base no repair,rtl,global routing (no repair after global routing; not kept),,,-13.1,43,,,,
+signoff-10 (svu_fp8),rtl (final drop),sign-off (SIGNOFF OPEN: tool rows only),18.1,0.0,8.5,4,0,15668.3,46.7,107080
+signoff-10,rtl,sign-off (SIGNOFF FAIL: routing drc lvs slack electrical; listed),-24.8,-550.3,3.4,9,782,14732.5,45.7,102078
