@@ -54,7 +54,7 @@ Open:
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, the proofs of its three surviving mutants (`make prove-mutants-fp8`, each with a case that must fail), and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit abd06ee with an empty home folder it ended 23 of 23 in 18 minutes, at low priority beside the layouts of signoff-10 on the same 15 cores.
+The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, the proofs of its three surviving mutants (`make prove-mutants-fp8`, each with a case that must fail), and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit 3047ed9 with an empty home folder it ended 23 of 23 in 12 minutes on an otherwise idle machine (and at abd06ee and c30fa37 in 18 and 16 minutes at low priority beside the runs of signoff-10).
 
 `make signoff` (scripts/signoff.sh) builds both revisions from the sources to GDS and runs the sign-off command and the project's own checks on each. The base's layout comes first, because the drop takes its outline, macros and pins from the base's final DEF; then the base's sign-off and checks run beside the drop's layout (seven threads), sign-off and checks, with the two sign-off runs taking turns because each needs about 32 GB, and each revision's hand-off views are built and compared with sign-off. Every step runs even when an earlier one fails, and the run ends with each level's verdict and `signoff: N passed, N failed`. From an empty build folder it took 4 h 37 min on 15 cores in signoff-9. In signoff-10 the base's layout took about 70 minutes to GDS and the drop's about 15, and each sign-off run about 80 minutes. A stage whose inputs' content is unchanged is not built again, and `SIGNOFF_LEVELS=svu` or `svu_fp8` judges one level on layouts already built. `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
