@@ -242,10 +242,16 @@ $(BUILD)/repair.done: $(BUILD)/repair.stamp $(BUILD)/route.done
 repair: $(BUILD)/repair.done
 
 # router markers that the repair's last route left, whose nets are routed again; it writes the
-# database of the final stage. When a round leaves more markers than the repair did, the repair's
-# database is filled and kept instead.
+# database of the final stage. When a round raises the marker count, the mend runs again without
+# rounds, so the final stage takes the repair's database with its fill.
 MEND_ENV = MEND_INPUT_ODB=$(RESULTS)/5_4_repair.odb MEND_OUTPUT_ODB=$(RESULTS)/5_route.odb \
 	MEND_LAYERS=M2-M7 MEND_FILL_CELLS="$(REPAIR_FILL_CELLS)"
+
+define run_mend
+$(MEND_ENV) MEND_REPORTS=$(abspath $(BUILD)/mend) MEND_ROUNDS=$(1) \
+	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/mend_route.tcl > $(BUILD)/mend/mend.log 2>&1 \
+	|| { tail -20 $(BUILD)/mend/mend.log; exit 1; }
+endef
 
 $(BUILD)/mend.stamp: FORCE
 	$(call stamp,cat tools/mend_route.tcl; echo $(REPAIR_FILL_CELLS) $(MEND_ENV) kept-on-rise)
@@ -254,18 +260,14 @@ $(BUILD)/mend.done: $(BUILD)/mend.stamp $(BUILD)/repair.done
 	rm -f $(RESULTS)/5_route.odb
 	rm -rf $(BUILD)/mend $(BUILD)/mend_rounds
 	mkdir -p $(BUILD)/mend
-	$(MEND_ENV) MEND_REPORTS=$(abspath $(BUILD)/mend) MEND_ROUNDS=3 \
-	$(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/mend_route.tcl > $(BUILD)/mend/mend.log 2>&1 \
-		|| { tail -20 $(BUILD)/mend/mend.log; exit 1; }
+	$(call run_mend,3)
 	@if grep -q "no further round" $(BUILD)/mend/summary.txt; then \
-	  cat $(BUILD)/mend/summary.txt | cut -c1-200; \
+	  cut -c1-200 $(BUILD)/mend/summary.txt; \
 	  echo "the mend raised the markers, so the repair's database is kept"; \
 	  mv $(BUILD)/mend $(BUILD)/mend_rounds && mkdir -p $(BUILD)/mend && rm -f $(RESULTS)/5_route.odb; \
-	  $(MEND_ENV) MEND_REPORTS=$(abspath $(BUILD)/mend) MEND_ROUNDS=0 \
-	  $(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit tools/mend_route.tcl > $(BUILD)/mend/mend.log 2>&1 \
-	    || { tail -20 $(BUILD)/mend/mend.log; exit 1; }; \
+	  $(call run_mend,0); \
 	fi
-	cat $(BUILD)/mend/summary.txt | cut -c1-200
+	cut -c1-200 $(BUILD)/mend/summary.txt
 	$(call stage_summary_kept,mend_checks,5_route.odb,extraction)
 	touch $@
 
