@@ -47,7 +47,7 @@ Open:
 - the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks, for both revisions ('tool:' rows in signoff/pending), with the stand-ins above;
 - the drop's global routing leaves four gcell edges one track over their reserve (six in signoff-9), at the ends of the channel mouth blockages where the bank write muxes gather; three attempts at the cause left edges over or made detailed routing worse (runs/placement-stability.rst), and detailed routing clears the layout;
 - placement timing still swings with the tree that repair builds for the bank write data (runs/placement-stability.rst gives the cause; no fix kept); in signoff-10 the base's worst paths are of this kind;
-- the mend reroutes without timing, and on a layout with thousands of markers its rounds raise them, so the repair's database is then kept;
+- the mend reroutes without timing, and on a layout with thousands of markers its rounds raise them, so the repair's database is then kept; a later round that raises the count also discards what an earlier round gained;
 - one mutant survives the drop's testbench in each of the scoreboard's bypass select, the permute's compact and issue's slot check; `make prove-mutants-fp8` proves the three change nothing at the pins on the drop's RTL, taking admission's guarantee (no op in issue waits for a pending write, asserted in every run) as given, and the sign-off command does not read these proofs. The base's testbench leaves those three and the collector's bank read enable, which the drop's `macwb` case catches at one of nine offsets only (tb/README.rst, section Not checked);
 - the testbench sees issue order only through multiply-add and chain beats: an issue fault that lets the younger op of a context take beat b while the older op's next beat is also b passed every run when applied by hand, and a fault that costs the op behind its first turn would stay within the latency limits (tb/README.rst, section Not checked);
 - port paths through the drop's Liberty views differ from sign-off by up to 70 ps for setup (the disp\_ and ld\_ inputs read up to 70 ps worse, other inputs up to 57 ps better, outputs about 26 ps worse) and 15 ps for hold, and the axi\_ ports by up to 360 ps, so the cluster keeps those margins or times the ports flat (doc/integration.rst).
