@@ -74,3 +74,8 @@ signoff-10 base pin swap off,rtl,global routing (repair without pin swapping; no
 signoff-10 base no repair,rtl,global routing (no repair after global routing; not kept),,,-13.1,43,,,,
 signoff-10 (svu_fp8),rtl (final drop),sign-off (SIGNOFF OPEN: tool rows only),18.1,0.0,8.5,4,0,15668.3,46.7,107080
 signoff-10,rtl,sign-off (SIGNOFF FAIL: routing drc lvs slack electrical; listed),-24.8,-550.3,3.4,9,782,14732.5,45.7,102078
+bank-region-2,rtl,placement (data gates moved out of the channels; not kept),-284.4,-235527.7,18.8,,,,,
+bank-region-3,rtl,global routing (bank regions; not kept),-299.5,-185841.8,7.0,14,,15395.1,,109551
+write-region,rtl,global routing (write gates in the channels; not kept),-203.4,-46744.8,,18,,,,
+bank-exit-1,rtl,global routing (exit buffers; not kept),-293.6,-93273.4,0.5,46,,15364.7,,108124
+bank-exit-2,rtl,global routing (exit buffers held; not kept),-220.9,-234950.5,,310,,,45.78,

@@ -43,7 +43,7 @@ The stand-ins for the audited checks run on each final layout: `make early-final
 Closed: the specification, interface, integration notes and the plan review table (19 findings of the base's plan and 6 of the final drop's, each with its fix and test); the RTL of every unit at full size, with issue's alternating order rule; the final drop's RTL, model and testbench as patches on the frozen base; the reference model and the self-checking testbench, whose runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start, thirteen of them on the drop; the latency goal measured over every class of op ahead, in both revisions; coverage and the mutant check on both revisions; the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan, power grid, scan, placement, clock tree, routing, the repair of the routed database (`make repair`) and the mend of its last markers (`make mend`); the floorplan, scan, SLVT, clock and frozen-floorplan checks, each with its failing case; `make signoff` for both revisions and the hand-off views of each, with the port timing through them compared with sign-off (runs/port-timing-views.rst). For the drop: its layout in the base's outline with every macro and pin unmoved (sign-off's frozen check and the project's), its conversion stage, and at sign-off setup, hold with the +5 ps goal, electrical limits, routing, LVS, DRC, IR drop, power and the routed netlist's function. For the base, at release 1.0 only: the same list with global routing.
 
 Open:
-- the base's layout of the current RTL (signoff-10): global routing leaves nine gcell edges over, and sign-off finds 951 shorts and 5,981 spacing markers, 782 DRC markers, 544 LVS shorts, setup -24.8 ps (*estimate*), hold +3.4 ps at FF below the +5 ps goal and one pin over the slew limit, each listed in signoff/pending. The new RTL's synthesis changed the netlist throughout (75,079 cells against 73,929), and its placement leaves global routing 36 gcell edges over at its first route, at the bank channel exits and the mouth ends, where the old RTL's left none; three settings of the repair after global routing did not help (runs/signoff-10.rst), and no change to the floorplan or placement was tried in the run. Release 1.0's base stays the hand-off;
+- the base's layout of the current RTL (signoff-10): global routing leaves nine gcell edges over, and sign-off finds 951 shorts and 5,981 spacing markers, 782 DRC markers, 544 LVS shorts, setup -24.8 ps (*estimate*), hold +3.4 ps at FF below the +5 ps goal and one pin over the slew limit, each listed in signoff/pending. The new RTL's synthesis changed the netlist throughout (75,079 cells against 73,929), and its placement leaves global routing 36 gcell edges over at its first route, at the bank channel exits and the mouth ends, where the old RTL's left none; three settings of the repair after global routing did not help (runs/signoff-10.rst), and five placements that moved the bank gates into the channels all overflowed global routing further (runs/bank-channels.rst). Release 1.0's base stays the hand-off;
 - the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks, for both revisions ('tool:' rows in signoff/pending), with the stand-ins above;
 - the drop's global routing leaves four gcell edges one track over their reserve (six in signoff-9), at the ends of the channel mouth blockages where the bank write muxes gather; three attempts at the cause left edges over or made detailed routing worse (runs/placement-stability.rst), and detailed routing clears the layout;
 - placement timing still swings with the tree that repair builds for the bank write data (runs/placement-stability.rst gives the cause; no fix kept); in signoff-10 the base's worst paths are of this kind;
