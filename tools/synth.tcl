@@ -36,6 +36,9 @@ foreach path [concat $sources $includes] {
 set sources [lrange $resolved 0 [expr {[llength $sources] - 1}]]
 set include_args {}
 foreach dir [lrange $resolved [llength $sources] end] { lappend include_args -include $dir }
+# Each bank stays a module of its own, so that its write data muxes and copy select are not merged into
+# the logic that feeds them or reads them, and can stand in the bank's channel.
+set_keep_hierarchy -in_place svu_vrf_bank
 read_rtl -top $::env(SYNTH_TOP) {*}$include_args {*}$sources
 
 # design rules
