@@ -105,7 +105,7 @@ floorplan: $(BUILD)/floorplan.done
 
 # placement through global placement, legalised, with its checks and the DEF
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,cat flow/scan_stitch.tcl flow/scan_enable_ideal.tcl flow/scan_enable_tree.tcl flow/l2_repeaters.tcl flow/scan_held_links.tcl flow/global_place_post.tcl flow/global_place_report.tcl flow/place_repair.tcl flow/place_checks.tcl flow/config.mk)
+	$(call stamp,cat flow/scan_stitch.tcl flow/scan_enable_ideal.tcl flow/scan_enable_tree.tcl flow/l2_repeaters.tcl flow/scan_held_links.tcl flow/global_place_post.tcl flow/global_place_report.tcl flow/place_repair.tcl flow/place_checks.tcl flow/bank_logic.tcl flow/config.mk)
 
 $(BUILD)/place.done: $(BUILD)/place.stamp $(BUILD)/floorplan.done
 	rm -f $(RESULTS)/3_*

@@ -25,6 +25,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(SVU_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SVU_BUILD)/floorplan/macros.tcl
+# The flow's macro placer, which here only reads the macros' places, keeps its halo free of cells. Its
+# default of 10 um would close the 20 um bank channels to the bank logic.
+export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

@@ -19,7 +19,6 @@ BANK_MACRO = "fakeram7_64x256"
 BANK_SIZE = (33.25, 46.8)
 BANK_PATTERN = r"bank\[?(\d+)\]?(?:\.u_bank)?/u_copy(\d)/"
 BANK_CHANNEL = 20.0
-CHANNEL_INSET = 3.0
 COLUMN_GAP = 10.0
 
 # The two macro rows of a bank block, and the predicate macros below the north block, stand six M4
@@ -196,14 +195,7 @@ def blockages(core):
     regions.append(("soft", 0, centre - COLUMN_GAP / 2, y1 - block_height, centre + COLUMN_GAP / 2, y1))
     regions.append(("soft", 0, centre - COLUMN_GAP / 2, y0, centre + COLUMN_GAP / 2, y0 + block_height))
 
-    # Bank channels hold only the bank's own logic and the escapes of 1,036 macro pins, so they are kept half
-    # empty. The limit stops short of the row ends, where the end caps stand fixed.
     for west_x in (centre - COLUMN_GAP / 2 - bank_width, centre + COLUMN_GAP / 2):
-        left = west_x + BANK_SIZE[0] + CHANNEL_INSET
-        right = west_x + BANK_SIZE[0] + BANK_CHANNEL - CHANNEL_INSET
-        regions.append(("partial", 50, left, y1 - block_height, right, y1))
-        regions.append(("partial", 50, left, y0, right, y0 + block_height))
-
         mouth_left = west_x + BANK_SIZE[0] - MOUTH_MARGIN
         mouth_right = west_x + BANK_SIZE[0] + BANK_CHANNEL + MOUTH_MARGIN
         regions.append(("soft", 0, mouth_left, north_bottom - MOUTH_DEPTH, mouth_right, north_bottom))
@@ -366,6 +358,7 @@ def write_regions(path, core, revision="svu"):
         "}",
         "",
     ]
+    lines.append("source [file join $::env(FLOW_DIR) bank_logic.tcl]")
     for name, patterns, edge, stretch in PORT_REGIONS:
         if name == "ports_east" and revision == "svu_fp8":
             patterns = patterns + FP8_EAST

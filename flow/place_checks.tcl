@@ -126,6 +126,7 @@ set origins {
   scan_enable_tree {^scan_enable_(tree|trunk)_}
   scan_out_buffers {^scan_out_buffer_}
   lockup_latches {^scan_lockup_}
+  bank_exit_buffers {^bank_exit_[0-9]+$}
 }
 set counts [dict create unknown_buffers 0 tie_cells 0]
 dict for {origin pattern} $origins {

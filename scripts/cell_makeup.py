@@ -16,6 +16,7 @@ CLASSES = [
     ("scan lockup latches", lambda name, master: name.startswith("scan_lockup_leaf_")),
     ("scan enable tree", lambda name, master: name.startswith("scan_enable_tree_")),
     ("scan link buffers", lambda name, master: name.startswith(("scan_held_link_", "scan_restitch_held_link_"))),
+    ("bank exit buffers", lambda name, master: re.match(r"^bank_exit_\d+$", name) is not None),
     ("clock tree buffers", lambda name, master: name.startswith(("clkbuf_", "clkload", "sram_clock_buffer_", "cts"))),
     ("hold buffers", lambda name, master: name.startswith("hold")),
     ("port buffers", lambda name, master: re.match(r"^(input|output)\d+$", name) is not None),
@@ -25,7 +26,7 @@ CLASSES = [
 LOGIC = "synthesized logic"
 REPEATERS = "L2 bus repeaters"
 ORDER = ["registers", "clock gates", LOGIC, "logic rebuilt by repair", "repair buffers", "port buffers",
-         "hold buffers", "clock tree buffers", REPEATERS, "scan enable tree", "scan link buffers",
+         "hold buffers", "clock tree buffers", "bank exit buffers", REPEATERS, "scan enable tree", "scan link buffers",
          "scan lockup latches", "taps and end caps"]
 
 
