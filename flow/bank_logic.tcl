@@ -9,18 +9,12 @@ set channel_width [expr {round(20.0 * $dbu)}]
 set mouth_margin [expr {round(10.0 * $dbu)}]
 set mouth_depth [expr {round(30.0 * $dbu)}]
 
-# The write data muxes of both banks of a channel stand at its exit end, so that the write data nets
-# that branch to all four channels do so below the bank blocks. Higher up, their trees crossed over the
-# macros from one channel to the next, where only M6 runs across (bank-hier-1).
-set mux_depth [expr {round(24.0 * $dbu)}]
-
-# The drivers of those nets stand in a strip between the mouths, halfway between the south bank block
-# and the predicate pair. In a square at the centre at 30%, their pins overflowed global routing around
-# it (bank-hier-8).
+# The drivers of the write data shared by all banks stand in a strip between the mouths, halfway
+# between the south bank block and the predicate pair. In a square at the centre at 30%, their pins
+# overflowed global routing around it (bank-hier-8).
 set driver_density 0.15
 
 # banks and channels
-set bank_side [dict create]
 set bank_channel [dict create]
 set channel_span [dict create]
 foreach inst [$block getInsts] {
@@ -33,7 +27,6 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set side [expr {[$box yMin] > $middle ? "north" : "south"}]
   set channel "[$box xMax] $side"
-  dict set bank_side $bank $side
   dict set bank_channel $bank $channel
   if {[dict exists $channel_span $channel]} {
     lassign [dict get $channel_span $channel] low high
@@ -53,7 +46,7 @@ proc bank_group {name x0 y0 x1 y1} {
   return [odb::dbGroup_create $region $name]
 }
 
-# mux zone at each channel's exit end
+# channel regions and the boxes beyond the mouths
 set mux_group [dict create]
 set exit_box [dict create]
 set index 0
@@ -61,18 +54,19 @@ dict for {channel span} $channel_span {
   lassign $channel left side
   lassign $span low high
   set right [expr {$left + $channel_width}]
+  dict set mux_group $channel [bank_group bank_mux_$index $left $low $right $high]
   if {$side eq "north"} {
-    dict set mux_group $channel [bank_group bank_mux_$index $left $low $right [expr {$low + $mux_depth}]]
     set exit_y [expr {$low - $mouth_depth}]
   } else {
-    dict set mux_group $channel [bank_group bank_mux_$index $left [expr {$high - $mux_depth}] $right $high]
     set exit_y [expr {$high + $mouth_depth}]
   }
   dict set exit_box $channel [list [expr {$left - $mouth_margin}] $exit_y [expr {$right + $mouth_margin}]]
   incr index
 }
 
-# write data muxes, the drivers of the macros' write data pins
+# write data muxes
+# The drivers of the macros' write data pins stand in their bank's channel. Held at its exit end, they
+# drove up to 90 um of wire to the pins of the outer row, and routing cost 126 ps (bank-hier-11).
 set muxes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
@@ -209,6 +203,6 @@ foreach {net driver} $shared {
 }
 global_connect
 
-puts "floorplan: the bank channels' exit ends hold $muxes write data muxes"
+puts "floorplan: the bank channels hold $muxes write data muxes"
 puts [format "floorplan: %d drivers of %d shared bank nets in a strip of %.1f x %.1f um, %d exit buffers" \
   [llength $drivers] [expr {[llength $shared] / 2}] $strip_width $strip_height $buffers]
