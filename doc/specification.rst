@@ -30,7 +30,7 @@ State and memories
      - two copies of fakeram7_256x32 (2 macros)
    * - live-value tables
      - one bit per row: 8 x 64 + 256 = 768 bits
-     - flops, in each bank's channel and beside the predicate file
+     - flops, placed with their bank's logic and beside the predicate file
 
 Beat b of vector register r of context c is stored in bank (r + b) mod 8, at row {c, b, r[4:3]}. The four beats of one register therefore lie in four different banks, and two sources whose register numbers differ modulo 8 are in different banks in every beat. Sources whose numbers are equal modulo 8 share a bank in every beat, at different rows (z3, z11 and z19 all sit in one bank).
 
@@ -249,7 +249,7 @@ core_clk has a period of 909 ps. After the 30 ps setup uncertainty, 879 ps remai
      - available
      - estimate
    * - RD
-     - SRAM clock, clock to data (218 ps, or 240 ps with a 10% derate of the typical-only view), copy select in the channel, up to 200 um to the centre, 8:1 bank select, slot capture mux, setup and OCV
+     - SRAM clock, clock to data (218 ps, or 240 ps with a 10% derate of the typical-only view), copy select at the channel's exit, up to 200 um to the centre, 8:1 bank select, slot capture mux, setup and OCV
      - 879 ps
      - about 720 ps in LVT (*estimate*)
    * - EX1
@@ -442,7 +442,13 @@ Regions
      - banks 4 to 7
    * - bank
      - copy 0 mirrored (pins east), a channel of about 20 um, copy 1 (pins west)
-     - the bank's write muxes, copy select and live-value table in the channel
+     - the bank's write data muxes in the channel, beside the pins they drive; its copy select and live-value table where placement puts them, mostly at and below the channel's exit
+   * - channel mouth
+     - 30 um beyond each channel's exit, kept free of cells for the bank buses, with an 8 um band at its far end
+     - in the band, one buffer for each shared write net, driving that channel's muxes
+   * - write driver strip
+     - middle band, between the mouths, halfway between the south bank block and the predicate file
+     - the drivers of the three shared write buses
    * - middle band
      - between the bank blocks, full width, 332 - 187.8 = 144.2 um tall in the plan (the track counts below take 144.6 um, from abutted macro rows)
      - from west to east: port registers, queues and CSRs, then issue and scoreboard, then the collector, bank select, lanes and crossbar at the centre, then the multiply-add, chain and result registers and the write-back buffer near the east edge
@@ -522,7 +528,7 @@ Macro obstructions stop at M4. Signal routing ends at M7. The L2 bus crosses ove
 Track demand and supply
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Horizontal traffic across the middle band is counted at two vertical cuts: W between issue and the collector, and E between the collector and the multiply-add port registers. The eight bank read buses reach the bank select at the centre after copy select in their channels. The write-back buffer, with the two side write channels, sits near the east edge, and load beats travel from the west port to it.
+Horizontal traffic across the middle band is counted at two vertical cuts: W between issue and the collector, and E between the collector and the multiply-add port registers. The eight bank read buses reach the bank select at the centre after copy select at their channels' exits. The write-back buffer, with the two side write channels, sits near the east edge, and load beats travel from the west port to it.
 
 .. list-table::
    :header-rows: 1
@@ -594,6 +600,8 @@ Supply across the middle band's 144.6 um is 3,012 M4 tracks and 2,259 M6 tracks.
 All figures in these two tables are *derived* from the bus widths and the track pitches. Cut E carries more than M6 alone could (2,033 tracks), so horizontal buses use M4 and M6. At the centre most buses end in the bank select, lanes and crossbar. The through traffic there (the load beats, the side write channels and half of the pipe write bus, about 1,300 wires) passes beside and under the predicate file, where 1,757 M4 and 2,033 M6 tracks remain. The global-route overflow per layer at the first placement is recorded in runs/ and decides whether the buses must be spread further, for example by taking the load beats over the south bank block on M6.
 
 Vertical traffic between a bank block and the middle band is counted per bank column (86.5 um): two read buses (512), the pipe write bus and the two side write channels shared by both banks of the column (768), and about 50 address and enable wires, about 1,330 wires in all (*derived*). The column offers 1,351 M7 tracks, of which the six M7 power strap pairs over its two macro columns take about 66, and, between the straps over the macros, most of its 1,802 M5 tracks. The M7 straps stay out of the bank channels, whose mouths carry these buses.
+
+Each bank is synthesized as a module of its own, so that its write data muxes take the three shared buses and not each copy's write data. The shared buses leave the driver strip once for each net and reach each channel through the buffer in its mouth band, so their trees branch in the middle band and never along a bank block's edge or over the macros, where only M6 runs across. Because the copy select stands mostly below the exit, the macros' read data (1,024 wires a column) cross the exit in place of the two read buses, and about 1,700 route guides cross a north channel's exit in the layout (run bank-hier-12, runs/bank-exits.rst).
 
 Power
 ~~~~~

@@ -79,3 +79,20 @@ bank-region-3,rtl,global routing (bank regions; not kept),-299.5,-185841.8,7.0,1
 write-region,rtl,global routing (write gates in the channels; not kept),-203.4,-46744.8,,18,,,,
 bank-exit-1,rtl,global routing (exit buffers; not kept),-293.6,-93273.4,0.5,46,,15364.7,,108124
 bank-exit-2,rtl,global routing (exit buffers held; not kept),-220.9,-234950.5,,310,,,45.78,
+bank-hier-1,rtl,global routing (not kept),-208.1,-60776.0,7.1,13,,15252.6,,106043
+bank-hier-2,rtl,global routing (not kept),-129.0,-39962.3,-2.4,1,,14994.1,,103853
+bank-hier-3,rtl,global routing (not kept),-147.2,-17918.1,6.8,136,,14850.3,,102112
+bank-hier-4,rtl,global routing (not kept),-47.8,-463.4,7.8,2,,14762.9,,99972
+bank-hier-5,rtl,global routing (not kept),-71.0,-844.3,8.4,19,,14855.6,,101329
+bank-hier-6,rtl,global routing (not kept),-113.5,-2934.2,8.9,4,,14938.1,,104896
+bank-hier-7,rtl,global routing (not kept),-28.9,-217.9,8.7,1,,14870.4,,101901
+bank-hier-8,rtl,global routing (not kept),18.3,0.0,9.1,9,,14942.8,,101740
+bank-hier-9,rtl,global routing (not kept),21.5,0.0,8.2,1,,14830.7,,100584
+bank-hier-10,rtl,global routing (not kept),-117.6,-3353.1,8.6,112,,14965.8,,102806
+bank-hier-11,rtl,repair of the routed database (exit-end mux zones; not kept),-126.2,-657.2,6.5,5,48,14930.1,,102718
+bank-hier-12,rtl,repair of the routed database (muxes in their channel; kept in bd6ae4e),22.0,0.0,10.3,4,0,15042.2,,103659
+bank-hier-13,rtl,global routing (not kept),1.8,0.0,9.3,7,,14915.7,,102137
+bank-hier-14,rtl,repair of the routed database (row gaps closed; not kept),25.3,0.0,10.2,13,8,15110.4,,101206
+bank-hier-15,rtl,global routing (not kept),6.0,0.0,7.7,11,,15342.8,,105370
+bank-hier-16,rtl,repair of the routed database (copy select in the channel; not kept),17.8,0.0,10.1,4,13,15330.2,,104202
+bank-hier-17,rtl,repair of the routed database (row gaps closed; not kept),12.0,0.0,10.1,1,11,14953.3,,102785
