@@ -89,9 +89,9 @@ foreach inst [$block getInsts] {
 # bank registers
 # The live-value table and the copy select's register stand in the channel too. The tree builder then
 # puts leaf buffers beside the macros, and each macro's clock buffer takes the nearest one. With the
-# registers left to placement away from the channels, the north macros hung 100 to 160 um from their leaf
-# buffers and were clocked about 80 ps after the registers that drive them, so hold into the macros
-# missed by 54 ps at FF on sign-off's extraction (bank-hier-12).
+# registers left to placement away from the channels, the north macros took their clock from leaf
+# buffers 100 to 160 um away and were clocked about 80 ps after the registers that drive their inputs
+# (bank-hier-12), which hold repair had to make up on every macro input.
 set registers 0
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue

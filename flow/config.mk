@@ -21,7 +21,7 @@ export SDC_FILE = $(SVU_BUILD)/flow.sdc
 
 # floorplan
 -include $(SVU_BUILD)/floorplan/outline.mk
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_dont_use.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(SVU_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SVU_BUILD)/floorplan/macros.tcl
