@@ -86,21 +86,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# bank registers
-# The live-value table and the copy select's register stand in the channel too. The tree builder then
-# puts leaf buffers beside the macros, and each macro's clock buffer takes the nearest one. With the
-# registers left to placement away from the channels, the north macros took their clock from leaf
-# buffers 100 to 160 um away and were clocked about 80 ps after the registers that drive their inputs
-# (bank-hier-12), which hold repair had to make up on every macro input.
-set registers 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-  if {![regexp {^bank\[(\d+)\]\.u_bank/} [string map {\\ {}} [$inst getName]] -> bank]} continue
-  if {[$inst getGroup] ne "NULL"} continue
-  [dict get $mux_group [dict get $bank_channel $bank]] addInst $inst
-  incr registers
-}
-
 # nets into the bank logic of more than one channel
 set branches [dict create]
 set net_banks [dict create]
@@ -218,6 +203,6 @@ foreach {net driver} $shared {
 }
 global_connect
 
-puts "floorplan: the bank channels hold $muxes write data muxes and $registers registers"
+puts "floorplan: the bank channels hold $muxes write data muxes"
 puts [format "floorplan: %d drivers of %d shared bank nets in a strip of %.1f x %.1f um, %d exit buffers" \
   [llength $drivers] [expr {[llength $shared] / 2}] $strip_width $strip_height $buffers]
