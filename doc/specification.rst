@@ -30,7 +30,7 @@ State and memories
      - two copies of fakeram7_256x32 (2 macros)
    * - live-value tables
      - one bit per row: 8 x 64 + 256 = 768 bits
-     - flops, placed with their bank's logic and beside the predicate file
+     - flops, left to placement, and beside the predicate file
 
 Beat b of vector register r of context c is stored in bank (r + b) mod 8, at row {c, b, r[4:3]}. The four beats of one register therefore lie in four different banks, and two sources whose register numbers differ modulo 8 are in different banks in every beat. Sources whose numbers are equal modulo 8 share a bank in every beat, at different rows (z3, z11 and z19 all sit in one bank).
 

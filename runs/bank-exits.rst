@@ -79,10 +79,24 @@ bank-hier-15    as 14, copy select in the channel, band 10 um     +6.0     10   
 bank-hier-16    as 14 without the band move, copy select in the   +6.2     4          20      13          +17.8       +10.1
                 channel
 bank-hier-17    as 12, row gaps closed                            +14.8    1          11      11          +12.0       +10.1
+bank-hier-18    as 17, the closed gaps held 1 um from the         +19.6    4          (stopped after global routing)
+                channel edges
+bank-hier-19    as 12, the bank registers held in the channel     +12.9    0          243     54          +24.9       +7.0
 ==============  ================================================  =======  =========  ======  ==========  ==========  ===========
 
 Bank-hier-12 went into the flow (commit bd6ae4e). The setup and hold figures after the repair come from
 the repair's own extraction, not sign-off's.
+
+Timed on the extraction of ``make rc-timing``, bank-hier-12 read hold -53.6 ps at FF into the bank
+macros' address pins, against +10.3 ps on the repair's extraction. The SPEF named the banks' nets with
+the plain '/' by which linking had joined them to the bank's name, and timing on the flat layout found
+none of the 28,456 (STA-1650 for each) and timed them without wires. The flow now escapes that divider
+before the floorplan (commit feed3c8), as synthesis does when it flattens; the layout stayed the same to
+the last figure through global routing. Bank-hier-19 was built to bring a leaf buffer of the clock tree
+near every bank macro, whose clock buffers took their clock from leaf buffers up to 163 um away in
+bank-hier-12 (85 um in bank-hier-19). Global routing then had no edge over, but detailed routing left
+243 violations and the mend 54 markers at the west edge of the south-east channel, so the registers
+were left to placement again (commit 65f9398).
 
 What stays open
 ---------------
@@ -93,7 +107,8 @@ routing, at places that move from run to run: the corners where a channel exit m
 pair, and columns inside a channel where an M5 power strap pair runs (capacity 22 against 35). Closing
 the row gaps to routing below M5 removed those edges (bank-hier-17), but the obstructions, drawn to the
 channel edge, left spacing markers against the lowest macro pins: all 8 of bank-hier-14's markers, 8 of
-bank-hier-16's 13 and all 11 of bank-hier-17's. Holding the copy select in the channel cut the guides
+bank-hier-16's 13 and all 11 of bank-hier-17's. Held 1 um from the channel edges, they left the edges
+over at the gaps' channel ends (bank-hier-18). Holding the copy select in the channel cut the guides
 across the exit by a third (1,181 against 1,701) without lowering the overflow (bank-hier-16). Not
-tried: row-gap obstructions held back from the channel edges, and fewer M5 straps in the channels,
-which would need the IR-drop analysis again.
+tried: fewer M5 straps in the channels, which would need the IR-drop analysis again, and a placement
+of the bank registers in the channels that routes clean.

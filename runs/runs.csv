@@ -96,3 +96,5 @@ bank-hier-14,rtl,repair of the routed database (row gaps closed; not kept),25.3,
 bank-hier-15,rtl,global routing (not kept),6.0,0.0,7.7,11,,15342.8,,105370
 bank-hier-16,rtl,repair of the routed database (copy select in the channel; not kept),17.8,0.0,10.1,4,13,15330.2,,104202
 bank-hier-17,rtl,repair of the routed database (row gaps closed; not kept),12.0,0.0,10.1,1,11,14953.3,,102785
+bank-hier-18,rtl,global routing (row gaps closed 1 um from the channels; not kept),19.6,0.0,7.8,4,,14882.8,,102052
+bank-hier-19,rtl,repair of the routed database (bank registers in the channel; not kept),24.9,0.0,7.0,0,54,15183.4,,105291
