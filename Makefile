@@ -90,7 +90,7 @@ synth: $(SYNTH_NETLIST)
 
 # floorplan
 $(FLOORPLAN_DIR)/floorplan.stamp: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,cat $(SYNTH_NETLIST) flow/floorplan.py flow/pdn.tcl flow/floorplan_pre.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/config.mk constraints/*.sdc tools/tools.mk; $(if $(FLOORPLAN_BASE),$(PYTHON) flow/frozen_floorplan.py $(FLOORPLAN_BASE);) echo $(FLOORPLAN_ARGS) $(PNR_DONT_USE))
+	$(call stamp,cat $(SYNTH_NETLIST) flow/floorplan.py flow/pdn.tcl flow/floorplan_pre.tcl flow/flat_names.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/config.mk constraints/*.sdc tools/tools.mk; $(if $(FLOORPLAN_BASE),$(PYTHON) flow/frozen_floorplan.py $(FLOORPLAN_BASE);) echo $(FLOORPLAN_ARGS) $(PNR_DONT_USE))
 
 $(BUILD)/floorplan.done: $(FLOORPLAN_DIR)/floorplan.stamp $(SYNTH_NETLIST)
 	$(PYTHON) flow/floorplan.py --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
@@ -275,7 +275,7 @@ mend: $(BUILD)/mend.done
 
 # final database, its DEF and netlist
 $(BUILD)/final.stamp: FORCE
-	$(call stamp,cat flow/final_report_pre.tcl flow/route.mk)
+	$(call stamp,cat flow/final_report_pre.tcl flow/flat_names.tcl flow/route.mk)
 
 $(BUILD)/final.done: $(BUILD)/final.stamp $(BUILD)/mend.done
 	rm -f $(RESULTS)/6_*

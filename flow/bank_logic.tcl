@@ -189,7 +189,7 @@ foreach {net driver} $shared {
   }
   dict for {channel iterms} $by_channel {
     set buffer [odb::dbInst_create $block $buffer_master bank_exit_$buffers]
-    set branch [odb::dbNet_create $block bank_exit_$buffers]
+    set branch [odb::dbNet_create $block bank_exit_net_$buffers]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $branch

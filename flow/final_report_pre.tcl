@@ -1,3 +1,5 @@
 # The platform gives M8 and M9 no resistance, and the drop analysis of the final report stops without it.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source [file join [file dirname [info script]] flat_names.tcl]
