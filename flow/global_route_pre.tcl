@@ -20,6 +20,41 @@ set_global_routing_layer_adjustment M5 0.0
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
 
+# macro row gaps
+# Two macro rows stand 0.288 um apart, and global routing counted the M2 to M4 tracks between them
+# (about five a gcell on M2), which the router cannot use beside the macros' obstructions. Routes that
+# took them overflowed the gcells where a gap meets a channel (row-gap-1, row-gap-2). The gaps get no
+# capacity on those layers in global routing alone. A region cuts only the gcells (0.57 um) that lie
+# wholly inside it, so each box reaches over the macros above and below, which have no capacity on
+# these layers, and ends at the macros' edges; the gcells astride a channel edge keep theirs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gcell 0.57
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set gaps 0
+foreach low $macros {
+  foreach high $macros {
+    set gap [expr {[$high yMin] - [$low yMax]}]
+    if {$gap <= 0 || $gap > $dbu} continue
+    set x0 [expr {double(max([$low xMin], [$high xMin])) / $dbu}]
+    set x1 [expr {double(min([$low xMax], [$high xMax])) / $dbu}]
+    if {$x1 <= $x0} continue
+    set y0 [expr {double([$low yMax]) / $dbu}]
+    set y1 [expr {double([$high yMin]) / $dbu}]
+    set box [list [expr {$x0 + 0.01}] [expr {$y0 - 1.5 * $gcell}] [expr {$x1 - 0.01}] [expr {$y1 + 1.5 * $gcell}]]
+    foreach layer {M2 M3 M4} {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+    }
+    incr gaps
+  }
+}
+puts "global route: $gaps macro row gaps closed to M2 to M4"
+
 # hold margin of the repair after global routing
 # The first route of the stage has no overflow, and the repair's buffers are routed incrementally. With
 # the tree stage's 10 ps kept in hand here as well, the repair added 2,145 hold buffers for leaves whose
