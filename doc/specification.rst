@@ -523,7 +523,7 @@ Track pitches are those of the ASAP7 technology LEF and the kit's track definiti
      - 80 nm
      - power mesh only, M9 straps are the supply pins
 
-Macro obstructions stop at M4. Signal routing ends at M7. The L2 bus crosses over the north bank block on M6 (1,462 tracks over 93.6 um for 577 wires), away from the crossbar in the middle band.
+Macro obstructions stop at M4. Global routing gives the 0.288 um gaps between two macro rows no capacity on M2 to M4, because the router cannot use the few tracks there beside the macros' obstructions. Signal routing ends at M7. The L2 bus crosses over the north bank block on M6 (1,462 tracks over 93.6 um for 577 wires), away from the crossbar in the middle band.
 
 Track demand and supply
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,3 +98,8 @@ bank-hier-16,rtl,repair of the routed database (copy select in the channel; not 
 bank-hier-17,rtl,repair of the routed database (row gaps closed; not kept),12.0,0.0,10.1,1,11,14953.3,,102785
 bank-hier-18,rtl,global routing (row gaps closed 1 um from the channels; not kept),19.6,0.0,7.8,4,,14882.8,,102052
 bank-hier-19,rtl,repair of the routed database (bank registers in the channel; not kept),24.9,0.0,7.0,0,54,15183.4,,105291
+signoff-11,rtl,sign-off (SIGNOFF FAIL: only pending rows with nothing left to excuse),39.3,0.0,9.1,4,0,15042.8,46.0,103668
+signoff-11 (svu_fp8),rtl (final drop),repair of the routed database (sign-off stopped for signoff-12),28.8,0.0,10.3,3,0,16137.8,,111242
+row-gap-1,rtl,global routing (gaps closed one gcell short of the channels; not kept),25.9,0.0,3.5,2,,,,
+row-gap-2,rtl,repair of the routed database (gaps closed up to the macros' edges; kept as b7b0922),27.7,0.0,10.1,1,0,15042.6,46.0,103504
+row-gap-2 (svu_fp8),rtl (final drop),repair of the routed database (in row-gap-2's outline),25.7,0.0,10.3,2,0,16119.3,,111213
