@@ -3,7 +3,7 @@ Integration notes
 
 Orpharion-SVU is delivered as one flat hard block in ASAP7 with the top module ``svu_top``, timed at 1.1 GHz. The cluster places one copy in each matrix unit, next to the array row that it feeds. Two revisions share one outline, one pin list and one macro placement: the base revision `svu` and the final drop `svu_fp8`, which adds FP8 to BF16 widening. Everything below holds for both revisions unless section `Revisions`_ says otherwise. The ports and their protocols are given in the Interface specification, and the structure and budgets behind them in the Specification.
 
-Unless a row names another source, the figures of the final drop come from run signoff-10 (runs/signoff-10.rst), and those of the base revision from run signoff-9 of release 1.0 (runs/signoff-9.rst), whose layout stays the base's hand-off (section `Revisions`_). A setup or hold figure whose path starts or ends at an SRAM macro, and every power and IR figure, is an estimate, because the SRAM views are typical only and their powers are the ones assumed in the locked limits. Neither revision is signed off (section `Open items`_).
+Unless a row names another source, the figures of both revisions come from run signoff-12 (runs/signoff-11.rst), one ``make signoff`` from a fresh clone of commit 63943f7. A setup or hold figure whose path starts or ends at an SRAM macro, and every power and IR figure, is an estimate, because the SRAM views are typical only and their powers are the ones assumed in the locked limits. Neither revision is signed off, because sign-off's timing audit cannot end on this design (section `Open items`_).
 
 Outline and pins
 ----------------
@@ -154,14 +154,14 @@ In shift mode every other port keeps its functional budget. core_rst_n and cfg_r
 Flat timing at the cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off requires hold of at least 0 ps. The block aims at +5 ps of hold at FF in both modes, because it is timed at the cluster through its Liberty view while its registers are timed flat, and flat timing across the edge of such a block has read hold inside it 4 to 6 ps worse than the block alone (Specification, section Timing margins). A flat run at the cluster can therefore read hold inside the block up to 5 ps worse than the block's sign-off. Hold at FF is met by 6.4 ps in the base (signoff-9) and 8.5 ps in the drop (signoff-10), in both modes, on paths between registers.
+Sign-off requires hold of at least 0 ps. The block aims at +5 ps of hold at FF in both modes, because it is timed at the cluster through its Liberty view while its registers are timed flat, and flat timing across the edge of such a block has read hold inside it 4 to 6 ps worse than the block alone (Specification, section Timing margins). A flat run at the cluster can therefore read hold inside the block up to 5 ps worse than the block's sign-off. Hold at FF is met by 7.0 ps in the base and 9.8 ps in the drop, in both modes, on paths between registers.
 
 Power
 -----
 
 The supply pins are the block's M9 straps, which run north to south over the full core height (1.07 to 353.17 um). Each rail has 25 straps, 1.6 um wide at a pitch of 10 um, with the VDD and VSS straps of a pair 1.0 um apart. In both revisions the VDD straps are centred at x = 7.68 + 10n um and the VSS straps at x = 5.08 + 10n um, for n = 0 to 24. The cluster's grid feeds the block at these straps and must feed every strap.
 
-The block's own static drop, from its M9 pins to any cell or macro, is held to 2.5% of 0.7 V (17.5 mV) on each rail, with each rail fed over the whole of its M9 pins. The IR drop in the cluster's grid up to and along those pins is the cluster's share. The drops of successive levels add, so the cluster's own limit must leave room for the block's. Run signoff-9 measured 13.9 mV (1.99%) on VDD and 13.4 mV (1.91%) on VSS for the base revision, and signoff-10 the same for the drop. On the sustained workload the base used 233.2 mW at TT and the drop 235.0 mW. These figures rest on the SRAM powers assumed in the locked limits (8 mW for each fakeram7_64x256 and 2 mW for each fakeram7_256x32), so they are estimates.
+The block's own static drop, from its M9 pins to any cell or macro, is held to 2.5% of 0.7 V (17.5 mV) on each rail, with each rail fed over the whole of its M9 pins. The IR drop in the cluster's grid up to and along those pins is the cluster's share. The drops of successive levels add, so the cluster's own limit must leave room for the block's. Run signoff-12 measured 14.0 mV (2.00%) on VDD and 13.3 mV (1.91%) on VSS for the base revision, and 14.0 mV (2.00%) and 13.5 mV (1.93%) for the drop. On the sustained workload the base used 236.3 mW at TT and the drop 238.4 mW. These figures rest on the SRAM powers assumed in the locked limits (8 mW for each fakeram7_64x256 and 2 mW for each fakeram7_256x32), so they are estimates.
 
 Views
 -----
@@ -211,16 +211,16 @@ Views
 
 Each Liberty view is written in a session of its own that loads only its corner's libraries. With several corners loaded, the fast view takes the slow corner's clock-to-output delays, which hides hold violations at the top level. The block's functional SDC is read without its set_driving_cell, because the model would otherwise count the driver's delay into every arc from an input, where the cluster's own driving cells give that delay. The SDC view is written in the same session and carries no driving cell either. No view is written for the typical corner or for shift mode.
 
-The port budgets count from the block's mean clock arrival at its registers, which a Liberty view does not hold, so it is written beside each view. The cluster's tree must clock the block's clock pin that much earlier than its own registers, and the views must be timed with propagated clocks. With ideal clocks the timer leaves the view's clock tree delay out of its output arcs, and the outputs then read several hundred picoseconds too well. ``make compare-port-timing`` times every port through the views in this way, with the outside registers clocked at the mean arrival and sign-off's 5% derates on the view's arcs, and compares each with sign-off's flat slack at the port (runs/port-timing-views.rst). On the base views of signoff-9 the view reads outputs 21 to 22 ps worse and most inputs 32 to 60 ps better than sign-off for setup, and outputs about 13 ps worse and inputs up to 11 ps better for hold. On the drop's views of signoff-10 the view reads outputs about 26 ps worse for setup, the l2_in\_, st_ready and mac_res\_ inputs up to 57 ps better, and the disp\_ and ld\_ inputs up to 70 ps worse (disp_ctx and ld_ctx); for hold, outputs about 15 ps worse and inputs up to 13 ps better. The cluster should therefore keep 70 ps of setup and 15 ps of hold margin on the block's port paths when it closes them on the views, or time them flat. The axi\_ ports, whose view arcs are related to the core_clk pin, differ by up to 360 ps and must be timed flat. The mean clock arrival is 308.9 ps at SS and 192.2 ps at FF in the base and 359.8 ps and 220.0 ps in the drop.
+The port budgets count from the block's mean clock arrival at its registers, which a Liberty view does not hold, so it is written beside each view. The cluster's tree must clock the block's clock pin that much earlier than its own registers, and the views must be timed with propagated clocks. With ideal clocks the timer leaves the view's clock tree delay out of its output arcs, and the outputs then read several hundred picoseconds too well. ``make compare-port-timing`` times every port through the views in this way, with the outside registers clocked at the mean arrival and sign-off's 5% derates on the view's arcs, and compares each with sign-off's flat slack at the port (runs/port-timing-views.rst). On the views of signoff-12 the disp\_ and ld\_ inputs read up to 61 ps worse than sign-off for setup in the base and up to 68 ps worse in the drop (disp_ctx[1] in both), the other inputs up to 66 ps better, and the outputs about 25 ps worse; for hold the outputs read about 14 ps worse and the inputs up to 12.5 ps better. The cluster should therefore keep 70 ps of setup and 15 ps of hold margin on the block's port paths when it closes them on the views, or time them flat. The axi\_ ports, whose view arcs are related to the core_clk pin, differ by up to 341 ps and must be timed flat. The mean clock arrival is 338.1 ps at SS and 208.4 ps at FF in the base and 339.3 ps and 206.6 ps in the drop.
 
-The base's views were built from signoff-9's layout and the drop's from signoff-10's by ``make signoff`` (``make handoff``), with the Liberty views and SPEF taken from sign-off's extraction of each layout. Neither revision is signed off, and neither are its views.
+The views of both revisions were built from signoff-12's layouts by ``make signoff`` (``make handoff``), with the Liberty views and SPEF taken from sign-off's extraction of each layout. Neither revision is signed off, and neither are its views.
 
 Revisions
 ---------
 
 Both revisions have the same pins and pin order, outline, macro places and power grid, the same port budgets and the same op word.
 
-The base's hand-off is the layout of release 1.0 (commit 56e6754, run signoff-9). Its issue keeps two multiply-add, chain, load or store ops of one context in op order, so an op of this kind behind one of its own context reaches the array pins 8 edges after its accept, within the goal of 8. The current RTL lets such ops alternate (7 edges at worst), and the drop carries that rule, but the base's layout of the current RTL is open (section `Open items`_).
+The base's hand-off is its layout of the current RTL (signoff-12), whose issue lets two multiply-add, chain, load or store ops of one context alternate their beats, so an op of this kind behind one of its own context reaches the array pins 7 edges after its accept. Release 1.0 (commit 56e6754, run signoff-9) kept such ops in op order (8 edges) and is replaced.
 
 The revisions differ as follows (the cycles are counted from the cycle u in which a beat issues, see Specification, section Final drop, and Interface, section FP8 widening).
 
@@ -259,26 +259,26 @@ The revisions differ as follows (the cycles are counted from the cycle u in whic
      - cvt_fmt 1, 2 or 3
      - cvt_fmt 3, and cvt_fmt 1 or 2 with cvt_scale 3
    * - op of the array ports behind one op mid-issue of its context, worst
-     - 8 edges (release 1.0)
+     - 7 edges
      - 8 edges
    * - synthesized cells (registers)
-     - 73,929 (15,412) in signoff-9
-     - 80,764 (16,585) in signoff-10
+     - 75,991 (15,412)
+     - 81,619 (16,585)
    * - placed and routed cells
-     - 93,999 and 98,216 (signoff-9)
-     - 101,370 and 107,080 (signoff-10)
+     - 95,606 and 103,504
+     - 102,653 and 111,213
    * - utilization of the outline, placed and routed
-     - 44.8% and 45.3% (signoff-9)
-     - 45.9% and 46.7% (signoff-10)
+     - 45.0% and 46.0%
+     - 46.1% and 47.2%
    * - scan chains
      - 16 of 963 and 964 flops
      - 16 of 1,036 and 1,037 flops
    * - layout, sign-off and views
-     - signoff-9: SIGNOFF OPEN, 'tool:' rows only; views from its layout
-     - signoff-10: SIGNOFF OPEN, 'tool:' rows only; views from its layout
+     - signoff-12: SIGNOFF OPEN, 'tool:' rows only; views from its layout
+     - signoff-12: SIGNOFF OPEN, 'tool:' rows only; views from its layout
    * - global routing
-     - no gcell edge over its reserve
-     - four gcell edges one track over their reserve
+     - one gcell edge one track over its reserve
+     - two gcell edges one track over their reserve
 
 Throughput is one beat per cycle in both revisions. The multiply-add row and the chain see the same protocol in both, and only the contents of the widened operands and the cycle in which beats leave the block change.
 
@@ -287,10 +287,10 @@ Open items
 
 Neither revision is signed off. The following are open:
 
-* The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks cannot end on this design. It traces each of the 3,214 signal ports on its own at about 5 s each, against a 60-minute time-out. The four checks stand as 'tool:' rows for both revisions. The early sign-off on the final layout (``make early-final``) stands in for sdc, constrained and exceptions, and the project's clock check (``make check-clocks``) for the clock arrival at the port registers and the clock-pin slew.
-* The base's layout of the current RTL (signoff-10) misses its targets: its global routing leaves nine gcell edges over, and sign-off finds 951 shorts and 5,981 spacing markers in the route, 782 DRC markers, 544 LVS shorts, setup -24.8 ps at SS and one pin over the slew limit. Until it closes, the base's hand-off is release 1.0's layout.
-* The drop's global routing leaves four gcell edges one track over their reserve, at the ends of the channel mouth blockages. Detailed routing clears the layout.
-* Port paths through the Liberty views differ from sign-off by up to 70 ps for setup and 15 ps for hold (section `Views`_), so the cluster keeps those margins on the block's port paths or times them flat. The axi\_ ports must be timed flat.
+* The timing audit behind sign-off's clocks, sdc, constrained and exceptions checks cannot end on this design. It traces each of the 3,214 signal ports on its own and reached 922 of them in the func mode within its 60-minute time-out, so it needs about 200 minutes a mode. The four checks stand as 'tool:' rows for both revisions. The early sign-off on the final layout (``make early-final``) stands in for sdc, constrained and exceptions, and the project's clock check (``make check-clocks``) for the clock arrival at the port registers and the clock-pin slew.
+* Global routing leaves one gcell edge one track over its reserve in the base, in a bank channel, and two in the drop, in the middle band. Detailed routing clears both layouts.
+* The base's routed layout fills 46.002% of the core, 0.002 points beyond the project's final floorplan check (44% with a band of 2 points). The placed design, which the 44% target counts, fills 45.0%.
+* Port paths through the Liberty views differ from sign-off by up to 68 ps for setup and 14 ps for hold (section `Views`_), so the cluster keeps 70 ps and 15 ps of margin on the block's port paths or times them flat. The axi\_ ports, which differ by up to 341 ps, must be timed flat.
 * Three mutants survive the drop's testbench (the scoreboard's bypass select, the permute's compact, and issue's slot check), above the limits of 85% and 70%, and are proved to change nothing at the pins on the drop's RTL under admission's guarantee, which the RTL asserts but no proof covers. The sign-off command still counts them as survivors. The base's testbench also leaves the collector's bank read enable.
 * The drop's scale, saturation and flush rules await the customer's approval.
 

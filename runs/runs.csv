@@ -103,3 +103,5 @@ signoff-11 (svu_fp8),rtl (final drop),repair of the routed database (sign-off st
 row-gap-1,rtl,global routing (gaps closed one gcell short of the channels; not kept),25.9,0.0,3.5,2,,,,
 row-gap-2,rtl,repair of the routed database (gaps closed up to the macros' edges; kept as b7b0922),27.7,0.0,10.1,1,0,15042.6,46.0,103504
 row-gap-2 (svu_fp8),rtl (final drop),repair of the routed database (in row-gap-2's outline),25.7,0.0,10.3,2,0,16119.3,,111213
+signoff-12 (svu_fp8),rtl (final drop),sign-off (SIGNOFF OPEN: tool rows only),38.0,0.0,9.8,2,0,16119.3,47.2,111213
+signoff-12,rtl,sign-off (SIGNOFF OPEN: tool rows only),41.5,0.0,7.0,1,0,15042.6,46.0,103504

@@ -1,5 +1,5 @@
-Eleventh and twelfth sign-off runs: the base of the current RTL closed
-======================================================================
+Eleventh and twelfth sign-off runs: the base of the current RTL routed clean
+============================================================================
 
 Signoff-11 and signoff-12 lay out and judge both revisions with the bank logic of runs/bank-exits.rst
 (banks kept as modules, write data muxes in their channels, the shared write data buffered beyond
@@ -148,6 +148,37 @@ Through the base's Liberty views the disp\_ and ld\_ inputs read up to 61 ps wor
 setup (disp_ctx[1] -60.9 ps, ld_ctx[0] -58.8 ps), the outputs about 25 ps worse, and the other inputs
 up to 65 ps better; for hold the outputs read about 14 ps worse and the inputs up to 12.5 ps better.
 The mean clock arrival is 338.1 ps at SS and 208.4 ps at FF.
+
+The drop's layout in the base's outline took 38 minutes beside the base's sign-off and matched
+row-gap-2's drop: two gcell edges over at global routing, a clean route, setup +25.7 ps and hold
++10.3 ps on the repair's extraction. Its sign-off took 100 minutes (report lines shortened)::
+
+    PASS  design, size, structure, placement, bench, grid, coverage, crossings, frozen (3 of 3), lvs,
+          gatesim, equiv, rtl, electrical, parasitics, slack, corners, power, routing, ir, mutants,
+          drc, macros, goals
+    OPEN  sdc, exceptions, clocks, constrained   (the audit's time-out, 'tool:'; 902 ports reached)
+    figures: ... synth_cells=81619 ... power_mw=238.42 ... setup_slack_ns=0.037994 hold_slack_ns=0.009794
+    SIGNOFF OPEN svu_fp8 (not signed off): 24 passed; open: clocks, sdc, constrained, exceptions
+
+Worst slack by mode and corner (ns). The worst setup path runs from ``u_collector/wb_vector`` to the
+write data of bank 6, copy 0 (an estimate), and the worst hold path between two store buffer
+registers through a scan input::
+
+    func  SS setup 0.0380 hold 0.0229    shift SS setup 0.4363 hold 0.0229
+    func  TT setup 0.1433 hold 0.0160    shift TT setup 0.5659 hold 0.0160
+    func  FF setup 0.1958 hold 0.0098    shift FF setup 0.6367 hold 0.0098
+
+IR drop is 13.97 mV (2.00%) on VDD and 13.5 mV (1.93%) on VSS, power 238.4 mW at TT, coverage 100%
+of 1,004 lines and 319 branches, and 28 of 30 mutants (19 of 20 control) were caught. The project's
+checks on the drop passed but for global routing (two edges, listed): the frozen check, the floorplan
+check (47.2% routed, reported only; 16 chains of 1,036 and 1,037 flops), the SLVT share (19.2%), the
+scan shift, the four-state start, the clock report, the early sign-off on the final layout, the clock
+check (20.2 ps at SS, 15.4 at TT, 14.7 at FF, slew 43.4 ps at TT), the cell make-up, the conversion
+paths (EX1 to CV +67.2 ps and CV to the port registers +41.2 ps on sign-off's extraction), the views
+and the port timing through them (disp_ctx[1] 68.0 ps worse than sign-off for setup).
+
+``make signoff`` ended ``signoff: 28 passed, 3 failed`` (the two overflow checks and the base's final
+floorplan check, all listed) in 4 h 1 min, with both levels SIGNOFF OPEN on the 'tool:' rows only.
 
 =================================  ====================  ====================  ====================
 base revision                      signoff-10            signoff-11            signoff-12

@@ -4,35 +4,35 @@ Orpharion-SVU is the streaming vector execution pipeline in the matrix unit of a
 
 ![Routed base revision, cells by unit](runs/images/svu_units.png)
 
-The picture is the routed base revision of run signoff-10, drawn by `make image-units`: the SRAM macros in cream (bank blocks at the north and south edges, the predicate pair under the north block), the cells coloured by the unit whose registers they serve (legend below the die), and the M7 signal wires as a grey tint. The operand collector, lanes and permute crossbar fill the east of the middle band, the issue logic, queues, bank write logic, write-back queue and load path its west, and the L2 stages and port registers the strips along both edges. The final drop's picture from the same run is runs/images/svu_fp8_units.png.
+The picture is the routed base revision of run signoff-12, drawn by `make image-units`: the SRAM macros in cream (bank blocks at the north and south edges, the predicate pair under the north block), the cells coloured by the unit whose registers they serve (legend below the die), and the M7 signal wires as a grey tint. The bank logic (blue) stands in the four bank channels, in a strip across the middle band that drives the shared write data, and beyond each channel's mouth. The operand collector, lanes and permute crossbar fill the east of the middle band, the issue logic, queues and load path its west, and the L2 stages and port registers the strips along both edges. The final drop's picture from the same run is runs/images/svu_fp8_units.png.
 
-**Neither revision is signed off.** The figures below are those of run signoff-10 (runs/signoff-10.rst), which laid out both revisions from the sources of commit `cb128a2`, the first with issue's alternating order rule (two ops of one context alternate their beats unless both are stores or both are loads), and judged each with `make signoff SIGNOFF_LEVELS=...` on those sources, the drop first. The commits after `cb128a2` change documents, the records and the order of the two sign-off runs in `make signoff`, and no layout input. The final drop ends SIGNOFF OPEN: 25 checks pass, the frozen check among them (pins, pin order and outline unchanged from the base's layout), and only the four checks behind sign-off's timing audit (clocks, sdc, constrained, exceptions) stay open as 'tool:' rows in signoff/pending, because the audit traces each of the 3,214 ports on its own and cannot end within its 60-minute time-out on a design of this size (runs/power-grid-and-slvt.rst); it was tried again in signoff-10 and timed out again. Of the drop's own checks only global routing fails, with four gcell edges one track over (listed). The base revision's layout of the same RTL ended SIGNOFF FAIL: 19 checks pass and the same four 'tool:' rows stay open, but routing (951 shorts and 5,981 spacing markers), DRC (782 markers), LVS (544 shorts), setup (-24.8 ps) and slew (one pin) fail. Its global routing leaves nine gcell edges over at the bank channel exits and the mouth ends, detailed routing cannot clear them, and each miss now stands in signoff/pending with its figure.
+**Neither revision is signed off.** The figures below are those of run signoff-12 (runs/signoff-11.rst), one `make signoff SIGNOFF_ARGS="--record -j 8"` on a fresh clone of commit `63943f7` with an empty build folder, which laid out both revisions from the sources and judged each. The commits after `63943f7` change documents and run records only. Both revisions end SIGNOFF OPEN: every check that the layouts decide passes (23 in the base, 24 in the drop), and only the four checks behind sign-off's timing audit (clocks, sdc, constrained, exceptions) stay open as 'tool:' rows in signoff/pending. The audit traces each of the 3,214 ports on its own and reached 922 of them in the func mode within its 60-minute time-out, so it needs about 200 minutes a mode. Of the project's own checks, two miss and are listed: global routing leaves one gcell edge one track over in the base and two in the drop, which detailed routing clears, and the base's routed layout fills 46.002% of the core, 0.002 points beyond the final floorplan check's band of 2 points around 44% (45.0% placed, which is the figure that the Specification counts).
 
-Release 1.0 (commit `56e6754`, run signoff-9, runs/signoff-9.rst) remains the last base layout that met its layout targets: setup +3.1 ps at SS (estimate, the path ends at a bank macro), hold +6.4 ps at FF, no global-route overflow and a clean route, with the same four 'tool:' rows open. Its issue keeps two multiply-add, chain, load or store ops of one context in op order, so the op behind one of its context reaches the array 8 edges after its accept, within the goal of 8 but above the Performance table's 7. It stays the base's hand-off until the base's layout of the current RTL closes (doc/integration.rst, section Revisions).
+The base's layout now carries issue's alternating order rule (two ops of one context alternate their beats unless both are stores or both are loads), so the op behind one of its context reaches the array 7 edges after its accept. It replaces release 1.0 (commit `56e6754`, run signoff-9) as the base's hand-off.
 
 A figure marked *estimate* rests on a path that starts or ends at an SRAM macro, whose timing views are typical only, or on the locked SRAM powers.
 
 | target | limit | `svu` | `svu_fp8` |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off, every mode and corner | -24.8 ps (func SS, *estimate*: bank 4 write data, 57 endpoints); shift +440.4 ps; a listed miss | +18.1 ps (func SS, *estimate*: bank 7 write data); shift +417.2 ps |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0; the block's goal +5 ps at FF (Specification, section Timing margins) | +3.4 ps at FF, both modes (scan_in[1] to a store buffer register), below the +5 ps goal | +8.5 ps at FF, both modes (multiply-add operand register to the conversion stage) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 at sign-off, every mode and corner | +41.5 ps (func SS: disp_op[31] to the dispatch register); shift +420.2 ps | +38.0 ps (func SS, *estimate*: bank 6 write data); shift +436.3 ps |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0; the block's goal +5 ps at FF (Specification, section Timing margins) | +7.0 ps at FF, both modes (a multiply-add result register to a chain register's scan input) | +9.8 ps at FF, both modes (store buffer register to a store buffer register's scan input) |
 | sustained throughput, sources in different banks | >= 1,000 beats per 1,000 cycles | 1,000 | 1,000 |
 | op accepted to first beat at the array pins | <= 8 cycles | 7, the worst over an idle pipe and one op mid-issue of every class, same and other context, with and without a bypassed dependency (`test=latency`) | 8, the same cases |
-| utilization (cells and macros over core) | 44% for the base at RTL freeze; the drop's is reported | 44.8% placed, 45.7% routed | 45.9% placed, 46.7% routed |
+| utilization (cells and macros over core) | 44% for the base at RTL freeze; the drop's is reported | 45.0% placed, 46.0% routed (the final check's band ends at 46%; listed) | 46.1% placed, 47.2% routed |
 | outline | rectangle, 1.4:1, east and west long; die at most 89,658 um2 | die 253.10 x 354.24 um (89,657 um2), core 250.94 x 352.08 um | the same, with every macro and pin where the base has them (frozen check) |
-| SLVT share | <= 28% of cells | 21.7% | 19.6% |
-| cells | planned 100,000 routed (108,000 for the drop), first estimate 50,000 placed (Specification, section Cell count) | 75,079 synthesized, 94,557 placed, 102,078 routed | 80,764 synthesized, 101,370 placed, 107,080 routed |
+| SLVT share | <= 28% of cells | 20.0% | 19.2% |
+| cells | planned 100,000 routed (108,000 for the drop), first estimate 50,000 placed (Specification, section Cell count) | 75,991 synthesized, 95,606 placed, 103,504 routed | 81,619 synthesized, 102,653 placed, 111,213 routed |
 | scan | 16 full-scan chains, balanced | 16 chains of 963 and 964 flops; shift passes through every chain of the routed netlist | 16 chains of 1,036 and 1,037 flops; shift passes through every chain of the routed netlist |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| global-route overflow | 0 | nine gcell edges one track over; a listed miss | four gcell edges one track over; a listed miss |
-| detailed routing | clean | 4,199 router violations after 24 iterations, 4,879 markers after the repair, kept because the mend's round raised them to 22,172; at sign-off 951 shorts and 5,981 spacing markers; a listed miss | none after the route, the repair or the mend; sign-off's routing check passes |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | one pin 9.7 ps over the slew limit at SS; a listed miss | met (13 of 13) |
-| clocks at the port registers | within 30 ps of the mean at every corner; clock-pin slew at TT within 60 ps | 18.6 ps at SS, 13.4 at TT, 10.7 at FF; slew 46.9 ps at TT (project's clock check; sign-off's audit open, 'tool:') | 23.8 ps at SS, 19.8 at TT, 17.9 at FF; slew 44.8 ps at TT (project's clock check; sign-off's audit open, 'tool:') |
+| global-route overflow | 0 | one gcell edge one track over, in a bank channel; a listed miss | two gcell edges one track over, in the middle band; a listed miss |
+| detailed routing | clean | no violation after the route, the repair or the mend; sign-off's routing check passes | no violation after the route, the repair or the mend; sign-off's routing check passes |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met (13 of 13) | met (13 of 13) |
+| clocks at the port registers | within 30 ps of the mean at every corner; clock-pin slew at TT within 60 ps | 17.1 ps at SS, 13.8 at TT, 12.7 at FF; slew 36.9 ps at TT (project's clock check; sign-off's audit open, 'tool:') | 20.2 ps at SS, 15.4 at TT, 14.7 at FF; slew 43.4 ps at TT (project's clock check; sign-off's audit open, 'tool:') |
 | function of the routed netlist | equal to the RTL | proved (sign-off's rtl and equiv); gate-level runs pass from every start | proved (sign-off's rtl and equiv, against the patched RTL); gate-level runs pass from every start |
-| power on the sustained workload | no limit, about 0.19 W planned | 233.7 mW at TT (*estimate*, as for the drop) | 235.0 mW at TT (*estimate*: the SRAMs' power is the locked 8 and 2 mW each) |
-| static IR drop per rail | <= 2.5% | VDD 13.9 mV (1.99%), VSS 13.4 mV (1.91%) (*estimate*) | VDD 13.9 mV (1.99%), VSS 13.4 mV (1.91%) (*estimate*, as for power) |
-| DRC | no rule beyond a stock block's | 782 markers of the M3 to M7 and V4 spacing rules on the deck's windows; a listed miss | none on the deck's windows |
-| LVS | clean | 544 shorts; a listed miss | clean |
+| power on the sustained workload | no limit, about 0.19 W planned | 236.3 mW at TT (*estimate*, as for the drop) | 238.4 mW at TT (*estimate*: the SRAMs' power is the locked 8 and 2 mW each) |
+| static IR drop per rail | <= 2.5% | VDD 13.97 mV (2.00%), VSS 13.3 mV (1.91%) (*estimate*) | VDD 13.97 mV (2.00%), VSS 13.5 mV (1.93%) (*estimate*, as for power) |
+| DRC | no rule beyond a stock block's | none on the deck's windows | none on the deck's windows |
+| LVS | clean | clean | clean |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 85% all, 70% control | 90% (27 of 30) and 95% (19 of 20) | 93% (28 of 30) and 95% (19 of 20); `make prove-mutants-fp8` proves that the three survivors change nothing at the pins |
 
@@ -40,23 +40,24 @@ The stand-ins for the audited checks run on each final layout: `make early-final
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and the plan review table (19 findings of the base's plan and 6 of the final drop's, each with its fix and test); the RTL of every unit at full size, with issue's alternating order rule; the final drop's RTL, model and testbench as patches on the frozen base; the reference model and the self-checking testbench, whose runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start, thirteen of them on the drop; the latency goal measured over every class of op ahead, in both revisions; coverage and the mutant check on both revisions; the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan, power grid, scan, placement, clock tree, routing, the repair of the routed database (`make repair`) and the mend of its last markers (`make mend`); the floorplan, scan, SLVT, clock and frozen-floorplan checks, each with its failing case; `make signoff` for both revisions and the hand-off views of each, with the port timing through them compared with sign-off (runs/port-timing-views.rst). For the drop: its layout in the base's outline with every macro and pin unmoved (sign-off's frozen check and the project's), its conversion stage, and at sign-off setup, hold with the +5 ps goal, electrical limits, routing, LVS, DRC, IR drop, power and the routed netlist's function. For the base, at release 1.0 only: the same list with global routing.
+Closed: the specification, interface, integration notes and the plan review table (19 findings of the base's plan and 6 of the final drop's, each with its fix and test); the RTL of every unit at full size, with issue's alternating order rule; the final drop's RTL, model and testbench as patches on the frozen base; the reference model and the self-checking testbench, whose runs pass in Verilator and in the four-state simulator, on the RTL and on the routed netlist from every random start, thirteen of them on the drop; the latency goal measured over every class of op ahead, in both revisions; coverage and the mutant check on both revisions; the four-state start check and the scan shift check through all 16 chains, each with its failing case; constraints for the func and shift modes; the floorplan, power grid, scan, placement with the bank logic in its channels, clock tree, routing, the repair of the routed database (`make repair`) and the mend of its last markers (`make mend`); the floorplan, scan, SLVT, clock and frozen-floorplan checks, each with its failing case; `make signoff` for both revisions and the hand-off views of each, with the port timing through them compared with sign-off (runs/port-timing-views.rst). For both revisions at sign-off: setup, hold with the +5 ps goal, electrical limits, routing, LVS, DRC, IR drop, power and the routed netlist's function; for the drop also its layout in the base's outline with every macro and pin unmoved (sign-off's frozen check and the project's).
 
 Open:
-- the base's layout of the current RTL (signoff-10): global routing leaves nine gcell edges over, and sign-off finds 951 shorts and 5,981 spacing markers, 782 DRC markers, 544 LVS shorts, setup -24.8 ps (*estimate*), hold +3.4 ps at FF below the +5 ps goal and one pin over the slew limit, each listed in signoff/pending. The new RTL's synthesis changed the netlist throughout (75,079 cells against 73,929), and its placement leaves global routing 36 gcell edges over at its first route, at the bank channel exits and the mouth ends, where the old RTL's left none; three settings of the repair after global routing did not help (runs/signoff-10.rst), and five placements that moved the bank gates into the channels all overflowed global routing further (runs/bank-channels.rst). Release 1.0's base stays the hand-off;
-- the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks, for both revisions ('tool:' rows in signoff/pending), with the stand-ins above;
-- the drop's global routing leaves four gcell edges one track over their reserve (six in signoff-9), at the ends of the channel mouth blockages where the bank write muxes gather; three attempts at the cause left edges over or made detailed routing worse (runs/placement-stability.rst), and detailed routing clears the layout;
-- placement timing still swings with the tree that repair builds for the bank write data (runs/placement-stability.rst gives the cause; no fix kept); in signoff-10 the base's worst paths are of this kind;
+- the timing audit behind sign-off's clocks, sdc, constrained and exceptions checks, for both revisions ('tool:' rows in signoff/pending), with the stand-ins above. With a time-out long enough for it, one `make signoff` would take about 8 hours;
+- global routing leaves one gcell edge one track over in the base, among the write data muxes of the south-east bank channel, and two in the drop, in the middle band west of the driver strip. The placements of the bank logic in runs/bank-channels.rst and runs/bank-exits.rst and the closing of the macro row gaps (runs/signoff-11.rst, four edges to one) moved these edges without clearing them. Detailed routing leaves no violation in either revision;
+- the base's routed layout fills 46.002% of the core, just beyond the final floorplan check's band of 2 points around the 44% target, after the clock tree and the repairs add 879 um2 of cells to the placed 45.0%;
+- `make rc-timing` reads shift-mode hold between cfg_clk and core_clk registers about 150 to 200 ps too low, because OpenSTA passes no edge through a clock gate whose test enable is held at 1 and cfg_clk then loses its source latency; its func figures agree with sign-off, which reads those paths at +7.0 ps;
+- placement timing of the bank write data swings between small netlist changes (runs/placement-stability.rst gives the cause); the exit buffers now fix where those trees branch, and in signoff-12 the base's worst path is a dispatch input;
 - the mend reroutes without timing, and on a layout with thousands of markers its rounds raise them, so the repair's database is then kept; a later round that raises the count also discards what an earlier round gained;
 - one mutant survives the drop's testbench in each of the scoreboard's bypass select, the permute's compact and issue's slot check; `make prove-mutants-fp8` proves the three change nothing at the pins on the drop's RTL, taking admission's guarantee (no op in issue waits for a pending write, asserted in every run) as given, and the sign-off command does not read these proofs. The base's testbench leaves those three and the collector's bank read enable, which the drop's `macwb` case catches at one of nine offsets only (tb/README.rst, section Not checked);
 - the testbench sees issue order only through multiply-add and chain beats: an issue fault that lets the younger op of a context take beat b while the older op's next beat is also b passed every run when applied by hand, and a fault that costs the op behind its first turn would stay within the latency limits (tb/README.rst, section Not checked);
-- port paths through the drop's Liberty views differ from sign-off by up to 70 ps for setup (the disp\_ and ld\_ inputs read up to 70 ps worse, other inputs up to 57 ps better, outputs about 26 ps worse) and 15 ps for hold, and the axi\_ ports by up to 360 ps, so the cluster keeps those margins or times the ports flat (doc/integration.rst).
+- port paths through the Liberty views differ from sign-off by up to 68 ps for setup (the disp\_ and ld\_ inputs read up to 68 ps worse, other inputs up to 66 ps better, outputs about 25 ps worse) and 14 ps for hold, and the axi\_ ports by up to 341 ps, so the cluster keeps those margins or times the ports flat (doc/integration.rst).
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, the proofs of its three surviving mutants (`make prove-mutants-fp8`, each with a case that must fail), and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit 3047ed9 with an empty home folder it ended 23 of 23 in 12 minutes on an otherwise idle machine (and at abd06ee and c30fa37 in 18 and 16 minutes at low priority beside the runs of signoff-10).
+The test command is `bash .ci/run`, which runs `make ci` (scripts/ci.sh) in two lanes side by side. The base's lane runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the four-state start check, the flow through global placement with its own fault checks, the equivalence check of the placed netlist, the early sign-off on the placed design, the scan shift through every chain of the placed netlist, and the floorplan, frozen-floorplan and SLVT checks. The final drop's lane builds the patched copy (`make fp8-src`) and runs its function checks, all thirteen bench runs in the four-state simulator with a wrong model that must fail, its four-state start, the proofs of its three surviving mutants (`make prove-mutants-fp8`, each with a case that must fail), and its synthesis with the early sign-off on the synthesized netlist. Each of the project's own checks also runs on a bad input that it must fail. It prints `ci: N passed, N failed`. On a fresh clone of commit 4b9bb6c with an empty home folder it ended 23 of 23 in 32 minutes at low priority beside the drop's sign-off run of signoff-12 (12 minutes on an otherwise idle machine at 3047ed9).
 
-`make signoff` (scripts/signoff.sh) builds both revisions from the sources to GDS and runs the sign-off command and the project's own checks on each. The base's layout comes first, because the drop takes its outline, macros and pins from the base's final DEF; then the base's sign-off and checks run beside the drop's layout (seven threads), sign-off and checks, with the two sign-off runs taking turns because each needs about 32 GB, and each revision's hand-off views are built and compared with sign-off. Every step runs even when an earlier one fails, and the run ends with each level's verdict and `signoff: N passed, N failed`. From an empty build folder it took 4 h 37 min on 15 cores in signoff-9. In signoff-10 the base's layout took about 70 minutes to GDS and the drop's about 15, and each sign-off run about 80 minutes. A stage whose inputs' content is unchanged is not built again, and `SIGNOFF_LEVELS=svu` or `svu_fp8` judges one level on layouts already built. `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+`make signoff` (scripts/signoff.sh) builds both revisions from the sources to GDS and runs the sign-off command and the project's own checks on each. The base's layout comes first, because the drop takes its outline, macros and pins from the base's final DEF; then the base's sign-off and checks run beside the drop's layout (seven threads), sign-off and checks, with the two sign-off runs taking turns because each needs about 32 GB, and each revision's hand-off views are built and compared with sign-off. Every step runs even when an earlier one fails, and the run ends with each level's verdict and `signoff: N passed, N failed`. From an empty build folder it took 4 h 1 min on 15 cores in signoff-12: 26 minutes for the base's layout, 100 for its sign-off with the drop's layout beside it, 100 for the drop's sign-off (the timing audit's time-out is most of each) and 10 for the drop's own checks. A stage whose inputs' content is unchanged is not built again, and `SIGNOFF_LEVELS=svu` or `svu_fp8` judges one level on layouts already built. `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 | target | what it does |
 |---|---|
