@@ -66,7 +66,6 @@ exit buffer of 110 ps.
 
 ==============  ================================================  =======  =========  ======  ==========  ==========  ===========
 run             change                                            GRT WNS  edges      routed  markers     setup SS    hold FF
-                                                                                      viol.   after repair
 ==============  ================================================  =======  =========  ======  ==========  ==========  ===========
 bank-hier-11    as committed in 20bc76c                           -0.3     4          62      48          -126.2      +6.5
 bank-hier-12    muxes anywhere in their own channel               +23.0    4          0       0           +22.0       +10.3
@@ -74,18 +73,20 @@ bank-hier-14    as 12, row gaps closed, north exit band below     +18.9    12   
                 the predicates, BUFx8 exit buffers
 bank-hier-13    as 11, row gaps closed, north exit band below     +1.8     7          --      --          --          --
                 the predicates
-bank-hier-15    as 14, copy select in the channel, band 10 um     +6.0     10         (stopped in routing)
+bank-hier-15    as 14, copy select in the channel, band 10 um     +6.0     10         --      --          --          --
                 below the predicates
 bank-hier-16    as 14 without the band move, copy select in the   +6.2     4          20      13          +17.8       +10.1
                 channel
 bank-hier-17    as 12, row gaps closed                            +14.8    1          11      11          +12.0       +10.1
-bank-hier-18    as 17, the closed gaps held 1 um from the         +19.6    4          (stopped after global routing)
+bank-hier-18    as 17, the closed gaps held 1 um from the         +19.6    4          --      --          --          --
                 channel edges
 bank-hier-19    as 12, the bank registers held in the channel     +12.9    0          243     54          +24.9       +7.0
 ==============  ================================================  =======  =========  ======  ==========  ==========  ===========
 
-Bank-hier-12 went into the flow (commit bd6ae4e). The setup and hold figures after the repair come from
-the repair's own extraction, not sign-off's.
+"routed" counts the router's violations after its last iteration and "markers" those left by the
+repair of the routed database. Bank-hier-15 was stopped in detailed routing and bank-hier-18 after global
+routing. Bank-hier-12 went into the flow (commit bd6ae4e). The setup and hold figures after the repair
+come from the repair's own extraction, not sign-off's.
 
 Timed on the extraction of ``make rc-timing``, bank-hier-12 read hold -53.6 ps at FF into the bank
 macros' address pins, against +10.3 ps on the repair's extraction. The SPEF named the banks' nets with

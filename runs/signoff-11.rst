@@ -84,18 +84,16 @@ wholly inside it, so a box of the gap's own height cut nothing (the routing reso
 1,923,363 M2 tracks); boxes that reach over the macros above and below cut the gap's gcells (285 M2
 tracks in a test on one gap). Both runs start from signoff-11's clock tree database:
 
-=============  ===========================================  =====  =====  ======  =========  ========
-run            change                                        first  edges  routed  setup SS   hold FF
-                                                                           viol.   (repair)   (repair)
-=============  ===========================================  =====  =====  ======  =========  ========
-signoff-11     as committed in e67392a                       4      4      0       +22.0      +10.3
-row-gap-1      gaps closed on M2 to M4, one gcell short of   2      2      --      --         --
-               the channels at each end
-row-gap-2      gaps closed on M2 to M4 up to the macros'     1      1      0       +27.7      +10.1
-               edges
-row-gap-2      the drop in row-gap-2's base outline          --     2      0       +25.7      +10.3
-(drop)
-=============  ===========================================  =====  =====  ======  =========  ========
+==============  ========================================================  =====  =====  ============  ========  =======
+run             change                                                    first  edges  routed viol.  setup SS  hold FF
+==============  ========================================================  =====  =====  ============  ========  =======
+signoff-11      as committed in e67392a                                   4      4      0             +22.0     +10.3
+row-gap-1       gaps closed on M2 to M4, one gcell short of the channels  2      2      --            --        --
+row-gap-2       gaps closed on M2 to M4 up to the macros' edges           1      1      0             +27.7     +10.1
+row-gap-2 drop  the drop in row-gap-2's base outline                      --     2      0             +25.7     +10.3
+==============  ========================================================  =====  =====  ============  ========  =======
+
+Setup and hold are the routed repair's, on its own extraction, in ps.
 
 Row-gap-2 went into the flow (commit b7b0922). Its one edge left is vertical, on M3, in the south-east
 bank channel at (172.1, 61.0) um, among 35 cells with 310 pins within 3 um, most of them the bank's
